@@ -1,0 +1,225 @@
+lakeshore-mdp design review
+===========================
+
+The plan was reviewed against "lakeshore-mdp requirements" before design work, by working concrete
+cases through it and recomputing its budgets. A second review of the interfaces between the units
+found four more cases (S1 to S4), and a third review of the plan as changed by them found six (T1 to
+T6). All three worked by reading, and no flow or simulation was run for them. Every fix below is part
+of "lakeshore-mdp specification" and "lakeshore-mdp interface".
+
+Runs of the top-level testbench are named ``test=NAME``. Runs and scripts marked (planned) do not
+exist yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 35 22
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R1
+     - Back-to-back 8-byte messages need each slot again every 8 clk_core cycles. The first plan freed
+       a slot after two lane_h cycles of extraction, registered the template read and let both starts
+       of a beat share one template copy, so a slot came back after 10 to 16 cycles (1.1 to 1.6
+       messages per cycle).
+     - serious
+     - Two slot credits per lane, lookup sent at the grant, SRAM data straight into the lane's template
+       register, four fields in one lane_h cycle, credit returned when extraction starts, rotation
+       0, 2, 4, 6, 1, 3, 5, 7 so the two starts of a beat use different copies. The loop is derived
+       edge by edge in the specification.
+     - ``test=workload`` (goals of 1,000 beats and 2,000 messages per 1,000 cycles), the lane buffer's
+       assertion against a write to a slot still in use
+   * - R2
+     - Four or more feeds interleaved beat by beat put two segments of one beat into one lane, and nine
+       or more could fill both slots of a lane with open messages whose tails sat behind the stalled
+       beat, which deadlocked the framer.
+     - serious
+     - Payloads are contiguous from ``in_sop`` to ``in_eop`` with one feed, so one message is open at a
+       time. A broken sequence is a framing error.
+     - ``test=mixed`` (many feeds back to back), ``test=framing`` (broken sequences, feed change)
+   * - R3
+     - Templates were paired with messages by {lane, slot} alone. A payload ending inside a message
+       after its lookup left the template in the slot, and every later message in that slot decoded
+       one template behind. A short ``rst_core_n`` left old lookups in the store queues.
+     - serious
+     - Every granted slot takes exactly one message and one template, a truncated message is still
+       delivered (marked bad), and ``rst_core_n`` resets the lookup queues.
+     - ``test=framing`` (truncated payloads), ``test=reset_core``, checked record by record
+   * - R4
+     - ``rst_n`` stopped the divided clocks, so the logic behind them never saw its synchronous reset,
+       and ``axi_arready`` or ``rec_valid`` kept their last value (unknown in a four-state
+       simulation).
+     - serious
+     - The clock generator is released first, each divided domain's reset asserts at once and acts at
+       the first edges of its own clock, and every ready and valid output is driven low from the
+       asserted reset.
+     - four-state reset simulation (planned), ``test=reset_n``
+   * - R5
+     - ``rst_core_n`` reset the record credit counters but not the book builder. With credits withheld
+       on lane 3, the counter came back at its initial value and the lane sent records into a full
+       buffer.
+     - serious
+     - Credit counters are reset by ``rst_n`` only, which the book builder shares. ``rst_core_n``
+       flushes the record queues and credits keep being counted.
+     - ``test=starve``
+   * - R6
+     - Leaving scan shift with a divider at any phase but the last switched a bypass mux from a low
+       ``scan_clk`` to a high divided clock, which clocked the record and credit registers once more.
+     - serious
+     - While ``scan_mode`` is high the phase counter and every divider are held at p = 3, so every
+       divided clock is low at the switch. Capture pulses come in multiples of four.
+     - divider phase simulation after reset and after scan shift (planned)
+   * - R7
+     - 25,000 cells at 0.13 um2 each plus 11 to 13% for scan do not fit a 66 x 82 um lane at 52%
+       utilization (that area allows 0.113 um2 per cell).
+     - serious
+     - Lanes of about 72 x 100 um in a top of about 684 x 224 um, derived again from the first
+       synthesis.
+     - first lane placement and the utilization script (planned)
+   * - R8
+     - 250 + 20 + 330 ps is 600 ps against 595, the trunk to the farthest lane is nearer 280 ps, and a
+       window of 20 ps either side at the lane pins leaves 10 ps to match three separately built lane
+       trees.
+     - serious
+     - The top delivers the three clocks to each lane within 10 ps at about 280 ps, lane trees are at
+       most 300 ps and within 30 ps of each other, and the top's crossing registers take the lane-flop
+       arrival as their target.
+     - insertion-delay and crossing-match script on flat timing, per lane (planned)
+   * - R9
+     - At peak each template copy reads one lookup per clk_h cycle, so a template write found no free
+       cycle.
+     - minor
+     - A staged template is written to all four copies in one clk_h cycle. Lookups go first, and a
+       write waits at most 16 clk_h cycles, costing about two cycles of ingest at peak.
+     - ``test=template``
+   * - R10
+     - The latency table left out the template path and counted extraction short.
+     - minor
+     - The specification follows both paths to the record queue head.
+     - ``test=latency`` (goal of at most 24 cycles)
+   * - R11
+     - The lookup path up the west channel was about 805 um long, with no slack at 0.8 ns.
+     - minor
+     - It runs east with the write bus and north over its lane pair on M7 (about 630 um).
+     - placed timing of the top (planned), flat timing (planned)
+   * - R12
+     - A registered ``in_ready`` (and the AXI readies) let one transfer in as the reset took effect.
+     - minor
+     - Ready outputs drop one cycle before the logic behind them enters reset.
+     - ``test=reset_n``, ``test=reset_core``, ``test=reset_cfg`` (a transfer offered in every cycle
+       around assertion and release)
+   * - R13
+     - ``rst_cfg_n`` alone cleared the feed configuration under live traffic, so payloads were parsed
+       with a header length of 0.
+     - minor
+     - Each feed has an enable, cleared by ``rst_cfg_n`` and sampled at the payload's first beat.
+       Payloads of a disabled feed are dropped and counted.
+     - ``test=reset_cfg``, ``test=framing`` (disabled feeds)
+   * - R14
+     - A length outside 8 to 64 broke the carry between beats and overran the 64-byte slot.
+     - minor
+     - Each next-start table entry carries an error bit, and the rest of the payload is dropped.
+     - ``test=framing``
+   * - R15
+     - IR drop was judged at the typical corner.
+     - minor
+     - The drop is judged at the slow corner, 1% in the lane and 2% in the top.
+     - sign-off IR drop at SS for both levels (planned)
+   * - R16
+     - The locked cell counts are twice the estimates of 25,000 and 15,000.
+     - not taken
+     - Synthesis settings alone move the count by half, so the locked figure is a ceiling. The size is
+       held by choosing ``FIELDS_PER_CYCLE`` at the first synthesis and by the project's count
+       against the estimates.
+     - cell count against the estimate (planned)
+   * - S1
+     - A truncated message was discarded in its lane with its template. The lane then sent one record
+       fewer, and a book builder following the rotation took the next lane's record out of order.
+     - serious
+     - Every granted message gives exactly one record under a credit, in grant order. A bad message's
+       record has ``bad_framing`` set and zero fields, and the lane sequence counts it.
+     - ``test=order`` (a truncated message beside a credit-starved lane), ``test=framing``
+   * - S2
+     - A message shorter than its template's fields (an 8-byte message with a field at offset 12)
+       read stale bytes of an older message left in the slot.
+     - serious
+     - The message length travels to the lane. A field that runs past it reads zero and flags the
+       record ``bad_field``, which counts as a bad record.
+     - ``test=short``
+   * - S3
+     - ``rst_core_n`` asserted in the middle of a lane_q cycle cut a launched record short, so the book
+       builder might take it while the lane did not count it, and the credit counts drifted apart.
+     - serious
+     - ``rst_core_n`` and ``rst_cfg_n`` assert synchronously in each domain, so a launched record lasts
+       its whole lane_q cycle and is taken and counted. Only ``rst_n`` asserts at once, and it resets
+       both sides. The credit counter has its own reset pin, driven by ``rst_n``.
+     - ``test=reset_core``, ``test=starve``
+   * - S4
+     - ``rst_cfg_n`` reset the AXI handshake with an access in flight, so the master waited for a
+       response that never came.
+     - serious
+     - The handshake and response logic is reset by ``rst_n`` only. An access accepted but unanswered
+       when ``rst_cfg_n`` asserts is answered SLVERR, a valid response stays until taken, and the
+       readies are low during the configuration reset.
+     - ``test=reset_cfg``
+   * - T1
+     - With a header length that is not a multiple of 8, one 8-byte message of each beat straddles two
+       beats. With a 6-byte header the message that starts at payload byte 14 has its type byte and
+       its end in the next beat, so its lookup left at A+1, its template and last segment both
+       reached the lane at A+5, and the complete flag was first seen at lane_h edge A+7. The slot came
+       back at A+9 and the peak fell to 7 beats in 8 cycles.
+     - serious
+     - The lookup leaves in the cycle the type byte is framed. The lane takes ``wr_valid``,
+       ``wr_last`` and ``wr_slot`` from its pins as a bypass of the complete flag, so extraction can
+       start at the edge the last segment is written. The slot loop table gives the straddling case,
+       which closes at A+8.
+     - a peak run over header lengths 0 to 15 measuring beats per cycle (planned), the lane buffer's
+       assertion
+   * - T2
+     - A lane had one template register but can hold the templates of both slots. With its credits
+       withheld, slot 1's template overwrote slot 0's while slot 0 waited, and with three fields per
+       cycle the second extraction cycle could read the other slot's descriptor.
+     - serious
+     - Two template registers, one per slot, selected by ``tpl_slot``.
+     - ``test=starve`` with the starved lane's two slots holding messages of different keys (planned).
+       ``FIELDS_PER_CYCLE`` = 3 by reasoning only, since 4 is the chosen value
+   * - T3
+     - No lane_h edge occurs during ``rst_n``, so ``wr_credit`` kept its old value. The framer left
+       reset with the clock generator, sampled a stale 1 and then the 0 from the lane's reset, and took
+       it as a returned credit.
+     - serious
+     - The clock generator leaves reset first, every divided domain is reset at its first edges, and
+       the clk_core datapath leaves reset 8 clk_core cycles after the clock generator.
+     - ``test=reset_n`` asserted after an odd number of records on one lane, then traffic (planned),
+       four-state reset simulation (planned)
+   * - T4
+     - After ``rst_core_n`` the lanes restarted at lane 0 with their queues flushed, but the book
+       builder shared only ``rst_n`` and could not find the message order again. With a synchronizer
+       per lane, the lanes could also stop at different lane_q edges.
+     - serious
+     - ``rst_core_n`` is shared with the book builder, which drops its reorder state and restarts at
+       lane 0. The block synchronises it once, on clk_core, and registers it into every divided domain,
+       so every lane stops at the same lane_q edge and every record launched before that edge is
+       delivered.
+     - ``test=reset_core`` checking that every lane stops at one edge (planned)
+   * - T5
+     - The south band's cut table left out the configuration and counter bus between ``mdp_axi`` and
+       the framer (about 185 wires), which would take the busiest cut to 70% of its tracks.
+     - minor
+     - The bus runs west along the north band and down the west end, and the cut table lists it.
+     - global route congestion of the top (planned)
+   * - T6
+     - The reset release figures left out the extra edge a synchronizer takes when its asynchronous
+       pin resolves late.
+     - minor
+     - Release bounds are two or three edges of the domain's own clock.
+     - ``test=reset_n``, ``test=reset_core``, ``test=reset_cfg``
+
+The third review also worked these cases, which held: the slot loop at header length 0, at most one
+lookup per template copy and clk_h cycle, the cost of template writes at peak, the latency bound,
+``rst_core_n`` against the credit toggle, ``rst_cfg_n`` with accesses in flight, the lane area
+(3,640 um2, 50.6% of 72 x 100 um), the lane's south edge (390 pins in 56 um) and the top's (1,949 pins
+in 655 um), the busiest south cut (about 62% of its tracks), the clock budgets (580 ps insertion,
+40 ps crossing match in a lane, 70 ps skew) and the IR drop split (6.3 and 12.6 mV).
