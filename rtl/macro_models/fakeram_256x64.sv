@@ -1,0 +1,25 @@
+// Behavioural model of the ASAP7 fakeram_256x64 macro, with the pins of its LEF and Liberty
+
+module fakeram_256x64 (
+  input  logic        clk,
+  input  logic        ce_in,
+  input  logic        we_in,
+  input  logic [7:0]  addr_in,
+  input  logic [63:0] wd_in,
+  output logic [63:0] rd_out
+);
+
+  logic [63:0] memory [256];
+
+  // The kit's model ORs a write into the old word, so a write here replaces
+  // it. The output holds its value while ce_in is low.
+  always_ff @(posedge clk) begin
+    if (ce_in) begin
+      if (we_in) begin
+        memory[addr_in] <= wd_in;
+      end
+      rd_out <= memory[addr_in];
+    end
+  end
+
+endmodule
