@@ -1,4 +1,5 @@
 // Clock generator: the core clock bypass mux, the phase counter, clk_h and the lane sync pulse.
+// step is high in p = 2, for logic that must change at the edge before the common edge.
 // Phase p counts 0 to 3 on the core clock. clk_h is high in p = 0 and 2, and all
 // divided clocks rise together where p goes from 3 to 0. Reset and scan mode
 // hold p at 3, so every divided clock is low when the bypass muxes switch back.
@@ -11,6 +12,7 @@ module mdp_clock_gen (
   output logic core_clock,
   output logic clk_h,
   output logic sync,
+  output logic step,
   output logic clk_phase
 );
 
@@ -40,6 +42,7 @@ module mdp_clock_gen (
   always_ff @(posedge core_clock) begin
     phase      <= phase_next;
     sync       <= phase_next == 2'd3;
+    step       <= phase_next == 2'd2;
     phase_zero <= phase_next == 2'd0;
   end
 

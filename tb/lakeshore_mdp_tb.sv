@@ -1,0 +1,1575 @@
+// Top-level testbench of lakeshore_mdp
+`timescale 1ns/1ps
+
+module lakeshore_mdp_tb;
+  import mdp_model_pkg::*;
+  import mdp_tb_pkg::*;
+
+  localparam logic [15:0] ADDRESS_ID = 16'h0000;
+  localparam logic [15:0] ADDRESS_STATUS = 16'h0004;
+  localparam logic [15:0] ADDRESS_FEED_CONFIG = 16'h0100;
+  localparam logic [15:0] ADDRESS_TEMPLATE_DATA = 16'h0200;
+  localparam logic [15:0] ADDRESS_TEMPLATE_WRITE = 16'h0210;
+  localparam logic [15:0] ADDRESS_LANE_COUNT = 16'h1000;
+  localparam logic [15:0] ADDRESS_FEED_ERRORS = 16'h2000;
+  localparam logic [15:0] ADDRESS_FEED_DROPS = 16'h2040;
+  localparam logic [15:0] ADDRESS_BEATS = 16'h2080;
+  localparam logic [15:0] ADDRESS_MESSAGES = 16'h2084;
+
+  // Edges of a domain's own clock from a reset pin's fall to the early copy that
+  // gates the ready outputs, from the fall to the logic's reset, and from the
+  // pin's rise to the release of both
+  localparam int EARLY_EDGES = 1;
+  localparam int RESET_EDGES = 2;
+  localparam int RELEASE_EDGES = 2;
+  localparam int STALL_LIMIT_CYCLES = 400;
+  localparam int ERROR_LIMIT = 20;
+
+  // Clocks
+  real         period_ns;
+  logic        clk_core;
+  logic        strobe;
+  logic        scan_clk;
+  int unsigned cycle;
+
+  // Resets
+  logic        rst_n;
+  logic        rst_core_n;
+  logic        rst_cfg_n;
+
+  // Ports
+  logic         clk_phase;
+  logic         in_valid;
+  logic         in_ready;
+  logic [127:0] in_data;
+  logic [4:0]   in_bytes;
+  logic [3:0]   in_feed;
+  logic         in_sop;
+  logic         in_eop;
+  logic [255:0] rec_instrument;
+  logic [511:0] rec_order_ref;
+  logic [511:0] rec_price;
+  logic [255:0] rec_quantity;
+  logic [255:0] rec_header;
+  logic [7:0]   rec_valid;
+  logic [7:0]   rec_credit;
+  logic         axi_awvalid;
+  logic         axi_awready;
+  logic [15:0]  axi_awaddr;
+  logic         axi_wvalid;
+  logic         axi_wready;
+  logic [31:0]  axi_wdata;
+  logic [3:0]   axi_wstrb;
+  logic         axi_bvalid;
+  logic         axi_bready;
+  logic [1:0]   axi_bresp;
+  logic         axi_arvalid;
+  logic         axi_arready;
+  logic [15:0]  axi_araddr;
+  logic         axi_rvalid;
+  logic         axi_rready;
+  logic [31:0]  axi_rdata;
+  logic [1:0]   axi_rresp;
+  logic         scan_mode;
+  logic         scan_en;
+  logic [35:0]  scan_in;
+  logic [35:0]  scan_out;
+
+  // Divided clocks' phase as seen at clk_phase: phase of the current clk_core cycle
+  logic [1:0]  phase;
+  logic        phase_known;
+  logic        clk_phase_seen;
+
+  // Checking state
+  string       test_name;
+  int unsigned errors;
+  int unsigned watchdog_cycles;
+  mdp_model    model;
+  int unsigned beat_edges[$];
+  int unsigned records_seen;
+  int unsigned beats_seen;
+  logic        showing [8];
+  int unsigned first_seen [8];
+  mdp_record_t shown [8];
+  logic        check_phase;
+  logic        watch_progress;
+  int unsigned stall_cycles;
+  int unsigned latency_max;
+  int unsigned latency_count;
+
+  // Reset windows, in edges of each domain since the pin last changed
+  int unsigned core_edges_since_fall;
+  int unsigned core_edges_since_rise;
+  int unsigned h_edges_since_fall;
+  int unsigned h_edges_since_rise;
+  int unsigned q_edges_since_fall;
+  int unsigned power_edges_since_rise;
+  logic        checking_resets;
+
+  // Resets seen, and the last AXI transfers
+  int unsigned power_falls;
+  int unsigned config_falls;
+  int unsigned config_rise_cycle;
+  int unsigned reset_release_edge;
+  int unsigned last_aw_edge;
+
+  // Throughput window, in clk_core edges
+  logic        window_open;
+  int unsigned window_first;
+  int unsigned window_last;
+  int unsigned window_beats;
+  int unsigned window_records;
+
+  // Traffic plan
+  int unsigned types[$];
+  int unsigned type_reach [64];
+  int unsigned feeds[$];
+
+  // Clock generation: inputs change at the falling edge, outputs are sampled at
+  // the strobe, three quarters into the cycle
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns)) begin
+      period_ns = 0.8;
+    end
+    clk_core = 1'b0;
+    strobe = 1'b0;
+    #(period_ns / 2.0);
+    forever begin
+      clk_core = 1'b1;
+      strobe = 1'b0;
+      #(period_ns / 2.0) clk_core = 1'b0;
+      #(period_ns / 4.0) strobe = 1'b1;
+      #(period_ns / 4.0);
+    end
+  end
+
+  lakeshore_mdp dut (
+    .clk_core       (clk_core),
+    .scan_clk       (scan_clk),
+    .rst_n          (rst_n),
+    .rst_core_n     (rst_core_n),
+    .rst_cfg_n      (rst_cfg_n),
+    .clk_phase      (clk_phase),
+    .in_valid       (in_valid),
+    .in_ready       (in_ready),
+    .in_data        (in_data),
+    .in_bytes       (in_bytes),
+    .in_feed        (in_feed),
+    .in_sop         (in_sop),
+    .in_eop         (in_eop),
+    .rec_instrument (rec_instrument),
+    .rec_order_ref  (rec_order_ref),
+    .rec_price      (rec_price),
+    .rec_quantity   (rec_quantity),
+    .rec_header     (rec_header),
+    .rec_valid      (rec_valid),
+    .rec_credit     (rec_credit),
+    .axi_awvalid    (axi_awvalid),
+    .axi_awready    (axi_awready),
+    .axi_awaddr     (axi_awaddr),
+    .axi_wvalid     (axi_wvalid),
+    .axi_wready     (axi_wready),
+    .axi_wdata      (axi_wdata),
+    .axi_wstrb      (axi_wstrb),
+    .axi_bvalid     (axi_bvalid),
+    .axi_bready     (axi_bready),
+    .axi_bresp      (axi_bresp),
+    .axi_arvalid    (axi_arvalid),
+    .axi_arready    (axi_arready),
+    .axi_araddr     (axi_araddr),
+    .axi_rvalid     (axi_rvalid),
+    .axi_rready     (axi_rready),
+    .axi_rdata      (axi_rdata),
+    .axi_rresp      (axi_rresp),
+    .scan_mode      (scan_mode),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out)
+  );
+
+  mdp_feed_source source (
+    .clk_core (clk_core),
+    .strobe   (strobe),
+    .in_valid (in_valid),
+    .in_ready (in_ready),
+    .in_data  (in_data),
+    .in_bytes (in_bytes),
+    .in_feed  (in_feed),
+    .in_sop   (in_sop),
+    .in_eop   (in_eop)
+  );
+
+  mdp_axi_master axi (
+    .clk_core    (clk_core),
+    .strobe      (strobe),
+    .phase       (phase),
+    .phase_known (phase_known),
+    .rst_n       (rst_n),
+    .axi_awvalid (axi_awvalid),
+    .axi_awready (axi_awready),
+    .axi_awaddr  (axi_awaddr),
+    .axi_wvalid  (axi_wvalid),
+    .axi_wready  (axi_wready),
+    .axi_wdata   (axi_wdata),
+    .axi_wstrb   (axi_wstrb),
+    .axi_bvalid  (axi_bvalid),
+    .axi_bready  (axi_bready),
+    .axi_bresp   (axi_bresp),
+    .axi_arvalid (axi_arvalid),
+    .axi_arready (axi_arready),
+    .axi_araddr  (axi_araddr),
+    .axi_rvalid  (axi_rvalid),
+    .axi_rready  (axi_rready),
+    .axi_rdata   (axi_rdata),
+    .axi_rresp   (axi_rresp)
+  );
+
+  mdp_book_builder book (
+    .clk_core    (clk_core),
+    .strobe      (strobe),
+    .phase       (phase),
+    .phase_known (phase_known),
+    .rst_n       (rst_n),
+    .rec_valid   (rec_valid),
+    .rec_credit  (rec_credit)
+  );
+
+  // Failure reporting
+
+  function automatic void fail(string text);
+    errors++;
+    $display("ERROR: %s (cycle %0d, %0t)", text, cycle, $realtime);
+    if (errors >= ERROR_LIMIT) begin
+      $display("BENCH FAIL %0d errors in test %s", errors, test_name);
+      $finish;
+    end
+  endfunction
+
+  // Phase tracking
+
+  always @(posedge clk_core) begin
+    cycle++;
+    if (!rst_n) begin
+      phase_known = 1'b0;
+    end else if (clk_phase_seen) begin
+      phase = 2'd1;
+      phase_known = 1'b1;
+    end else if (phase_known) begin
+      phase = phase + 2'd1;
+    end
+  end
+
+  always @(negedge rst_n) begin
+    phase_known = 1'b0;
+    clk_phase_seen = 1'b0;
+  end
+
+  // Watchdog
+  always @(posedge clk_core) begin
+    if (cycle > watchdog_cycles) begin
+      $display("ERROR: watchdog after %0d cycles in test %s", cycle, test_name);
+      $display("BENCH FAIL watchdog");
+      $finish;
+    end
+  end
+
+  // Monitors at the strobe
+  always @(posedge strobe) begin
+    logic edge_h;
+    logic edge_q;
+
+    edge_h = phase_known && phase[0];
+    edge_q = phase_known && phase == 2'd3;
+
+    if (check_phase && phase_known && rst_n && (clk_phase !== (phase == 2'd0))) begin
+      fail($sformatf("clk_phase is %b in phase %0d", clk_phase, phase));
+    end
+    clk_phase_seen = rst_n && (clk_phase === 1'b1);
+
+    monitor_resets(edge_h, edge_q);
+    if (edge_h && axi_awvalid && axi_awready === 1'b1) begin
+      last_aw_edge = cycle + 1;
+    end
+    if (in_valid && in_ready === 1'b1 && first_in_after == 0 && cycle + 1 > reset_release_edge) begin
+      first_in_after = cycle + 1;
+    end
+    if (edge_h && axi_awvalid && axi_awready === 1'b1 && first_aw_after == 0 &&
+        cycle + 1 > reset_release_edge) begin
+      first_aw_after = cycle + 1;
+    end
+    monitor_ingest();
+    monitor_records(edge_q);
+    watch_stalls();
+  end
+
+  // Reset pins against the ports
+
+  always @(negedge rst_core_n) begin
+    core_edges_since_fall = 0;
+    q_edges_since_fall = 0;
+  end
+
+  always @(posedge rst_core_n) begin
+    core_edges_since_rise = 0;
+  end
+
+  always @(negedge rst_cfg_n) begin
+    h_edges_since_fall = 0;
+  end
+
+  always @(posedge rst_cfg_n) begin
+    h_edges_since_rise = 0;
+  end
+
+  always @(posedge rst_n) begin
+    power_edges_since_rise = 0;
+  end
+
+  always @(negedge rst_n) begin
+    power_falls++;
+  end
+
+  always @(negedge rst_cfg_n) begin
+    config_falls++;
+  end
+
+  always @(posedge rst_cfg_n) begin
+    config_rise_cycle = cycle;
+  end
+
+  // Whether a port's ready must be low now, from the edges of its clock since its reset pin changed
+  function automatic logic ready_blocked(logic pin, int unsigned since_fall, int unsigned since_rise);
+    if (!pin) begin
+      return since_fall >= EARLY_EDGES;
+    end
+    return since_rise < RELEASE_EDGES;
+  endfunction
+
+  function automatic void monitor_resets(logic edge_h, logic edge_q);
+    logic core_reset;
+    logic config_reset;
+    logic queue_reset;
+
+    core_reset = ready_blocked(rst_core_n, core_edges_since_fall, core_edges_since_rise);
+    config_reset = ready_blocked(rst_cfg_n, h_edges_since_fall, h_edges_since_rise);
+    queue_reset = !rst_core_n && q_edges_since_fall >= RESET_EDGES;
+
+    if (checking_resets) begin
+      // rst_n acts at once on every ready and valid
+      if (!rst_n) begin
+        if (in_ready !== 1'b0 || axi_awready !== 1'b0 || axi_wready !== 1'b0 ||
+            axi_arready !== 1'b0 || axi_bvalid !== 1'b0 || axi_rvalid !== 1'b0 ||
+            rec_valid !== 8'd0 || clk_phase !== 1'b0) begin
+          fail($sformatf("under rst_n: in_ready %b awready %b wready %b arready %b bvalid %b rvalid %b rec_valid %b clk_phase %b",
+                         in_ready, axi_awready, axi_wready, axi_arready, axi_bvalid, axi_rvalid,
+                         rec_valid, clk_phase));
+        end
+      end
+      if (rst_n && power_edges_since_rise < RELEASE_EDGES && in_valid && in_ready) begin
+        fail("in_ took a beat before the core logic left rst_n");
+      end
+      if (core_reset && in_ready !== 1'b0) begin
+        fail("in_ready is high while the core logic is in reset");
+      end
+      if (edge_h && config_reset &&
+          (axi_awready !== 1'b0 || axi_wready !== 1'b0 || axi_arready !== 1'b0)) begin
+        fail($sformatf("AXI ready while the configuration is in reset: aw %b w %b ar %b",
+                       axi_awready, axi_wready, axi_arready));
+      end
+      // a record launched before the queues enter reset is still taken
+      if (queue_reset && rec_valid !== 8'd0) begin
+        fail($sformatf("rec_valid %b while the record queues are in reset", rec_valid));
+      end
+    end
+
+    if (rst_n) begin
+      power_edges_since_rise++;
+    end
+    if (!rst_core_n) begin
+      core_edges_since_fall++;
+    end else begin
+      core_edges_since_rise++;
+    end
+    if (edge_h) begin
+      if (!rst_cfg_n) begin
+        h_edges_since_fall++;
+      end else begin
+        h_edges_since_rise++;
+      end
+    end
+    if (edge_q && !rst_core_n) begin
+      q_edges_since_fall++;
+    end
+  endfunction
+
+  // Beats into the model
+
+  function automatic void monitor_ingest();
+    logic legal;
+    if (!(in_valid === 1'b1 && in_ready === 1'b1)) begin
+      return;
+    end
+    beat_edges.push_back(cycle + 1);
+    beats_seen++;
+    legal = model.push_beat(in_data, in_bytes, in_feed, in_sop, in_eop);
+    if (!legal) begin
+      fail("the bench offered a beat outside the traffic contract");
+    end
+    if (window_open && cycle + 1 >= window_first && cycle + 1 <= window_last) begin
+      window_beats++;
+    end
+  endfunction
+
+  // Records out of the lanes
+
+  function automatic void monitor_records(logic edge_q);
+    mdp_record_t observed;
+    mdp_expected_t head;
+    string description;
+    int unsigned latency;
+
+    for (int n = 0; n < 8; n++) begin
+      observed = record_from_ports(n, rec_instrument, rec_order_ref, rec_price, rec_quantity,
+                                   rec_header);
+
+      // a record stays valid and still for its whole lane_q cycle
+      if (!rst_n) begin
+        showing[n] = 1'b0;
+        continue;
+      end
+      if (rec_valid[n] === 1'b1 && !showing[n]) begin
+        showing[n] = 1'b1;
+        first_seen[n] = cycle;
+        shown[n] = observed;
+      end else if (showing[n] && rec_valid[n] !== 1'b1) begin
+        fail($sformatf("lane %0d: rec_valid fell between lane_q edges", n));
+        showing[n] = 1'b0;
+      end else if (showing[n] && observed !== shown[n]) begin
+        fail($sformatf("lane %0d: record changed while valid", n));
+      end
+
+      if (edge_q && rec_valid[n] === 1'b1) begin
+        showing[n] = 1'b0;
+        records_seen++;
+        stall_cycles = 0;
+        if (window_open && cycle + 1 >= window_first && cycle + 1 <= window_last) begin
+          window_records++;
+        end
+        if (model.pending(n) > 0) begin
+          head = model.peek(n);
+          if (head.last_beat < beat_edges.size() && first_seen[n] >= beat_edges[head.last_beat]) begin
+            latency = first_seen[n] - beat_edges[head.last_beat];
+            latency_count++;
+            if (latency > latency_max) begin
+              latency_max = latency;
+            end
+          end
+        end
+        if (!model.check_record(n, observed, description)) begin
+          fail(description);
+        end
+      end
+    end
+  endfunction
+
+  // Records must keep coming while every lane that owes one holds a credit
+  function automatic void watch_stalls();
+    logic waiting;
+    logic blocked;
+    waiting = 1'b0;
+    blocked = 1'b0;
+    for (int n = 0; n < 8; n++) begin
+      if (model.pending(n) > 0) begin
+        waiting = 1'b1;
+        if (!book.holds_credit(n)) begin
+          blocked = 1'b1;
+        end
+      end
+    end
+    if (!watch_progress || !waiting || blocked) begin
+      stall_cycles = 0;
+      return;
+    end
+    stall_cycles++;
+    if (stall_cycles == STALL_LIMIT_CYCLES) begin
+      fail($sformatf("no record for %0d cycles while %0d are owed and credits are in hand",
+                     STALL_LIMIT_CYCLES, model.total_pending()));
+    end
+  endfunction
+
+  // Time
+
+  task automatic wait_cycles(int count);
+    repeat (count) begin
+      @(negedge clk_core);
+    end
+  endtask
+
+  // Negedge of a cycle whose next edge is a lane_q rising edge
+  task automatic wait_lane_q_cycle_end();
+    do begin
+      @(negedge clk_core);
+    end while (!(phase_known && phase == 2'd3));
+  endtask
+
+  // Power-up
+
+  task automatic power_up();
+    rst_n = 1'b0;
+    rst_core_n = 1'b0;
+    rst_cfg_n = 1'b0;
+    wait_cycles(16);
+    rst_n = 1'b1;
+    rst_core_n = 1'b1;
+    rst_cfg_n = 1'b1;
+    wait_lock();
+    wait_cycles(16);
+  endtask
+
+  task automatic wait_lock();
+    while (!phase_known) begin
+      @(negedge clk_core);
+    end
+  endtask
+
+  // Registers
+
+  task automatic reg_write(input logic [15:0] address, input logic [31:0] data,
+                           input logic [3:0] strobe_bits = 4'hF, input int address_delay = 0,
+                           input int data_delay = 0);
+    logic [1:0] expected;
+    logic [1:0] response;
+    model.register_write(address, data, strobe_bits, expected);
+    axi.write(address, data, strobe_bits, response, address_delay, data_delay);
+    if ({address[15:2], 2'b00} == ADDRESS_TEMPLATE_WRITE && expected == RESP_OKAY) begin
+      model.template_write_end();
+    end
+    if (response !== expected) begin
+      fail($sformatf("write %h: response %b, expected %b", address, response, expected));
+    end
+  endtask
+
+  task automatic reg_read(input logic [15:0] address, output logic [31:0] data,
+                          input int address_delay = 0);
+    logic [31:0] expected_data;
+    logic [1:0] expected;
+    logic [1:0] response;
+    axi.read(address, data, response, address_delay);
+    model.register_read(address, expected_data, expected);
+    if (response !== expected) begin
+      fail($sformatf("read %h: response %b, expected %b", address, response, expected));
+    end else if (response == RESP_SLVERR && data !== 32'd0) begin
+      fail($sformatf("read %h: SLVERR with data %h", address, data));
+    end else if (model.register_predictable(address) && data !== expected_data) begin
+      fail($sformatf("read %h: %h, expected %h", address, data, expected_data));
+    end
+  endtask
+
+  task automatic reg_check(input logic [15:0] address, input int address_delay = 0);
+    logic [31:0] data;
+    reg_read(address, data, address_delay);
+  endtask
+
+  function automatic logic [31:0] feed_word(logic enable, int protocol, int header_bytes);
+    return {18'd0, 6'(header_bytes), 2'd0, 2'(protocol), 3'd0, enable};
+  endfunction
+
+  task automatic set_feed(int feed, logic enable, int protocol, int header_bytes);
+    reg_write(ADDRESS_FEED_CONFIG + 16'(4 * feed), feed_word(enable, protocol, header_bytes));
+  endtask
+
+  // Stages only the descriptors that differ from what is staged
+  task automatic load_template(logic [7:0] key, logic [127:0] data);
+    for (int i = 0; i < 4; i++) begin
+      if (model.template_staging[32 * i +: 32] !== data[32 * i +: 32]) begin
+        reg_write(ADDRESS_TEMPLATE_DATA + 16'(4 * i), data[32 * i +: 32]);
+      end
+    end
+    reg_write(ADDRESS_TEMPLATE_WRITE, {24'd0, key});
+  endtask
+
+  // One template per type in use, varied by protocol in its first descriptor
+  task automatic load_templates(int protocols);
+    logic [127:0] data;
+    for (int t = 0; t < types.size(); t++) begin
+      data = random_template(type_reach[types[t]]);
+      for (int p = 0; p < protocols; p++) begin
+        data[31:0] = random_template(type_reach[types[t]])[31:0];
+        load_template({2'(p), 6'(types[t])}, data);
+      end
+    end
+  endtask
+
+  // Every counter whose value the model predicts
+  task automatic check_counters();
+    for (int n = 0; n < 8; n++) begin
+      for (int k = 0; k < 3; k++) begin
+        reg_check(ADDRESS_LANE_COUNT + 16'(16 * n + 4 * k));
+      end
+    end
+    for (int f = 0; f < 16; f++) begin
+      reg_check(ADDRESS_FEED_ERRORS + 16'(4 * f));
+      reg_check(ADDRESS_FEED_DROPS + 16'(4 * f));
+    end
+    reg_check(ADDRESS_BEATS);
+    reg_check(ADDRESS_MESSAGES);
+  endtask
+
+  // Traffic
+
+  function automatic int pick_type();
+    return int'(types[$urandom_range(types.size() - 1, 0)]);
+  endfunction
+
+  // A message of a type in use, long enough for its template unless short is set
+  function automatic byte_queue_t typed_message(int min_length, int max_length, logic short_allowed);
+    int message_type;
+    int low;
+    message_type = pick_type();
+    low = min_length;
+    if (!short_allowed && int'(type_reach[message_type]) > low) begin
+      low = int'(type_reach[message_type]);
+    end
+    if (low > max_length) begin
+      low = max_length;
+    end
+    return message($urandom_range(max_length, low), type_byte(message_type));
+  endfunction
+
+  // A whole payload of count messages behind the feed's session header
+  task automatic queue_payload(int feed, int count, int min_length, int max_length,
+                               int short_percent = 0);
+    byte_queue_t bytes;
+    byte_queue_t one;
+    bytes = random_bytes(int'(model.feed_header_bytes[feed]));
+    for (int i = 0; i < count; i++) begin
+      one = typed_message(min_length, max_length, $urandom_range(99, 0) < short_percent);
+      bytes = {bytes, one};
+    end
+    append_payload(source.queue, bytes, feed);
+  endtask
+
+  function automatic int pick_feed();
+    return int'(feeds[$urandom_range(feeds.size() - 1, 0)]);
+  endfunction
+
+  // Waits until every queued beat is taken and every owed record has left
+  task automatic drain(int limit = 4000);
+    int unsigned start;
+    start = cycle;
+    while (!source.idle() || model.total_pending() > 0) begin
+      @(negedge clk_core);
+      if (cycle - start > limit) begin
+        for (int n = 0; n < 8; n++) begin
+          if (model.pending(n) > 0) begin
+            fail($sformatf("lane %0d still owes %0d records (credits %0d)", n, model.pending(n),
+                           book.credits[n]));
+          end
+        end
+        if (!source.idle()) begin
+          fail($sformatf("%0d beats were never taken", source.backlog()));
+        end
+        return;
+      end
+    end
+    wait_cycles(16);
+  endtask
+
+  // Feeds and templates used by most runs
+  task automatic standard_setup(int feed_count, int protocols, int header_max, int type_count,
+                                int reach_max);
+    feeds.delete();
+    types.delete();
+    for (int f = 0; f < feed_count; f++) begin
+      feeds.push_back(f);
+      set_feed(f, 1'b1, f % protocols, $urandom_range(header_max, 0));
+    end
+    for (int t = 0; t < type_count; t++) begin
+      types.push_back(t * 7 % 64);
+      type_reach[t * 7 % 64] = $urandom_range(reach_max, 8);
+    end
+    load_templates(protocols);
+  endtask
+
+  task automatic all_credits(int mode);
+    for (int n = 0; n < 8; n++) begin
+      book.mode[n] = credit_mode_t'(mode);
+      book.percent[n] = 70;
+    end
+  endtask
+
+  // Runs
+
+  // Sustained peak: back-to-back 8-byte messages, two per beat
+  task automatic run_workload();
+    logic stop;
+    real start_ns;
+    int unsigned length;
+
+    watchdog_cycles = 12000;
+    standard_setup(4, 2, 0, 8, 8);
+    all_credits(CREDIT_STEADY);
+    length = 2000;
+    stop = 1'b0;
+    fork
+      while (!stop) begin
+        if (source.backlog() < 64) begin
+          queue_payload(pick_feed(), 64, 8, 8);
+        end
+        @(negedge clk_core);
+      end
+      begin
+        wait_cycles(400);
+        wait_lane_q_cycle_end();
+        window_first = cycle + 1;
+        window_last = window_first + length - 1;
+        window_beats = 0;
+        window_records = 0;
+        window_open = 1'b1;
+        start_ns = $realtime + period_ns / 2.0;
+        while (cycle <= window_last) begin
+          @(negedge clk_core);
+        end
+        window_open = 1'b0;
+        stop = 1'b1;
+      end
+    join
+    $display("FIGURE beats_per_kcycle %0.1f", 1000.0 * window_beats / length);
+    $display("FIGURE messages_per_kcycle %0.1f", 1000.0 * window_records / length);
+    $display("FIGURE window_start_ns %0.1f", start_ns);
+    $display("FIGURE window_end_ns %0.1f", start_ns + length * period_ns);
+    drain();
+    check_counters();
+  endtask
+
+  // Light load: one single-beat message at a time, at every phase of lane_q
+  task automatic run_latency();
+    byte_queue_t bytes;
+    byte_queue_t one;
+    int feed;
+    int header;
+
+    watchdog_cycles = 8000;
+    standard_setup(4, 4, 4, 8, 8);
+    all_credits(CREDIT_STEADY);
+    wait_cycles(40);
+    latency_max = 0;
+    latency_count = 0;
+    for (int i = 0; i < 96; i++) begin
+      feed = pick_feed();
+      header = int'(model.feed_header_bytes[feed]);
+      bytes = random_bytes(header);
+      one = typed_message(8, 16 - header, 1'b0);
+      bytes = {bytes, one};
+      append_payload(source.queue, bytes, feed);
+      wait_cycles(27 + i % 9);
+    end
+    drain();
+    if (latency_count != 96) begin
+      fail($sformatf("latency measured on %0d records, expected 96", latency_count));
+    end
+    $display("FIGURE latency_max_cycles %0d", latency_max);
+    check_counters();
+  endtask
+
+  // Mixed lengths, feeds and headers with gaps on both sides
+  task automatic run_mixed();
+    watchdog_cycles = 16000;
+    axi.response_delay_max = 3;
+    standard_setup(6, 4, 63, 12, 40);
+    all_credits(CREDIT_RANDOM);
+    source.gap_percent = 20;
+    source.noise_when_idle = 1'b1;
+    for (int i = 0; i < 220; i++) begin
+      queue_payload(pick_feed(), (model.feed_header_bytes[feeds[0]] > 0 && i % 37 == 0) ? 0 : $urandom_range(8, 1),
+                    8, 64, 10);
+      while (source.backlog() > 32) begin
+        @(negedge clk_core);
+      end
+    end
+    drain(6000);
+    check_counters();
+  endtask
+
+  // Framing errors, disabled feeds, and the register map
+  task automatic run_framing();
+    watchdog_cycles = 16000;
+    check_register_map();
+    standard_setup(4, 2, 20, 8, 24);
+    set_feed(5, 1'b0, 1, 3);
+    all_credits(CREDIT_STEADY);
+    source.gap_percent = 5;
+    for (int i = 0; i < 160; i++) begin
+      queue_broken_payload(i % 10);
+      while (source.backlog() > 32) begin
+        @(negedge clk_core);
+      end
+    end
+    drain(6000);
+    check_counters();
+  endtask
+
+  // One payload, broken in the way kind selects
+  task automatic queue_broken_payload(int kind);
+    beat_t beats[$];
+    beat_t stray;
+    byte_queue_t bytes;
+    byte_queue_t one;
+    int feed;
+    int cut;
+    int count;
+
+    feed = pick_feed();
+    bytes = random_bytes(int'(model.feed_header_bytes[feed]));
+    count = $urandom_range(5, 1);
+    for (int i = 0; i < count; i++) begin
+      one = typed_message(8, 64, 1'b0);
+      if (kind == 1 && i == count - 1) begin
+        // length field outside 8 to 64
+        cut = ($urandom_range(1, 0) == 0) ? $urandom_range(7, 0) : $urandom_range(65535, 65);
+        one[0] = 8'(cut >> 8);
+        one[1] = 8'(cut);
+        one = {one, random_bytes($urandom_range(40, 0))};
+      end
+      bytes = {bytes, one};
+    end
+
+    case (kind)
+      // truncated inside the last message, perhaps inside its length field
+      2, 3: begin
+        cut = $urandom_range(one.size() - 1, 1);
+        bytes = bytes[0:bytes.size() - 1 - cut];
+      end
+      // the payload is only its session header
+      4: begin
+        if (model.feed_header_bytes[feed] > 0) begin
+          bytes = random_bytes(int'(model.feed_header_bytes[feed]));
+        end
+      end
+      // disabled feed
+      5: begin
+        feed = 5;
+      end
+      default: begin
+      end
+    endcase
+    append_payload(beats, bytes, feed);
+
+    case (kind)
+      // no eop: the next sop arrives while the payload is open
+      6: begin
+        beats[$].eop = 1'b0;
+        for (int j = int'(beats[$].bytes); j < 16; j++) begin
+          beats[$].data[8 * j +: 8] = 8'($urandom);
+        end
+        beats[$].bytes = 5'd16;
+      end
+      // feed changes in mid-payload
+      7: begin
+        if (beats.size() > 1) begin
+          beats[$urandom_range(beats.size() - 1, 1)].feed = 4'(feed ^ ($urandom_range(15, 1)));
+        end
+      end
+      // a beat without sop after the payload
+      8: begin
+        stray.data = {$urandom, $urandom, $urandom, $urandom};
+        stray.eop = 1'($urandom);
+        stray.bytes = stray.eop ? 5'($urandom_range(16, 1)) : 5'd16;
+        stray.feed = 4'(pick_feed());
+        stray.sop = 1'b0;
+        beats.push_back(stray);
+      end
+      default: begin
+      end
+    endcase
+    for (int j = 0; j < beats.size(); j++) begin
+      source.queue.push_back(beats[j]);
+    end
+  endtask
+
+  // Register map: values, strobes, SLVERR cases and channel order
+  task automatic check_register_map();
+    int unsigned read_done;
+    int unsigned write_done;
+    logic [1:0] read_response;
+    logic [31:0] data;
+    logic [15:0] unmapped [8];
+
+    reg_check(ADDRESS_ID);
+    reg_check(ADDRESS_STATUS);
+    reg_check(ADDRESS_TEMPLATE_WRITE);
+    reg_write(ADDRESS_ID, 32'h1234_5678);
+    reg_write(ADDRESS_STATUS, 32'h1);
+    reg_write(ADDRESS_LANE_COUNT + 16'h0024, 32'h1);
+    reg_write(ADDRESS_FEED_ERRORS + 16'h0008, 32'h1);
+    reg_write(ADDRESS_FEED_DROPS, 32'h1);
+    reg_write(ADDRESS_BEATS, 32'h1);
+    reg_write(ADDRESS_MESSAGES, 32'h1);
+    unmapped = '{16'h0008, 16'h0140, 16'h0214, 16'h0300, 16'h1080, 16'h2088, 16'h3000, 16'hFFFC};
+    for (int i = 0; i < 8; i++) begin
+      reg_check(unmapped[i]);
+      reg_write(unmapped[i], 32'hFFFF_FFFF);
+    end
+
+    // strobes on RW registers
+    reg_write(ADDRESS_FEED_CONFIG + 16'h0024, 32'hFFFF_FFFF);
+    reg_check(ADDRESS_FEED_CONFIG + 16'h0024);
+    reg_write(ADDRESS_FEED_CONFIG + 16'h0024, 32'h0000_0000, 4'b0010);
+    reg_check(ADDRESS_FEED_CONFIG + 16'h0024);
+    reg_write(ADDRESS_FEED_CONFIG + 16'h0024, 32'h0000_0000, 4'b0001);
+    reg_check(ADDRESS_FEED_CONFIG + 16'h0024);
+    reg_write(ADDRESS_FEED_CONFIG + 16'h0024, 32'hFFFF_FFFF, 4'b0000);
+    reg_check(ADDRESS_FEED_CONFIG + 16'h0026);
+    reg_write(ADDRESS_FEED_CONFIG + 16'h0027, 32'h0000_0131, 4'b0011);
+    reg_check(ADDRESS_FEED_CONFIG + 16'h0024);
+    for (int i = 0; i < 4; i++) begin
+      reg_write(ADDRESS_TEMPLATE_DATA + 16'(4 * i), {$urandom});
+      reg_write(ADDRESS_TEMPLATE_DATA + 16'(4 * i), {$urandom}, 4'($urandom));
+      reg_check(ADDRESS_TEMPLATE_DATA + 16'(4 * i));
+    end
+    reg_write(ADDRESS_TEMPLATE_WRITE, 32'h0000_00FF, 4'b1110);
+
+    // AW ahead of W, W ahead of AW, and responses held back
+    axi.response_delay_max = 4;
+    reg_write(ADDRESS_FEED_CONFIG + 16'h0028, 32'h0000_2A21, 4'hF, 0, 3);
+    reg_check(ADDRESS_FEED_CONFIG + 16'h0028);
+    reg_write(ADDRESS_FEED_CONFIG + 16'h0028, 32'h0000_1511, 4'hF, 3, 0);
+    reg_check(ADDRESS_FEED_CONFIG + 16'h0028);
+    reg_check(ADDRESS_FEED_CONFIG + 16'h0028, 2);
+
+    // a write and a read waiting together: the write goes first
+    fork
+      reg_write(ADDRESS_FEED_CONFIG + 16'h002C, 32'h0000_3F30);
+      begin
+        axi.read(ADDRESS_FEED_CONFIG + 16'h002C, data, read_response);
+      end
+    join
+    if (read_response !== RESP_OKAY || data !== 32'h0000_3F30) begin
+      fail($sformatf("read beside a write: %h %b, expected the written 00003f30", data, read_response));
+    end
+
+    // half a write waiting (AW alone, then W alone) does not hold up a read
+    for (int half = 0; half < 2; half++) begin
+      read_done = 0;
+      write_done = 0;
+      fork
+        begin
+          reg_write(ADDRESS_FEED_CONFIG + 16'h002C, 32'h0000_0100 * (half + 1), 4'hF,
+                    half ? 6 : 0, half ? 0 : 6);
+          write_done = cycle;
+        end
+        begin
+          axi.read(ADDRESS_ID, data, read_response);
+          read_done = cycle;
+        end
+      join
+      if (read_response !== RESP_OKAY || data !== ID_VALUE || read_done >= write_done) begin
+        fail($sformatf("read beside half a write: %h %b, done at %0d, write done at %0d", data,
+                       read_response, read_done, write_done));
+      end
+    end
+    axi.response_delay_max = 0;
+
+    // leave the feeds used here disabled
+    for (int f = 9; f < 12; f++) begin
+      set_feed(f, 1'b0, 0, 0);
+    end
+    reg_check(ADDRESS_FEED_CONFIG + 16'h0024);
+  endtask
+
+  // Credit starvation on one lane, then rst_core_n, then traffic again
+  task automatic run_starve();
+    logic stop;
+    int unsigned low_cycles;
+    int unsigned starve_start;
+    logic [31:0] stalls;
+
+    watchdog_cycles = 14000;
+    standard_setup(4, 2, 8, 8, 24);
+    all_credits(CREDIT_STEADY);
+    book.mode[3] = CREDIT_HOLD;
+    starve_start = cycle;
+    stop = 1'b0;
+    fork
+      while (!stop) begin
+        if (source.backlog() < 48) begin
+          queue_payload(pick_feed(), $urandom_range(6, 1), 8, 32);
+        end
+        @(negedge clk_core);
+      end
+      begin
+        // the input backs up once lane 3 holds every slot it has
+        low_cycles = 0;
+        while (low_cycles < 64 && cycle - starve_start < 4000) begin
+          @(negedge clk_core);
+          low_cycles = (in_ready === 1'b0) ? low_cycles + 1 : 0;
+        end
+        if (low_cycles < 64) begin
+          fail("in_ready never fell while lane 3 had no credits");
+        end
+        axi.read(ADDRESS_LANE_COUNT + 16'h003C, stalls, response_unused);
+        if (stalls == 0 || stalls > (cycle - starve_start) / 4) begin
+          fail($sformatf("lane 3 credit-stall count %0d after %0d lane_q cycles", stalls,
+                         (cycle - starve_start) / 4));
+        end
+        core_reset(24);
+        book.mode[3] = CREDIT_STEADY;
+        wait_cycles(1200);
+        stop = 1'b1;
+      end
+    join
+    drain();
+    check_counters();
+  endtask
+
+  logic [1:0] response_unused;
+
+  // rst_core_n alone for hold cycles, with beats, credits and AXI accesses offered throughout
+  task automatic core_reset(int hold);
+    logic stop;
+    stop = 1'b0;
+    watch_progress = 1'b0;
+    fork
+      offer_accesses(stop);
+      begin
+        wait_cycles($urandom_range(3, 0));
+        rst_core_n = 1'b0;
+        wait_cycles(hold);
+        rst_core_n = 1'b1;
+        mark_release();
+        model.reset_core();
+        check_ports_back(1'b1, 1'b0);
+        wait_cycles(16);
+        stop = 1'b1;
+      end
+    join
+    watch_progress = 1'b1;
+  endtask
+
+  // Back-to-back write and read of feed 15's configuration, which traffic never enables.
+  // Accesses that meet a reset get a looser check: under rst_n they may be lost, and
+  // under rst_cfg_n they may be answered SLVERR or read the cleared value.
+  logic [31:0] offered_value;
+  logic        offered_written;
+  int unsigned offered_after;
+
+  task automatic offer_accesses(ref logic stop);
+    logic [31:0] value;
+    logic [31:0] data;
+    logic [1:0] write_response;
+    logic [1:0] read_response;
+    int unsigned power_before;
+    int unsigned config_before;
+    logic clean;
+    offered_written = 1'b0;
+    offered_after = 0;
+    while (!stop) begin
+      value = feed_word(1'b0, $urandom_range(3, 0), $urandom_range(63, 0));
+      power_before = power_falls;
+      config_before = config_falls;
+      fork
+        axi.write(ADDRESS_FEED_CONFIG + 16'h003C, value, 4'hF, write_response);
+        axi.read(ADDRESS_FEED_CONFIG + 16'h003C, data, read_response);
+      join
+      clean = power_falls == power_before && config_falls == config_before &&
+              rst_cfg_n && cycle > config_rise_cycle + 12;
+      if (write_response == RESP_OKAY) begin
+        offered_value = value;
+        offered_written = 1'b1;
+      end
+      if (clean && (write_response !== RESP_OKAY || read_response !== RESP_OKAY || data !== value)) begin
+        fail($sformatf("access beside a reset: write %b, read %h %b, expected %h", write_response,
+                       data, read_response, value));
+      end
+      if (!clean && power_falls == power_before && !(write_response inside {RESP_OKAY, RESP_SLVERR})) begin
+        fail($sformatf("write beside rst_cfg_n answered %b", write_response));
+      end
+      if (read_response == RESP_SLVERR && data !== 32'd0) begin
+        fail($sformatf("SLVERR read with data %h", data));
+      end
+      if (clean && last_aw_edge > reset_release_edge) begin
+        offered_after++;
+      end
+    end
+    if (offered_written) begin
+      model.set_feed(15, offered_value[0], offered_value[5:4], offered_value[13:8]);
+    end
+  endtask
+
+  // Every port offered a transfer must take one within 16 cycles of a reset's release
+  int unsigned first_in_after;
+  int unsigned first_aw_after;
+
+  task automatic mark_release();
+    reset_release_edge = cycle + 1;
+    first_in_after = 0;
+    first_aw_after = 0;
+  endtask
+
+  task automatic check_ports_back(logic ingest, logic registers);
+    while (cycle < reset_release_edge + 24) begin
+      @(negedge clk_core);
+    end
+    if (ingest && (first_in_after == 0 || first_in_after > reset_release_edge + 16)) begin
+      fail($sformatf("in_ took its first beat %0d cycles after the reset's release",
+                     first_in_after - reset_release_edge));
+    end
+    if (registers && (first_aw_after == 0 || first_aw_after > reset_release_edge + 16)) begin
+      fail($sformatf("AXI took its first write %0d cycles after the reset's release",
+                     first_aw_after - reset_release_edge));
+    end
+  endtask
+
+  // Traffic of the feeds in use, or of one disabled feed while configuration is unsettled
+  int feed_override;
+
+  task automatic produce(ref logic stop, input int backlog, input int max_messages,
+                         input int max_length);
+    while (!stop) begin
+      if (source.backlog() < backlog) begin
+        if (feed_override >= 0) begin
+          append_payload(source.queue, random_bytes($urandom_range(48, 1)), feed_override);
+        end else begin
+          queue_payload(pick_feed(), $urandom_range(max_messages, 1), 8, max_length);
+        end
+      end
+      @(negedge clk_core);
+    end
+  endtask
+
+  // Keeps the offered beat and drops the rest of the backlog
+  task automatic cut_backlog();
+    while (source.queue.size() > 1) begin
+      void'(source.queue.pop_back());
+    end
+  endtask
+
+  // Template loads in mid-traffic
+  task automatic run_template();
+    logic stop;
+    logic [7:0] key;
+    watchdog_cycles = 14000;
+    standard_setup(4, 2, 8, 8, 24);
+    all_credits(CREDIT_STEADY);
+    source.gap_percent = 10;
+    stop = 1'b0;
+    fork
+      while (!stop) begin
+        if (source.backlog() < 48) begin
+          queue_payload(pick_feed(), $urandom_range(8, 1), 8, 32);
+        end
+        @(negedge clk_core);
+      end
+      begin
+        for (int i = 0; i < 16; i++) begin
+          wait_cycles($urandom_range(160, 40));
+          do begin
+            key = {2'($urandom_range(1, 0)), 6'(pick_type())};
+            @(negedge clk_core);
+          end while (!key_settled(key));
+          load_template(key, random_template(type_reach[key[5:0]]));
+        end
+        reg_check(ADDRESS_STATUS);
+        stop = 1'b1;
+      end
+    join
+    drain();
+    check_counters();
+  endtask
+
+  // No record of this key may still carry either of two templates
+  function automatic logic key_settled(logic [7:0] key);
+    for (int n = 0; n < 8; n++) begin
+      for (int i = 0; i < model.expected[n].size(); i++) begin
+        if (model.expected[n][i].key == key && model.expected[n][i].has_alternate) begin
+          return 1'b0;
+        end
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  task automatic run_reset_core();
+    logic stop;
+    watchdog_cycles = 12000;
+    standard_setup(4, 2, 8, 8, 24);
+    all_credits(CREDIT_STEADY);
+    stop = 1'b0;
+    fork
+      while (!stop) begin
+        if (source.backlog() < 48) begin
+          queue_payload(pick_feed(), $urandom_range(6, 1), 8, 40);
+        end
+        @(negedge clk_core);
+      end
+      begin
+        wait_cycles(300);
+        core_reset(20);
+        wait_cycles(400);
+        core_reset(33);
+        wait_cycles(400);
+        stop = 1'b1;
+      end
+    join
+    drain();
+    check_counters();
+  endtask
+
+
+  // rst_n in mid-traffic
+  task automatic run_reset_n();
+    logic stop;
+    logic accesses_done;
+    int unsigned records_before [8];
+    watchdog_cycles = 14000;
+    standard_setup(4, 2, 8, 8, 24);
+    all_credits(CREDIT_STEADY);
+    stop = 1'b0;
+    accesses_done = 1'b0;
+    fork
+      produce(stop, 48, 6, 40);
+      offer_accesses(accesses_done);
+      begin
+        wait_cycles(300);
+
+        // every port offered a transfer through assertion and release; rst_n
+        // falls while clk_phase is high, which must drop at once
+        watch_progress = 1'b0;
+        feed_override = 15;
+        do begin
+          @(negedge clk_core);
+        end while (!(phase_known && phase == 2'd0));
+        rst_n = 1'b0;
+        cut_backlog();
+        book.rec_credit = 8'hFF;
+        for (int n = 0; n < 8; n++) begin
+          book.mode[n] = CREDIT_HOLD;
+          book.grants[n] = 3;
+        end
+        wait_cycles(20);
+        rst_n = 1'b1;
+        mark_release();
+        model.reset_power();
+        wait_lock();
+        check_ports_back(1'b1, 1'b1);
+        accesses_done = 1'b1;
+        wait_cycles(40);
+
+        // the configuration is cleared but for the writes taken after the release,
+        // and the templates are unknown
+        reg_check(ADDRESS_FEED_CONFIG);
+        reg_check(ADDRESS_TEMPLATE_DATA);
+        reg_check(ADDRESS_FEED_CONFIG + 16'h003C);
+        for (int f = 0; f < feeds.size(); f++) begin
+          set_feed(feeds[f], 1'b1, f % 2, $urandom_range(8, 0));
+        end
+        load_templates(2);
+        feed_override = -1;
+        watch_progress = 1'b1;
+
+        // three credits counted per lane, none of those offered in reset
+        for (int n = 0; n < 8; n++) begin
+          records_before[n] = book.records[n];
+        end
+        wait_cycles(600);
+        for (int n = 0; n < 8; n++) begin
+          if (model.pending(n) > 0 && book.credits[n] != 0) begin
+            fail($sformatf("lane %0d holds %0d credits with records owed", n, book.credits[n]));
+          end
+          if (book.records[n] - records_before[n] > 3) begin
+            fail($sformatf("lane %0d sent %0d records on 3 credits", n, book.records[n] - records_before[n]));
+          end
+        end
+        all_credits(CREDIT_STEADY);
+        wait_cycles(400);
+        stop = 1'b1;
+      end
+    join
+    drain();
+    check_counters();
+  endtask
+
+  // rst_cfg_n in mid-traffic: ingest goes on, the configuration is cleared
+  task automatic run_reset_cfg();
+    logic stop;
+    logic accesses_done;
+    int unsigned beats_before;
+    watchdog_cycles = 14000;
+    standard_setup(4, 2, 8, 8, 24);
+    all_credits(CREDIT_STEADY);
+    stop = 1'b0;
+    accesses_done = 1'b0;
+    fork
+      produce(stop, 48, 6, 40);
+      offer_accesses(accesses_done);
+      begin
+        wait_cycles(300);
+
+        // payloads of a disabled feed only, so no framing depends on when the clear lands
+        feed_override = 15;
+        while (source.backlog() > 0 && source.queue[0].feed != 4'd15) begin
+          @(negedge clk_core);
+        end
+        wait_cycles(40);
+        beats_before = beats_seen;
+        rst_cfg_n = 1'b0;
+        model.reset_cfg();
+        wait_cycles(20);
+        rst_cfg_n = 1'b1;
+        mark_release();
+        check_ports_back(1'b1, 1'b1);
+        if (beats_seen - beats_before < 30) begin
+          fail($sformatf("only %0d beats taken around rst_cfg_n", beats_seen - beats_before));
+        end
+        accesses_done = 1'b1;
+        wait_cycles(40);
+        if (offered_after == 0) begin
+          fail("no write was taken after rst_cfg_n");
+        end
+
+        // configuration and staging cleared, templates kept
+        for (int f = 0; f < 4; f++) begin
+          reg_check(ADDRESS_FEED_CONFIG + 16'(4 * f));
+          reg_check(ADDRESS_TEMPLATE_DATA + 16'(4 * f));
+        end
+        reg_check(ADDRESS_FEED_CONFIG + 16'h003C);
+        for (int f = 0; f < feeds.size(); f++) begin
+          set_feed(feeds[f], 1'b1, f % 2, $urandom_range(8, 0));
+        end
+        feed_override = -1;
+        wait_cycles(500);
+        stop = 1'b1;
+      end
+    join
+    drain();
+    check_counters();
+  endtask
+
+  // A truncated message on lane 2 while lane 4 has no credits, then a credit
+  // arriving in the edge a record leaves
+  task automatic run_order();
+    byte_queue_t bytes;
+    byte_queue_t one;
+    int unsigned records_before;
+    int unsigned both_before;
+    int unsigned start;
+    watchdog_cycles = 12000;
+    standard_setup(2, 2, 0, 8, 24);
+    all_credits(CREDIT_STEADY);
+    book.mode[4] = CREDIT_HOLD;
+    wait_cycles(8);
+
+    // message 9 of the rotation goes to lane 2
+    for (int round = 0; round < 2; round++) begin
+      queue_payload(feeds[0], 9, 8, 40);
+      bytes.delete();
+      one = typed_message(20, 40, 1'b0);
+      bytes = one[0:one.size() - 1 - $urandom_range(one.size() - 3, 1)];
+      append_payload(source.queue, bytes, feeds[1]);
+      queue_payload(feeds[0], 6, 8, 40);
+      while (!source.idle()) begin
+        @(negedge clk_core);
+      end
+      wait_cycles(100);
+      if (model.pending(2) != 0) begin
+        fail($sformatf("lane 2 still owes %0d records beside a starved lane 4", model.pending(2)));
+      end
+    end
+    book.mode[4] = CREDIT_STEADY;
+    drain();
+
+    // lane 6: one credit, then one more in the edge its first record leaves
+    book.mode[6] = CREDIT_HOLD;
+    while (book.credits[6] > 0) begin
+      queue_payload(feeds[0], 8, 8, 16);
+      wait_cycles(40);
+    end
+    for (int i = 0; i < 4; i++) begin
+      queue_payload(feeds[0], 8, 8, 16);
+    end
+    while (!source.idle()) begin
+      @(negedge clk_core);
+    end
+    wait_cycles(60);
+    records_before = book.records[6];
+    both_before = book.both[6];
+    wait_lane_q_cycle_end();
+    book.grants[6] = 2;
+    start = cycle;
+    while (book.records[6] == records_before && cycle < start + 40) begin
+      @(negedge clk_core);
+    end
+    wait_cycles(4);
+    if (book.records[6] - records_before != 2 || book.both[6] - both_before != 1) begin
+      fail($sformatf("lane 6: %0d records in two lane_q cycles after a credit beside a leaving record",
+                     book.records[6] - records_before));
+    end
+    wait_cycles(40);
+    if (book.records[6] - records_before != 2) begin
+      fail($sformatf("lane 6 sent %0d records on two credits", book.records[6] - records_before));
+    end
+    book.mode[6] = CREDIT_STEADY;
+    drain();
+    check_counters();
+  endtask
+
+  // Short messages in slots that held long ones
+  task automatic run_short();
+    logic [127:0] data;
+    byte_queue_t bytes;
+    byte_queue_t one;
+    watchdog_cycles = 10000;
+    feeds.delete();
+    feeds.push_back(3);
+    set_feed(3, 1'b1, 2, 0);
+    types.delete();
+    types.push_back(9);
+    types.push_back(33);
+    type_reach[9] = 64;
+    type_reach[33] = 64;
+    load_template({2'd2, 6'd9}, random_template(64));
+
+    // fields that end exactly at 8 bytes, just past it, and far past it
+    data = {descriptor(0, 2, 1'b0, 1'b0, 1'b1), descriptor(20, 8, 1'b1, 1'b0, 1'b1),
+            descriptor(5, 4, 1'b0, 1'b1, 1'b1), descriptor(4, 4, 1'b1, 1'b0, 1'b1)};
+    load_template({2'd2, 6'd33}, data);
+    all_credits(CREDIT_STEADY);
+
+    for (int round = 0; round < 6; round++) begin
+      // every slot of every lane gets a long message, then a short one
+      bytes.delete();
+      for (int i = 0; i < 16; i++) begin
+        one = message(64, type_byte(9));
+        bytes = {bytes, one};
+      end
+      for (int i = 0; i < 16; i++) begin
+        one = message((round < 2) ? 8 : $urandom_range(24, 8), type_byte(33));
+        bytes = {bytes, one};
+      end
+      append_payload(source.queue, bytes, 3);
+      drain();
+      if (round == 3) begin
+        load_template({2'd2, 6'd33}, random_template(64));
+      end
+    end
+    check_counters();
+  endtask
+
+  initial begin
+    response_unused = '0;
+    offered_value = '0;
+    offered_written = 1'b0;
+    offered_after = 0;
+    feed_override = -1;
+  end
+
+  task automatic run_test();
+    case (test_name)
+      "workload": run_workload();
+      "latency": run_latency();
+      "mixed": run_mixed();
+      "framing": run_framing();
+      "starve": run_starve();
+      "template": run_template();
+      "reset_core": run_reset_core();
+      "reset_n": run_reset_n();
+      "reset_cfg": run_reset_cfg();
+      "order": run_order();
+      "short": run_short();
+      default: fail($sformatf("no test named %s", test_name));
+    endcase
+  endtask
+
+  initial begin
+    int unsigned seed;
+    errors = 0;
+    cycle = 0;
+    phase = 2'd0;
+    phase_known = 1'b0;
+    clk_phase_seen = 1'b0;
+    scan_clk = 1'b0;
+    scan_mode = 1'b0;
+    scan_en = 1'b0;
+    scan_in = '0;
+    rst_n = 1'b0;
+    rst_core_n = 1'b0;
+    rst_cfg_n = 1'b0;
+    records_seen = 0;
+    beats_seen = 0;
+    check_phase = 1'b1;
+    watch_progress = 1'b1;
+    stall_cycles = 0;
+    latency_max = 0;
+    latency_count = 0;
+    checking_resets = 1'b0;
+    core_edges_since_fall = 0;
+    core_edges_since_rise = 1000;
+    h_edges_since_fall = 0;
+    h_edges_since_rise = 1000;
+    q_edges_since_fall = 0;
+    power_edges_since_rise = 0;
+    power_falls = 0;
+    config_falls = 0;
+    config_rise_cycle = 0;
+    reset_release_edge = 0;
+    last_aw_edge = 0;
+    first_in_after = 0;
+    first_aw_after = 0;
+    window_open = 1'b0;
+    window_first = 0;
+    window_last = 0;
+    window_beats = 0;
+    window_records = 0;
+    beat_edges.delete();
+    for (int n = 0; n < 8; n++) begin
+      showing[n] = 1'b0;
+      first_seen[n] = 0;
+      shown[n] = '0;
+    end
+    for (int t = 0; t < 64; t++) begin
+      type_reach[t] = 8;
+    end
+    watchdog_cycles = 20000;
+    model = new();
+    if ($value$plusargs("seed=%d", seed)) begin
+      void'($urandom(seed));
+    end
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+
+    power_up();
+    checking_resets = 1'b1;
+    run_test();
+    finish_run();
+  end
+
+  task automatic finish_run();
+    int unsigned framing_errors;
+    int unsigned drops;
+    int unsigned bad_records;
+    drain();
+    if (book.failures > 0) begin
+      errors += book.failures;
+    end
+    framing_errors = 0;
+    drops = 0;
+    bad_records = 0;
+    for (int f = 0; f < 16; f++) begin
+      framing_errors += model.feed_errors[f];
+      drops += model.feed_drops[f];
+    end
+    for (int n = 0; n < 8; n++) begin
+      bad_records += model.lane_bad_records[n];
+    end
+    $display("test %s: %0d beats, %0d records (%0d bad), %0d framing errors, %0d dropped payloads, %0d cycles, %0d errors",
+             test_name, beats_seen, records_seen, bad_records, framing_errors, drops, cycle, errors);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %0d errors in test %s", errors, test_name);
+    end
+    $finish;
+  endtask
+
+endmodule
