@@ -24,6 +24,7 @@
     "rtl/mdp_lane.sv",
     "rtl/mdp_lane_divider.sv",
     "rtl/mdp_next_start.sv",
+    "rtl/mdp_reset_align.sv",
     "rtl/mdp_reset_delay.sv",
     "rtl/mdp_reset_sync.sv",
     "rtl/mdp_slot_grant.sv",
@@ -78,6 +79,7 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
+      "+test=peak",
       "+test=latency",
       "+test=mixed",
       "+test=framing",

@@ -68,6 +68,7 @@
       "rtl/mdp_ingest.sv",
       "rtl/mdp_lane_divider.sv",
       "rtl/mdp_next_start.sv",
+      "rtl/mdp_reset_align.sv",
       "rtl/mdp_reset_delay.sv",
       "rtl/mdp_reset_sync.sv",
       "rtl/mdp_slot_grant.sv",
@@ -89,6 +90,7 @@
     "instance": "dut.u_lane_0",
     "plusargs": [
       "+test=workload",
+      "+test=peak",
       "+test=latency",
       "+test=mixed",
       "+test=framing",

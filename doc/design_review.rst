@@ -175,7 +175,7 @@ exist yet.
        ``wr_last`` and ``wr_slot`` from its pins as a bypass of the complete flag, so extraction can
        start at the edge the last segment is written. The slot loop table gives the straddling case,
        which closes at A+8.
-     - a peak run over header lengths 0 to 15 measuring beats per cycle (planned), the lane buffer's
+     - ``test=peak`` (header lengths 0 to 15, beats per cycle at each), the lane buffer's
        assertion
    * - T2
      - A lane had one template register but can hold the templates of both slots. With its credits
@@ -183,7 +183,7 @@ exist yet.
        cycle the second extraction cycle could read the other slot's descriptor.
      - serious
      - Two template registers, one per slot, selected by ``tpl_slot``.
-     - ``test=starve`` with the starved lane's two slots holding messages of different keys (planned).
+     - ``test=starve`` with the starved lane's two slots holding messages of different keys.
        ``FIELDS_PER_CYCLE`` = 3 by reasoning only, since 4 is the chosen value
    * - T3
      - No lane_h edge occurs during ``rst_n``, so ``wr_credit`` kept its old value. The framer left
@@ -192,8 +192,8 @@ exist yet.
      - serious
      - The clock generator leaves reset first, every divided domain is reset at its first edges, and
        the clk_core datapath leaves reset 8 clk_core cycles after the clock generator.
-     - ``test=reset_n`` asserted after an odd number of records on one lane, then traffic (planned),
-       four-state reset simulation (planned)
+     - ``test=reset_n`` asserted after an odd number of records on some lanes, then traffic with the
+       record credits held back, four-state reset simulation (planned)
    * - T4
      - After ``rst_core_n`` the lanes restarted at lane 0 with their queues flushed, but the book
        builder shared only ``rst_n`` and could not find the message order again. With a synchronizer
@@ -203,7 +203,8 @@ exist yet.
        lane 0. The block synchronises it once, on clk_core, and registers it into every divided domain,
        so every lane stops at the same lane_q edge and every record launched before that edge is
        delivered.
-     - ``test=reset_core`` checking that every lane stops at one edge (planned)
+     - ``test=reset_core`` checking at peak that every lane launches its last record at the same
+       lane_q edge
    * - T5
      - The south band's cut table left out the configuration and counter bus between ``mdp_axi`` and
        the framer (about 185 wires), which would take the busiest cut to 70% of its tracks.

@@ -191,11 +191,11 @@ book builder never has more than 15 credits outstanding. ``rst_core_n`` keeps th
 The record order across lanes is the rotation 0, 2, 4, 6, 1, 3, 5, 7, so the book builder restores the
 message order by taking one record from each lane in that order.
 
-``rst_core_n`` restarts the rotation, so the book builder takes it too. Inside the block it is
-synchronised once and every lane stops at the same lane_q edge, the stop edge, 4 to 8 clk_core cycles
-after the pin falls. Every record launched before the stop edge is taken at it at the latest, the rest
-are flushed, and no record follows until new traffic has passed through the block after the release,
-at least 15 cycles after the pin rises. The book builder must:
+``rst_core_n`` restarts the rotation, so the book builder takes it too. Every lane stops at the same
+lane_q edge, the stop edge, which is the common rising edge at which the whole datapath enters reset
+("lakeshore-mdp specification", Resets). A record valid before the stop edge stays valid up to it and
+is taken there. No record is launched at the stop edge, the rest are flushed, and no record follows
+until new traffic has passed through the block after the release. The book builder must:
 
 - keep its credit count through ``rst_core_n``, take every record offered and keep returning credits,
   because the lanes' credit counters are cleared only by ``rst_n``
@@ -412,9 +412,13 @@ Lane ports
 ----------
 
 ``mdp_lane`` has one parameter, ``FIELDS_PER_CYCLE`` (default 4, 3 is also supported). Its resets are
-active high and synchronous to their own clocks, except that ``reset_q`` and ``reset_credit`` also
-assert at once under ``rst_n``. ``reset_h`` and ``reset_q`` follow ``reset_core`` through one register
-on their own clock, so they change at the same edges in every lane.
+active high. ``reset_core``, ``reset_h`` and ``reset_q`` all carry the block's datapath reset, a
+clk_core register that changes only at the edge that starts p = 3 (and at once under ``rst_n``). The
+lane's clk_core, lane_h and lane_q logic samples it at the next edge, a common rising edge, so the
+whole lane enters and leaves reset at one edge, the same in every lane. ``reset_credit`` is
+synchronous to lane_q and asserts at once under ``rst_n``. ``rec_valid`` drops at once under
+``rst_n``, but not when ``reset_q`` rises under ``rst_core_n`` alone: a record already valid then
+stays valid until the common edge.
 
 .. list-table::
    :header-rows: 1
@@ -434,17 +438,17 @@ on their own clock, so they change at the same edges in every lane.
      - in
      - 1
      - clk_core
-     - from ``rst_n`` or ``rst_core_n``
+     - datapath reset (``rst_n`` or ``rst_core_n``) for the clk_core logic
    * - ``reset_h``
      - in
      - 1
-     - lane_h
-     - from ``rst_n`` or ``reset_core``
+     - clk_core to lane_h
+     - the same reset for the lane_h logic
    * - ``reset_q``
      - in
      - 1
-     - lane_q
-     - from ``rst_n`` or ``reset_core``, also gates ``rec_valid``
+     - clk_core to lane_q
+     - the same reset for the lane_q logic, except the record credit counter
    * - ``reset_credit``
      - in
      - 1
@@ -580,12 +584,12 @@ Where requests meet
      - the count is unchanged, and the next record may be on the port from that edge
    * - ``rst_core_n`` and the ingest
      - beats accepted from the cycle ``rst_core_n`` falls are discarded. ``in_ready`` is low from the
-       second or third edge after the pin falls until the datapath leaves reset. The open payload is
-       lost without record or count
+       edge before the stop edge until the datapath runs again. The open payload is lost without
+       record or count
    * - ``rst_core_n`` and a record on the port
-     - every lane stops at the same lane_q edge. A record launched before it stays valid for its
-       lane_q cycle and is taken, and the lane spends its credit. Records still queued are flushed,
-       credits arriving meanwhile are counted
+     - every lane stops at the stop edge. A record valid before it stays valid up to it and is taken
+       there, and the lane spends its credit. No record is launched at the stop edge, records still
+       queued are flushed, and credits arriving meanwhile are counted
    * - ``rst_core_n`` and a counter read
      - the read returns the value before the clear, or a count since the clear
    * - ``rst_cfg_n`` and an AXI access

@@ -141,9 +141,11 @@ Everything before the lanes runs on clk_core, one beat per cycle.
    * - ``mdp_clock_gen``, ``mdp_lane_divider`` x8
      - clk_core
      - phase counter, clk_h, ``clk_phase``, one divider per lane, scan bypass muxes
-   * - ``mdp_reset_sync``
-     - each domain
-     - ``rst_n`` in every domain, ``rst_cfg_n`` on clk_h, ``rst_core_n`` once on clk_core
+   * - ``mdp_reset_sync``, ``mdp_reset_delay``, ``mdp_reset_align``
+     - clk_core, clk_h, lane_q
+     - synchronizers (``rst_n`` on clk_core, clk_h and each lane_q, ``rst_cfg_n`` on clk_h,
+       ``rst_core_n`` on clk_core), the datapath reset's hold after ``rst_n`` and its alignment to
+       p = 3
    * - ``mdp_lane`` x8
      - clk_core, lane_h, lane_q
      - double buffer (clk_core), two template registers and extraction (lane_h), record queue and
@@ -428,14 +430,14 @@ Modes
 
 Capture uses the functional clocks (``func`` with ``scan_en`` low). There are 36 scan chains, four per
 lane (chains 4N to 4N+3) and four for the top's own flops (32 to 35). Divider, phase and
-synchronizer flops, and the registers that carry the datapath reset into the divided domains, are kept
-out of the chains.
+synchronizer flops, and the hold and alignment registers of the datapath reset, are kept out of the
+chains.
 
 While ``scan_mode`` is high, the phase counter and every divider are held at p = 3, so every divided
-clock is low behind its bypass mux, and the reset synchronizers hold their outputs released. When
-``scan_mode`` rises, a divided clock that was high falls, which no rising-edge flop sees. When
-``scan_mode`` falls (with ``scan_clk`` low), each mux switches from a low ``scan_clk`` to a low divided
-clock, so no clock rises in the switch. The first clk_core edge after it is the common rising edge of
+clock is low behind its bypass mux, and the reset synchronizers and the datapath reset hold their
+outputs released. When ``scan_mode`` rises, a divided clock that was high falls, which no rising-edge
+flop sees. When ``scan_mode`` falls (with ``scan_clk`` low), each mux switches from a low
+``scan_clk`` to a low divided clock, so no clock rises in the switch. The first clk_core edge after it is the common rising edge of
 all divided clocks. Capture pulses come in multiples of four clk_core cycles, so the dividers are back
 at p = 3 when shifting resumes. The divider phase simulation checks this after reset and after a scan
 shift.
@@ -444,23 +446,112 @@ Resets
 ------
 
 There are three reset pins, all active low. The logic behind them uses synchronous reset, because
-ASAP7's scan flops have no asynchronous reset, and each pin reaches it through ``mdp_reset_sync``:
+ASAP7's scan flops have no asynchronous reset.
 
-- ``rst_n`` is synchronised in every domain. It asserts at once (asynchronously) and releases
-  synchronously.
-- ``rst_cfg_n`` is synchronised on clk_h.
-- ``rst_core_n`` is synchronised once, on clk_core, into the reset of the clk_core datapath, which
-  ``rst_n`` also asserts. That reset is registered into every divided domain by one register on the
-  domain's own clock (one beside each lane divider and one for clk_h). The lane_h and lane_q resets of
-  all lanes therefore assert and release at the same edges, the first edge of their own clock after
-  the clk_core reset changes.
+- ``rst_core_n`` resets the datapath, which spans four clock domains: every clk_core register outside
+  the clock generator, the template stores' clk_core and clk_h sides, and the clk_core, lane_h and
+  lane_q logic of every lane. One datapath reset serves all of them, so they enter and leave reset
+  together at one common rising edge of the divided clocks.
+- ``rst_cfg_n`` resets the configuration on clk_h.
+- ``rst_n`` resets everything, including the clock generator, the dividers, the AXI handshake and
+  the lanes' record credit counters. It asserts every reset at once (asynchronously) and releases
+  them in a fixed order.
 
-For ``rst_core_n`` and ``rst_cfg_n`` the synchronizer's early copy asserts two or three edges of its
-clock after the pin falls, and the reset one edge later. Both release two or three edges after the pin
-rises. The third edge is taken when the pin changes close to an edge and the first stage resolves
-late. Ready outputs are gated with the early copy, so a port stops accepting a cycle before the logic
-behind it enters reset. Each reset pin must be held low for at least 16 clk_core cycles, which lets
-the slowest domain (lane_q) enter reset before any domain leaves it.
+Each pin must be held low for at least 16 clk_core cycles. A shorter pulse of ``rst_core_n`` can fall
+between two edges at which the datapath reset looks at it, and be missed.
+
+Datapath reset
+~~~~~~~~~~~~~~
+
+``rst_core_n`` passes one two-flop synchronizer on clk_core, whose output changes at the second or
+third clk_core edge after the pin changes. The third is taken when the pin changes close to an edge
+and the first stage resolves late. The datapath reset is a clk_core register that takes the
+synchronizer's output only at the edge that starts p = 3, so it changes at the first such edge after
+the synchronizer's output has changed. The logic of every domain samples it at the next clk_core
+edge, which is a common rising edge of all divided clocks. The wire from that register to every
+datapath flop of the block therefore has one clk_core period (see Clocking).
+
+When ``rst_core_n`` falls:
+
+- ``in_ready`` is low from the edge that starts p = 3, one clk_core cycle before the logic enters
+  reset, so no beat is accepted at an edge where the ingest is in reset.
+- Every domain enters reset at the following common edge, the stop edge, which is the 4th to 8th
+  clk_core edge after the pin falls.
+- A record already valid at ``rec_valid`` stays valid until the stop edge, where the book builder
+  takes it. No lane launches a record at the stop edge, and ``rec_valid`` is low on every lane after
+  it.
+- The record credit counters keep their counts and go on counting.
+
+When ``rst_core_n`` rises, the synchronizer's output falls at the second or third edge, the datapath
+reset falls at the next edge that starts p = 3, and every domain runs from the following common edge,
+the 4th to 8th edge after the pin rises. ``in_ready`` rises at that edge unless the FIFO is full.
+
+Example: ``rst_core_n`` falls during a cycle with p = 0. If the synchronizer takes two edges, its
+output rises at the edge that starts p = 2, the datapath reset at the next one (the third after the
+pin, which starts p = 3) and the stop edge is the fourth. If it takes three, its output rises at the
+edge that starts p = 3 itself, too late for that edge, so the datapath reset waits for the next one
+and the stop edge is the eighth.
+
+Beats accepted from the cycle in which ``rst_core_n`` falls are discarded by the reset. Of the beats
+accepted before, each lane delivers its oldest outstanding records, those launched before the stop
+edge, and the rest are flushed. How many that is depends on timing. A payload cut by the reset is lost
+without a record or a count, so the aggregator resumes at a payload boundary. A beat that continues it
+without ``in_sop`` is a framing error. After the release no record leaves before new traffic has
+passed through the block, at least 16 cycles after the pin rises.
+
+The book builder shares ``rst_core_n``. It keeps its credits, drops the records it holds for
+reordering and starts again at lane 0, where every lane's next record has sequence 0 ("lakeshore-mdp
+interface", Records and credits).
+
+Power-on reset
+~~~~~~~~~~~~~~
+
+``rst_n`` asserts every reset at once. The clock generator holds the phase counter and every divider
+at p = 3, so the divided clocks stop low and ``clk_phase`` is low, and the datapath, AXI,
+configuration and record credit resets assert asynchronously. Every valid and ready output
+(``in_ready``, ``rec_valid``, the AXI ready outputs, ``axi_bvalid`` and ``axi_rvalid``) is low at
+once.
+
+The release runs in a fixed order. With k the clk_core edge after the pin rises at which the clock
+generator's synchronizer releases (the second or third), the parts run from these edges:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - clk_core edge
+     - runs from it
+   * - k + 1
+     - phase counter and dividers, so this is the first common rising edge of the divided clocks, and
+       ``clk_phase`` is high in the cycle after it
+   * - k + 5
+     - AXI slave and configuration, released by their own synchronizer at the second clk_h edge
+   * - k + 9
+     - record credit counters, released at the second lane_q edge, so the first credit counted is the
+       one at the third
+   * - k + 13
+     - datapath, the 15th or 16th edge after the pin
+
+The datapath reset is held 8 clk_core edges longer than the clock generator's and is then released in
+the same aligned way as after ``rst_core_n``. Edge k + 8 itself starts p = 3 but comes too late for
+the register, so the datapath reset falls at k + 12. The hold makes sure the framer never samples a
+``wr_credit`` left from before the reset, which a lane keeps until its first lane_h edge.
+
+Configuration reset
+~~~~~~~~~~~~~~~~~~~
+
+``rst_cfg_n`` passes its own synchronizer on clk_h, whose early copy asserts at the second or third
+clk_h edge after the pin falls and the reset one edge later. Both release at the second or third clk_h
+edge after the pin rises. The AXI ready outputs are gated with the early copy, so they drop a cycle
+before the logic behind them enters reset.
+
+``rst_cfg_n`` does not stop ingest. A payload whose first beat the framer takes before the cleared
+configuration reaches it keeps the configuration it sampled, and later ones are dropped as disabled
+until the feeds are enabled again over AXI. A template write answered with SLVERR because of
+``rst_cfg_n`` may or may not have reached the table, so its key must be written again.
+
+Each reset alone
+~~~~~~~~~~~~~~~~
 
 What each reset alone does:
 
@@ -518,12 +609,12 @@ What the ports show:
      - ``rst_core_n``
      - ``rst_cfg_n``
    * - ``in_ready``
-     - low at once
-     - low from the second or third clk_core edge after the pin falls
+     - low at once, until the datapath runs
+     - low from the edge before the stop edge until the datapath runs
      - unaffected
    * - ``rec_valid``
      - low at once, and the record launched is not taken
-     - a record launched before the stop edge is taken, then low on every lane from that edge
+     - a record valid before the stop edge stays valid and is taken at it, then low on every lane
      - unaffected
    * - ``rec_credit``
      - ignored
@@ -541,40 +632,6 @@ What the ports show:
      - low
      - runs
      - runs
-
-After ``rst_n`` the block leaves reset in a fixed order. The clock generator leaves reset two or three
-clk_core edges after the pin rises, and the divided clocks start at the next clk_core edge, their
-common rising edge. Every divided domain has been in reset since the pin fell, so it is reset at its
-first edges. Until its first lane_h edge, a lane's ``wr_credit`` still holds the value it had when the
-clocks stopped, and the framer must never sample that value. The clk_core datapath (ingest, framer and
-every other clk_core register outside the clock generator) therefore leaves reset 8 clk_core cycles
-after the clock generator, and the divided domains follow at the next common rising edge. The record
-credit counters leave reset two lane_q edges after the divided clocks start.
-
-After ``rst_core_n`` the clk_core domain leaves reset two or three clk_core edges after the pin rises,
-and the lane_h and lane_q domains at the next edge of their own clock, at most 5 and 7 cycles after
-the pin. ``in_ready`` rises the cycle after the clk_core domain is released, and a beat accepted then
-needs 8 more cycles to reach a lane's template register and 12 to reach its record queue, so no
-transfer reaches a domain that is still in reset. Every port is back within 16 clk_core cycles of the
-release of any reset.
-
-Under ``rst_core_n`` every lane stops at the same lane_q edge, the one at which the lane_q resets
-assert, 4 to 8 clk_core cycles after the pin falls. A record launched before this stop edge is taken
-at it at the latest, and no lane launches a record from it on. Beats accepted from the cycle in which
-``rst_core_n`` falls are discarded by the reset. Of the beats accepted before, each lane delivers its
-oldest outstanding records, those launched before the stop edge, and the rest are flushed. How many
-that is depends on timing. A payload cut by the reset is lost without a record or a count, so the
-aggregator resumes at a payload boundary. A beat that continues it without ``in_sop`` is a framing
-error.
-
-The book builder shares ``rst_core_n``. It keeps its credits, drops the records it holds for
-reordering and starts again at lane 0, where every lane's next record has sequence 0 ("lakeshore-mdp
-interface", Records and credits).
-
-``rst_cfg_n`` does not stop ingest. A payload whose first beat the framer takes before the cleared
-configuration reaches it keeps the configuration it sampled, and later ones are dropped as disabled
-until the feeds are enabled again over AXI. A template write answered with SLVERR because of
-``rst_cfg_n`` may or may not have reached the table, so its key must be written again.
 
 Floorplan
 ---------
@@ -750,10 +807,11 @@ The crossings and the time each has are:
      - clk_h to clk_core, clk_core to clk_h
      - 0.8 ns
      - registered on both sides, about 550 um west along the north band and down the west end
-   * - clk_core datapath reset to the divided domains' reset registers
-     - clk_core to lane_h, lane_q, clk_h
+   * - datapath reset register to every datapath flop
+     - clk_core to clk_core, clk_h, lane_h, lane_q
      - 0.8 ns
-     - up to about 300 um from the centre to the outer lane dividers
+     - launched at the edge that starts p = 3, a buffer tree from the centre into every lane (up to
+       about 450 um to the far corners of the outer lanes)
    * - ``cnt_select`` to lane, ``cnt_data`` to ``mdp_axi``
      - clk_h to lane_h, lane_h to clk_h
      - 1.6 ns

@@ -183,8 +183,8 @@ module lakeshore_mdp (
     .power_on_n  (rst_n),
     .request_n   (rst_core_n),
     .scan_mode   (scan_mode),
-    .reset       (core_request),
-    .reset_early ()
+    .reset       (),
+    .reset_early (core_request)
   );
 
   mdp_reset_align u_reset_align (

@@ -16,12 +16,12 @@ module lakeshore_mdp_tb;
   localparam logic [15:0] ADDRESS_BEATS = 16'h2080;
   localparam logic [15:0] ADDRESS_MESSAGES = 16'h2084;
 
-  // Edges of a domain's own clock from a reset pin's fall to the early copy that
-  // gates the ready outputs, from the fall to the logic's reset, and from the
-  // pin's rise to the release of both
-  localparam int EARLY_EDGES = 1;
-  localparam int RESET_EDGES = 2;
-  localparam int RELEASE_EDGES = 2;
+  // A synchronizer's output changes at the second or third edge of its clock after
+  // its pin, and the datapath reset stays 8 clk_core edges longer than the clock
+  // generator's after rst_n
+  localparam int SYNC_EDGES_MIN = 2;
+  localparam int SYNC_EDGES_MAX = 3;
+  localparam int POWER_HOLD_EDGES = 8;
   localparam int STALL_LIMIT_CYCLES = 400;
   localparam int ERROR_LIMIT = 20;
 
@@ -97,14 +97,28 @@ module lakeshore_mdp_tb;
   int unsigned latency_max;
   int unsigned latency_count;
 
-  // Reset windows, in edges of each domain since the pin last changed
-  int unsigned core_edges_since_fall;
-  int unsigned core_edges_since_rise;
+  // rst_cfg_n window, in clk_h edges since the pin last changed
   int unsigned h_edges_since_fall;
   int unsigned h_edges_since_rise;
-  int unsigned q_edges_since_fall;
-  int unsigned power_edges_since_rise;
   logic        checking_resets;
+
+  // rst_core_n window: stop and run edges of the datapath for a synchronizer that
+  // takes two or three edges, and which of the four combinations still fit
+  logic        core_event;
+  int unsigned core_stop [2];
+  int unsigned core_run [2];
+  logic [3:0]  core_alive;
+  string       core_reason [4];
+  int unsigned core_fall_edge;
+  int unsigned core_rise_edge;
+  logic        expect_busy_lanes;
+  int unsigned last_launch [8];
+
+  // rst_n window: first common edge after the release, and the datapath's run edge
+  logic        power_event;
+  int unsigned power_rise_edge;
+  int unsigned power_common;
+  int unsigned power_run;
 
   // Resets seen, and the last AXI transfers
   int unsigned power_falls;
@@ -286,7 +300,7 @@ module lakeshore_mdp_tb;
     end
     clk_phase_seen = rst_n && (clk_phase === 1'b1);
 
-    monitor_resets(edge_h, edge_q);
+    monitor_resets(edge_h);
     if (edge_h && axi_awvalid && axi_awready === 1'b1) begin
       last_aw_edge = cycle + 1;
     end
@@ -304,56 +318,83 @@ module lakeshore_mdp_tb;
 
   // Reset pins against the ports
 
+  // Phase of the clk_core cycle that begins at edge e, while the phase is known
+  function automatic int phase_at(int unsigned e);
+    return ((int'(phase) + int'(e) - int'(cycle)) % 4 + 4) % 4;
+  endfunction
+
+  // First edge after edge e that starts p = 3, where the datapath reset can change
+  function automatic int unsigned aligned_edge(int unsigned e);
+    int unsigned x;
+    x = e + 1;
+    while (phase_at(x) != 3) begin
+      x++;
+    end
+    return x;
+  endfunction
+
+  // Pins change between edges, so edge k after a pin is cycle + k
   always @(negedge rst_core_n) begin
-    core_edges_since_fall = 0;
-    q_edges_since_fall = 0;
+    if (checking_resets && rst_n && phase_known) begin
+      core_fall_edge = cycle + 1;
+      core_rise_edge = 0;
+      for (int h = 0; h < 2; h++) begin
+        core_stop[h] = aligned_edge(cycle + SYNC_EDGES_MIN + h) + 1;
+        core_run[h] = '1;
+      end
+      core_alive = 4'hF;
+      for (int k = 0; k < 4; k++) begin
+        core_reason[k] = "";
+      end
+      core_event = 1'b1;
+    end
   end
 
   always @(posedge rst_core_n) begin
-    core_edges_since_rise = 0;
+    if (core_event && phase_known) begin
+      core_rise_edge = cycle + 1;
+      for (int h = 0; h < 2; h++) begin
+        core_run[h] = aligned_edge(cycle + SYNC_EDGES_MIN + h) + 1;
+      end
+    end
   end
 
   always @(negedge rst_cfg_n) begin
     h_edges_since_fall = 0;
+    config_falls++;
   end
 
+  // Without a known phase (rst_n too) the configuration has no window of its own
   always @(posedge rst_cfg_n) begin
-    h_edges_since_rise = 0;
-  end
-
-  always @(posedge rst_n) begin
-    power_edges_since_rise = 0;
+    h_edges_since_rise = phase_known ? 0 : 1000;
+    config_rise_cycle = cycle;
   end
 
   always @(negedge rst_n) begin
     power_falls++;
+    core_event = 1'b0;
+    power_event = 1'b0;
   end
 
-  always @(negedge rst_cfg_n) begin
-    config_falls++;
-  end
-
-  always @(posedge rst_cfg_n) begin
-    config_rise_cycle = cycle;
-  end
-
-  // Whether a port's ready must be low now, from the edges of its clock since its reset pin changed
-  function automatic logic ready_blocked(logic pin, int unsigned since_fall, int unsigned since_rise);
-    if (!pin) begin
-      return since_fall >= EARLY_EDGES;
+  always @(posedge rst_n) begin
+    if (checking_resets) begin
+      power_rise_edge = cycle + 1;
+      power_common = 0;
+      power_run = '1;
+      power_event = 1'b1;
     end
-    return since_rise < RELEASE_EDGES;
+  end
+
+  // The configuration's ready outputs must be low once the early copy has asserted
+  // at the latest, and until the reset has released at the earliest
+  function automatic logic config_blocked();
+    if (!rst_cfg_n) begin
+      return h_edges_since_fall >= SYNC_EDGES_MAX;
+    end
+    return h_edges_since_rise < SYNC_EDGES_MIN;
   endfunction
 
-  function automatic void monitor_resets(logic edge_h, logic edge_q);
-    logic core_reset;
-    logic config_reset;
-    logic queue_reset;
-
-    core_reset = ready_blocked(rst_core_n, core_edges_since_fall, core_edges_since_rise);
-    config_reset = ready_blocked(rst_cfg_n, h_edges_since_fall, h_edges_since_rise);
-    queue_reset = !rst_core_n && q_edges_since_fall >= RESET_EDGES;
-
+  function automatic void monitor_resets(logic edge_h);
     if (checking_resets) begin
       // rst_n acts at once on every ready and valid
       if (!rst_n) begin
@@ -365,31 +406,19 @@ module lakeshore_mdp_tb;
                          rec_valid, clk_phase));
         end
       end
-      if (rst_n && power_edges_since_rise < RELEASE_EDGES && in_valid && in_ready) begin
-        fail("in_ took a beat before the core logic left rst_n");
-      end
-      if (core_reset && in_ready !== 1'b0) begin
-        fail("in_ready is high while the core logic is in reset");
-      end
-      if (edge_h && config_reset &&
+      if (edge_h && config_blocked() &&
           (axi_awready !== 1'b0 || axi_wready !== 1'b0 || axi_arready !== 1'b0)) begin
         fail($sformatf("AXI ready while the configuration is in reset: aw %b w %b ar %b",
                        axi_awready, axi_wready, axi_arready));
       end
-      // a record launched before the queues enter reset is still taken
-      if (queue_reset && rec_valid !== 8'd0) begin
-        fail($sformatf("rec_valid %b while the record queues are in reset", rec_valid));
+      if (power_event) begin
+        monitor_power_release();
+      end
+      if (core_event) begin
+        monitor_core_reset();
       end
     end
 
-    if (rst_n) begin
-      power_edges_since_rise++;
-    end
-    if (!rst_core_n) begin
-      core_edges_since_fall++;
-    end else begin
-      core_edges_since_rise++;
-    end
     if (edge_h) begin
       if (!rst_cfg_n) begin
         h_edges_since_fall++;
@@ -397,9 +426,111 @@ module lakeshore_mdp_tb;
         h_edges_since_rise++;
       end
     end
-    if (edge_q && !rst_core_n) begin
-      q_edges_since_fall++;
+  endfunction
+
+  // After rst_n the clock generator leaves reset first, and the first common edge
+  // follows at once, so clk_phase shows when that was. The datapath reset follows
+  // POWER_HOLD_EDGES later, aligned to the next edge that starts p = 3.
+  function automatic void monitor_power_release();
+    int unsigned next_edge;
+    int unsigned clock_edges;
+    int unsigned release_edge;
+    next_edge = cycle + 1;
+    if (power_common == 0 && rst_n && clk_phase === 1'b1) begin
+      power_common = cycle;
+      clock_edges = cycle - power_rise_edge;
+      if (clock_edges < SYNC_EDGES_MIN || clock_edges > SYNC_EDGES_MAX) begin
+        fail($sformatf("the clock generator left rst_n at edge %0d after the pin rose", clock_edges));
+      end
+      release_edge = cycle - 1 + POWER_HOLD_EDGES + 1;
+      while ((release_edge - cycle) % 4 != 3) begin
+        release_edge++;
+      end
+      power_run = release_edge + 1;
+      $display("rst_n released: clock generator at edge %0d after the pin, datapath due to run from edge %0d",
+               clock_edges, power_run - power_rise_edge + 1);
     end
+    if (next_edge < power_run && in_ready !== 1'b0) begin
+      fail($sformatf("in_ready high before edge %0d, while the datapath is still in rst_n", next_edge));
+    end
+    if (next_edge < power_run && rec_valid !== 8'd0) begin
+      fail($sformatf("rec_valid %b while the datapath is still in rst_n", rec_valid));
+    end
+    // the AXI slave is reset at the first two clk_h edges
+    if ((power_common == 0 || next_edge <= power_common + 2) &&
+        (axi_awready !== 1'b0 || axi_wready !== 1'b0 || axi_arready !== 1'b0)) begin
+      fail("AXI ready before the AXI slave left rst_n");
+    end
+    if (power_common != 0 && next_edge >= power_run + 4) begin
+      power_event = 1'b0;
+    end
+  endfunction
+
+  // Checks every combination of the synchronizer's two possible delays at assertion
+  // and release, and fails once none fits what the ports show
+  function automatic void monitor_core_reset();
+    int unsigned next_edge;
+    int entry;
+    int release_index;
+    next_edge = cycle + 1;
+    for (int k = 0; k < 4; k++) begin
+      entry = k / 2;
+      release_index = k % 2;
+      if (!core_alive[k]) begin
+        continue;
+      end
+      // in_ready low from the edge that starts p = 3, so no beat meets the reset
+      if (next_edge >= core_stop[entry] && next_edge < core_run[release_index] && in_ready !== 1'b0) begin
+        kill_core(k, $sformatf("in_ready high before edge %0d", next_edge - core_fall_edge + 1));
+      end
+      // nothing launched at the stop edge or while in reset
+      if (cycle >= core_stop[entry] && cycle <= core_run[release_index] && rec_valid !== 8'd0) begin
+        kill_core(k, $sformatf("rec_valid %b after edge %0d", rec_valid, cycle - core_fall_edge + 1));
+      end
+    end
+
+    if (core_rise_edge == 0 || next_edge < core_run[1] + 4) begin
+      return;
+    end
+
+    // with every lane busy, each one launches its last record one lane_q cycle before the stop
+    if (expect_busy_lanes) begin
+      for (int k = 0; k < 4; k++) begin
+        for (int n = 0; n < 8; n++) begin
+          if (core_alive[k] && last_launch[n] + 4 != core_stop[k / 2]) begin
+            kill_core(k, $sformatf("lane %0d launched its last record at edge %0d", n,
+                                   int'(last_launch[n]) - int'(core_fall_edge) + 1));
+          end
+        end
+      end
+    end
+    for (int k = 0; k < 4; k++) begin
+      if (core_alive[k]) begin
+        $display("rst_core_n: stop edge %0d after the pin fell, datapath runs from edge %0d after it rose",
+                 core_stop[k / 2] - core_fall_edge + 1, core_run[k % 2] - core_rise_edge + 1);
+        break;
+      end
+    end
+    core_event = 1'b0;
+  endfunction
+
+  function automatic void kill_core(int k, string text);
+    string run_text;
+    core_alive[k] = 1'b0;
+    core_reason[k] = text;
+    if (core_alive != 4'd0) begin
+      return;
+    end
+    for (int j = 0; j < 4; j++) begin
+      if (j > 0 && core_reason[j] == core_reason[j - 1]) begin
+        continue;
+      end
+      run_text = (core_rise_edge == 0) ? "" :
+                 $sformatf(", run edge %0d", core_run[j % 2] - core_rise_edge + 1);
+      fail($sformatf("rst_core_n with stop edge %0d%s: %s", core_stop[j / 2] - core_fall_edge + 1,
+                     run_text, core_reason[j]));
+    end
+    core_event = 1'b0;
   endfunction
 
   // Beats into the model
@@ -440,6 +571,7 @@ module lakeshore_mdp_tb;
       if (rec_valid[n] === 1'b1 && !showing[n]) begin
         showing[n] = 1'b1;
         first_seen[n] = cycle;
+        last_launch[n] = cycle;
         shown[n] = observed;
       end else if (showing[n] && rec_valid[n] !== 1'b1) begin
         fail($sformatf("lane %0d: rec_valid fell between lane_q edges", n));
@@ -519,6 +651,7 @@ module lakeshore_mdp_tb;
     rst_core_n = 1'b0;
     rst_cfg_n = 1'b0;
     wait_cycles(16);
+    checking_resets = 1'b1;
     rst_n = 1'b1;
     rst_core_n = 1'b1;
     rst_cfg_n = 1'b1;
@@ -738,6 +871,84 @@ module lakeshore_mdp_tb;
     $display("FIGURE messages_per_kcycle %0.1f", 1000.0 * window_records / length);
     $display("FIGURE window_start_ns %0.1f", start_ns);
     $display("FIGURE window_end_ns %0.1f", start_ns + length * period_ns);
+    drain();
+    check_counters();
+  endtask
+
+  // Peak behind every session header length from 0 to 15 bytes: back-to-back 8-byte
+  // messages, two starts in every beat that the header leaves whole. The FIFO would
+  // hide a slow framer from in_ready for a while, so the rate is also taken from the
+  // records, converted to beats by the traffic's messages per beat.
+  localparam int PEAK_MESSAGES = 60;
+  localparam int PEAK_WINDOW = 1024;
+
+  task automatic run_peak();
+    logic stop;
+    int feed;
+    int payload_beats;
+    real port_rate;
+    real message_rate;
+    real framed_rate;
+    real lowest;
+
+    watchdog_cycles = 24000;
+    feeds.delete();
+    types.delete();
+    types.push_back(0);
+    types.push_back(21);
+    for (int f = 0; f < 16; f++) begin
+      set_feed(f, 1'b1, f % 2, f);
+    end
+    load_templates(2);
+    all_credits(CREDIT_STEADY);
+    feed = 0;
+    lowest = 2000.0;
+    stop = 1'b0;
+    fork
+      while (!stop) begin
+        if (source.backlog() < 64) begin
+          queue_payload(feed, PEAK_MESSAGES, 8, 8);
+        end
+        @(negedge clk_core);
+      end
+      for (int header = 0; header < 16; header++) begin
+        feed = header;
+        while (!(source.queue.size() > 0 && source.queue[0].feed == 4'(header))) begin
+          @(negedge clk_core);
+        end
+        wait_cycles(160);
+        wait_lane_q_cycle_end();
+        window_first = cycle + 1;
+        window_last = window_first + PEAK_WINDOW - 1;
+        window_beats = 0;
+        window_records = 0;
+        window_open = 1'b1;
+        while (cycle <= window_last) begin
+          @(negedge clk_core);
+        end
+        window_open = 1'b0;
+        payload_beats = (header + 8 * PEAK_MESSAGES + 15) / 16;
+        port_rate = 1000.0 * window_beats / PEAK_WINDOW;
+        message_rate = 1000.0 * window_records / PEAK_WINDOW;
+        framed_rate = message_rate * payload_beats / PEAK_MESSAGES;
+        $display("header %0d bytes: %0.1f beats per kcycle at in_, %0.1f messages per kcycle, %0.1f beats per kcycle framed",
+                 header, port_rate, message_rate, framed_rate);
+        if (window_beats != PEAK_WINDOW || framed_rate < 985.0) begin
+          fail($sformatf("peak behind a %0d-byte header: %0.1f beats per kcycle at in_, %0.1f framed",
+                         header, port_rate, framed_rate));
+        end
+        if (framed_rate < lowest) begin
+          lowest = framed_rate;
+        end
+        if (port_rate < lowest) begin
+          lowest = port_rate;
+        end
+        if (header == 15) begin
+          stop = 1'b1;
+        end
+      end
+    join
+    $display("FIGURE peak_beats_per_kcycle_min %0.1f", lowest);
     drain();
     check_counters();
   endtask
@@ -977,10 +1188,10 @@ module lakeshore_mdp_tb;
     reg_check(ADDRESS_FEED_CONFIG + 16'h0024);
   endtask
 
-  // Credit starvation on one lane, then rst_core_n, then traffic again
+  // Credit starvation on lane 3, whose two slots then hold messages of different keys,
+  // its backlog released and checked, starvation again, then rst_core_n and traffic
   task automatic run_starve();
     logic stop;
-    int unsigned low_cycles;
     int unsigned starve_start;
     logic [31:0] stalls;
 
@@ -989,29 +1200,30 @@ module lakeshore_mdp_tb;
     all_credits(CREDIT_STEADY);
     book.mode[3] = CREDIT_HOLD;
     starve_start = cycle;
+    alternating_messages = model.rotation_position;
+    alternating_lane_messages = 0;
     stop = 1'b0;
     fork
       while (!stop) begin
         if (source.backlog() < 48) begin
-          queue_payload(pick_feed(), $urandom_range(6, 1), 8, 32);
+          queue_alternating_payload(pick_feed(), $urandom_range(6, 1));
         end
         @(negedge clk_core);
       end
       begin
         // the input backs up once lane 3 holds every slot it has
-        low_cycles = 0;
-        while (low_cycles < 64 && cycle - starve_start < 4000) begin
-          @(negedge clk_core);
-          low_cycles = (in_ready === 1'b0) ? low_cycles + 1 : 0;
-        end
-        if (low_cycles < 64) begin
-          fail("in_ready never fell while lane 3 had no credits");
-        end
+        wait_input_blocked(64, 4000);
         axi.read(ADDRESS_LANE_COUNT + 16'h003C, stalls, response_unused);
         if (stalls == 0 || stalls > (cycle - starve_start) / 4) begin
           fail($sformatf("lane 3 credit-stall count %0d after %0d lane_q cycles", stalls,
                          (cycle - starve_start) / 4));
         end
+
+        // lane 3's backlog leaves, the two slots' records among it
+        book.mode[3] = CREDIT_STEADY;
+        wait_cycles(300);
+        book.mode[3] = CREDIT_HOLD;
+        wait_input_blocked(64, 4000);
         core_reset(24);
         book.mode[3] = CREDIT_STEADY;
         wait_cycles(1200);
@@ -1023,6 +1235,45 @@ module lakeshore_mdp_tb;
   endtask
 
   logic [1:0] response_unused;
+
+  task automatic wait_input_blocked(int length, int limit);
+    int unsigned low_cycles;
+    int unsigned start;
+    low_cycles = 0;
+    start = cycle;
+    while (low_cycles < length && cycle - start < limit) begin
+      @(negedge clk_core);
+      low_cycles = (in_ready === 1'b0) ? low_cycles + 1 : 0;
+    end
+    if (low_cycles < length) begin
+      fail($sformatf("in_ready was never low for %0d cycles with record credits held back", length));
+    end
+  endtask
+
+  // Lane 3's messages alternate between the first two types, so its two slots always
+  // hold messages of different keys. Every message is whole, so the count of those
+  // queued gives each one's lane until the next reset.
+  int unsigned alternating_messages;
+  int unsigned alternating_lane_messages;
+
+  task automatic queue_alternating_payload(int feed, int count);
+    byte_queue_t bytes;
+    byte_queue_t one;
+    int message_type;
+    bytes = random_bytes(int'(model.feed_header_bytes[feed]));
+    for (int i = 0; i < count; i++) begin
+      if (model.rotation[alternating_messages % 8] == 3) begin
+        message_type = int'(types[alternating_lane_messages % 2]);
+        alternating_lane_messages++;
+        one = message($urandom_range(32, type_reach[message_type]), type_byte(message_type));
+      end else begin
+        one = typed_message(8, 32, 1'b0);
+      end
+      alternating_messages++;
+      bytes = {bytes, one};
+    end
+    append_payload(source.queue, bytes, feed);
+  endtask
 
   // rst_core_n alone for hold cycles, with beats, credits and AXI accesses offered throughout
   task automatic core_reset(int hold);
@@ -1189,25 +1440,39 @@ module lakeshore_mdp_tb;
     return 1'b1;
   endfunction
 
+  // rst_core_n first at peak, where every lane launches a record at every lane_q
+  // edge until the stop edge, then twice in mixed traffic
   task automatic run_reset_core();
     logic stop;
+    logic peak;
     watchdog_cycles = 12000;
     standard_setup(4, 2, 8, 8, 24);
+    set_feed(0, 1'b1, 0, 0);
     all_credits(CREDIT_STEADY);
     stop = 1'b0;
+    peak = 1'b1;
     fork
       while (!stop) begin
         if (source.backlog() < 48) begin
-          queue_payload(pick_feed(), $urandom_range(6, 1), 8, 40);
+          if (peak) begin
+            queue_payload(0, 32, 8, 8, 100);
+          end else begin
+            queue_payload(pick_feed(), $urandom_range(6, 1), 8, 40);
+          end
         end
         @(negedge clk_core);
       end
       begin
         wait_cycles(300);
+        expect_busy_lanes = 1'b1;
         core_reset(20);
+        expect_busy_lanes = 1'b0;
+        peak = 1'b0;
         wait_cycles(400);
         core_reset(33);
         wait_cycles(400);
+        core_reset(17);
+        wait_cycles(300);
         stop = 1'b1;
       end
     join
@@ -1216,7 +1481,7 @@ module lakeshore_mdp_tb;
   endtask
 
 
-  // rst_n in mid-traffic
+  // rst_n in mid-traffic, then after an odd number of messages on some lanes
   task automatic run_reset_n();
     logic stop;
     logic accesses_done;
@@ -1286,7 +1551,77 @@ module lakeshore_mdp_tb;
       end
     join
     drain();
+
+    // rst_n while some lanes have had an odd number of messages, so their wr_credit
+    // is high. With every record credit held back after it, a toggle from before the
+    // reset taken for a returned slot credit would let the framer write over a slot
+    // whose message still waits for extraction.
+    make_odd_lanes();
+    rst_n = 1'b0;
+    book.rec_credit = 8'd0;
+    for (int n = 0; n < 8; n++) begin
+      book.mode[n] = CREDIT_HOLD;
+    end
+    wait_cycles(20);
+    rst_n = 1'b1;
+    model.reset_power();
+    wait_lock();
+    wait_cycles(20);
+    for (int f = 0; f < feeds.size(); f++) begin
+      set_feed(feeds[f], 1'b1, f % 2, $urandom_range(8, 0));
+    end
+    load_templates(2);
+    stop = 1'b0;
+    fork
+      produce(stop, 48, 8, 16);
+      begin
+        wait_input_blocked(32, 3000);
+        all_credits(CREDIT_STEADY);
+        wait_cycles(300);
+        stop = 1'b1;
+      end
+    join
+    drain();
     check_counters();
+  endtask
+
+  // Sends up to seven messages so that as many lanes as possible have had an odd
+  // number of messages since the last reset
+  task automatic make_odd_lanes();
+    logic parity [8];
+    int best;
+    int best_odd;
+    int odd;
+    best = 0;
+    best_odd = -1;
+    for (int m = 0; m < 8; m++) begin
+      for (int n = 0; n < 8; n++) begin
+        parity[n] = model.lane_messages[n][0];
+      end
+      for (int i = 0; i < m; i++) begin
+        parity[model.rotation[(model.rotation_position + i) % 8]] ^= 1'b1;
+      end
+      odd = 0;
+      for (int n = 0; n < 8; n++) begin
+        odd += int'(parity[n]);
+      end
+      if (odd > best_odd) begin
+        best_odd = odd;
+        best = m;
+      end
+    end
+    if (best > 0) begin
+      queue_payload(feeds[0], best, 8, 16);
+      drain();
+    end
+    odd = 0;
+    for (int n = 0; n < 8; n++) begin
+      odd += int'(model.lane_messages[n][0]);
+    end
+    $display("rst_n after an odd number of messages on %0d lanes", odd);
+    if (odd == 0) begin
+      fail("no lane has had an odd number of messages before rst_n");
+    end
   endtask
 
   // rst_cfg_n in mid-traffic: ingest goes on, the configuration is cleared
@@ -1466,6 +1801,7 @@ module lakeshore_mdp_tb;
   task automatic run_test();
     case (test_name)
       "workload": run_workload();
+      "peak": run_peak();
       "latency": run_latency();
       "mixed": run_mixed();
       "framing": run_framing();
@@ -1502,12 +1838,17 @@ module lakeshore_mdp_tb;
     latency_max = 0;
     latency_count = 0;
     checking_resets = 1'b0;
-    core_edges_since_fall = 0;
-    core_edges_since_rise = 1000;
     h_edges_since_fall = 0;
     h_edges_since_rise = 1000;
-    q_edges_since_fall = 0;
-    power_edges_since_rise = 0;
+    core_event = 1'b0;
+    core_alive = '0;
+    core_fall_edge = 0;
+    core_rise_edge = 0;
+    expect_busy_lanes = 1'b0;
+    power_event = 1'b0;
+    power_rise_edge = 0;
+    power_common = 0;
+    power_run = 0;
     power_falls = 0;
     config_falls = 0;
     config_rise_cycle = 0;
@@ -1524,6 +1865,7 @@ module lakeshore_mdp_tb;
     for (int n = 0; n < 8; n++) begin
       showing[n] = 1'b0;
       first_seen[n] = 0;
+      last_launch[n] = 0;
       shown[n] = '0;
     end
     for (int t = 0; t < 64; t++) begin
@@ -1539,7 +1881,6 @@ module lakeshore_mdp_tb;
     end
 
     power_up();
-    checking_resets = 1'b1;
     run_test();
     finish_run();
   end

@@ -6,7 +6,7 @@ cd "$(dirname "$0")/.."
 build=build/bench
 mkdir -p $build
 
-runs=(workload latency mixed framing starve template reset_n reset_core reset_cfg order short)
+runs=(workload peak latency mixed framing starve template reset_n reset_core reset_cfg order short)
 rtl=${BENCH_RTL:-$(ls rtl/*.sv rtl/macro_models/*.sv)}
 
 # The RTL instantiates a few LVT kit cells. The kit ships Verilog for the RVT
