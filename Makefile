@@ -3,8 +3,8 @@
 SHELL := /bin/bash
 export TMPDIR ?= /tmp
 
-.PHONY: all ci bench function lane top early signoff clean
-all: lane-place top-place
+.PHONY: all ci bench function top-function lane-function early lane top clean pictures
+all: lane top
 
 include flow/lane.mk
 include flow/top.mk
@@ -13,21 +13,35 @@ include flow/top.mk
 bench:
 	bash tb/run.sh
 
-# Function checks of both levels: design rules, bench on the RTL, mutants
-function:
-	signoff run signoff/lakeshore_mdp.toml --only lock,design,bench,mutants --out build/signoff/top_function
-	signoff run signoff/mdp_lane.toml --only lock,design,bench,mutants --out build/signoff/lane_function
+# Function checks, one level each: design rules, bench on the RTL, mutants
+top-function:
+	signoff run signoff/lakeshore_mdp.toml --only lock,design,bench,mutants -j 5 --out build/signoff/top_function
 
-# Constraints and taps before routing, at both levels
-early: lane-global top-synth
+lane-function:
+	signoff run signoff/mdp_lane.toml --only lock,design,bench,mutants -j 5 --out build/signoff/lane_function
+
+function: top-function lane-function
+
+# Constraints and taps before routing: the placed lane, the synthesised top
+early: lane-ci lane-abstract top-synth
 	signoff run signoff/mdp_lane.toml --early build/lane/global.odb --out build/signoff/lane_early
 	signoff run signoff/lakeshore_mdp.toml --early build/top/synth.v --out build/signoff/top_early
 
 lane: lane-place lane-abstract
 top: top-place
 
-# CI: function checks, the lane through global placement with its checks, early runs
-ci: function lane-ci early
+# Layout pictures of the placed levels, for the README and run records
+pictures: lane-place top-place
+	@mkdir -p build/pictures
+	DUMP_DB=build/lane/placed.odb DUMP_OUT=build/pictures/lane.txt openroad -exit -no_init scripts/placement_dump.tcl > /dev/null
+	DUMP_DB=build/top/placed.odb DUMP_OUT=build/pictures/top.txt openroad -exit -no_init scripts/placement_dump.tcl > /dev/null
+	$(PYTHON_EXE) scripts/layout_picture.py build/pictures/lane.txt build/pictures/lane_placed.png 300
+	$(PYTHON_EXE) scripts/layout_picture.py build/pictures/top.txt build/pictures/top_placed.png 900
+
+# CI: the function checks of both levels beside the flow, which runs the lane through global
+# placement with its checks, and the early runs of both levels
+ci:
+	$(MAKE) -j 3 --output-sync=target top-function lane-function early
 
 clean:
 	rm -rf build/*

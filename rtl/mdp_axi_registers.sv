@@ -36,16 +36,21 @@ module mdp_axi_registers (
       feed_header_bytes <= '0;
       tpl_write_data    <= '0;
     end else begin
-      if (config_write && write_strobe[0]) begin
-        feed_enable[write_index]         <= write_data[0];
-        feed_protocol[2*write_index +: 2] <= write_data[5:4];
+      // Each register decoded on its own, so every select is constant
+      for (int feed = 0; feed < 16; feed++) begin
+        if (config_write && write_index == 4'(feed) && write_strobe[0]) begin
+          feed_enable[feed]         <= write_data[0];
+          feed_protocol[2*feed +: 2] <= write_data[5:4];
+        end
+        if (config_write && write_index == 4'(feed) && write_strobe[1]) begin
+          feed_header_bytes[6*feed +: 6] <= write_data[13:8];
+        end
       end
-      if (config_write && write_strobe[1]) begin
-        feed_header_bytes[6*write_index +: 6] <= write_data[13:8];
-      end
-      for (int b = 0; b < 4; b++) begin
-        if (template_data_write && write_strobe[b]) begin
-          tpl_write_data[32*write_index[1:0] + 8*b +: 8] <= write_data[8*b +: 8];
+      for (int word = 0; word < 4; word++) begin
+        for (int b = 0; b < 4; b++) begin
+          if (template_data_write && write_index[1:0] == 2'(word) && write_strobe[b]) begin
+            tpl_write_data[32*word + 8*b +: 8] <= write_data[8*b +: 8];
+          end
         end
       end
     end

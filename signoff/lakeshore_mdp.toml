@@ -4,9 +4,34 @@ design = "design.json"
 patience = 4
 
 [files]
-synth = "build/top/synth/lakeshore_mdp.v"
+synth = "build/top/synth.v"
 odb = "build/top/final/lakeshore_mdp.odb"
 gds = "build/top/final/lakeshore_mdp.gds"
+
+# ports that the specification gives no budget: the phase output to the neighbours, and the
+# resets and scan pins, which the constraints bound apart
+[[timing.port]]
+name = "clk_phase"
+modes = ["func"]
+output_ns = [0.0, 0.32]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.08]
+output_ns = [0.0, 0.08]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
 
 [[mode]]
 name = "func"
@@ -26,10 +51,20 @@ model = ["rtl/macro_models/fakeregfile_128x64.sv"]
 
 [[macro]]
 name = "mdp_lane"
-lef = "build/lane/final/mdp_lane.lef"
+lef = "build/lane/abstract/mdp_lane.lef"
 gds = "build/lane/final/mdp_lane.gds"
-lib = { slow = "build/lane/final/mdp_lane_slow.lib", fast = "build/lane/final/mdp_lane_fast.lib", typical = "build/lane/final/mdp_lane_typical.lib" }
+lib = { slow = "build/lane/abstract/mdp_lane_SS.lib", fast = "build/lane/abstract/mdp_lane_FF.lib", typical = "build/lane/abstract/mdp_lane_TT.lib" }
 
 # the divider registers change in the active region, ahead of the data that their clocks capture
 [sim]
 models = ["rtl/macro_models/DFFHQNx3_ASAP7_75t_L.sv"]
+
+# Yosys's flattened reading loses the order in which a divider's clock and the data it captures
+# change at the common edge, so the clock generator and the dividers are simulated as written.
+[[mutants.keep]]
+module = "mdp_clock_gen"
+reason = "its divided clocks must change ahead of the data that they capture, which the flattened reading does not keep"
+
+[[mutants.keep]]
+module = "mdp_lane_divider"
+reason = "its divided clocks must change ahead of the data that they capture, which the flattened reading does not keep"

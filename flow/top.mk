@@ -1,0 +1,81 @@
+# Top level lakeshore_mdp: synthesis through placement, with the lanes as hardened macros
+
+# The lane's own modules are read too: slang elaborates a black box's submodules all the same.
+TOP_RTL ?= $(sort $(wildcard rtl/*.sv))
+TOP_BUILD := build/top
+TOP_STAMP := bash flow/common/stamp.sh
+TOP_OPENROAD := openroad -exit -no_init -threads 4
+TOP_LOGS := $(TOP_BUILD)/logs
+
+# Lane views: the abstract that lane-abstract writes
+TOP_LANE_LEF ?= build/lane/abstract/mdp_lane.lef
+TOP_LANE_LIB ?= build/lane/abstract/mdp_lane_SS.lib
+TOP_LANE_TARGET ?= lane-abstract
+export TOP_BUILD TOP_LANE_LEF TOP_LANE_LIB
+
+# Synthesis
+# The platform sets DONT_USE_CELLS itself, so the list goes on make's command line. It adds
+# DFFHQx4, which has no scan twin and which Yosys would pick for every flop, and the
+# negative-edge flops and latches. The set/reset flop stays for the reset synchronisers.
+TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQ* DHLx* DLLx*
+TOP_ORFS_RESULTS := $(TOP_BUILD)/orfs/results/asap7/lakeshore_mdp/base
+TOP_ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(abspath flow/top/config.mk) \
+  WORK_HOME=$(abspath $(TOP_BUILD)/orfs) \
+  TOP_RTL_FILES="$(abspath $(TOP_RTL))" \
+  NUM_CORES=4 \
+  DONT_USE_CELLS="$(TOP_DONT_USE)"
+
+.PHONY: top-synth
+top-synth:
+	@$(TOP_STAMP) --stamp $(TOP_BUILD)/synth.stamp --output $(TOP_BUILD)/synth.v \
+	  --setting "$(TOP_DONT_USE)" $(TOP_RTL) flow/top/config.mk flow/top/synth_canonicalize.tcl -- \
+	  sh -c '$(TOP_ORFS) clean_synth && $(TOP_ORFS) $(abspath $(TOP_ORFS_RESULTS))/1_2_yosys.v && \
+	    cp $(TOP_ORFS_RESULTS)/1_2_yosys.v $(TOP_BUILD)/synth.v'
+
+# Own stages, each from the previous stage's database
+TOP_COMMON := flow/common/kit.tcl flow/common/estimates.tcl flow/common/read_constraints.tcl \
+  flow/top/views.tcl flow/top/settings.tcl $(TOP_LANE_LIB)
+
+.PHONY: top-floorplan
+top-floorplan: top-synth $(TOP_LANE_TARGET)
+	@mkdir -p $(TOP_LOGS)
+	@$(TOP_STAMP) --stamp $(TOP_BUILD)/floorplan.stamp --output $(TOP_BUILD)/floorplan.odb \
+	  $(TOP_BUILD)/synth.v $(TOP_LANE_LEF) flow/top/floorplan.tcl flow/top/pin_order.tcl flow/top/func.sdc \
+	  $(TOP_COMMON) -- \
+	  $(TOP_OPENROAD) -log $(TOP_LOGS)/floorplan.log flow/top/floorplan.tcl
+
+.PHONY: top-pdn
+top-pdn: top-floorplan
+	@$(TOP_STAMP) --stamp $(TOP_BUILD)/pdn.stamp --output $(TOP_BUILD)/pdn.odb \
+	  $(TOP_BUILD)/floorplan.odb flow/top/pdn.tcl flow/top/settings.tcl -- \
+	  $(TOP_OPENROAD) -log $(TOP_LOGS)/pdn.log flow/top/pdn.tcl
+
+.PHONY: top-global
+top-global: top-pdn
+	@$(TOP_STAMP) --stamp $(TOP_BUILD)/global.stamp --output $(TOP_BUILD)/global.odb \
+	  $(TOP_BUILD)/pdn.odb flow/top/place.tcl flow/top/scan_stitch.tcl flow/common/scan_swap.tcl \
+	  flow/top/func.sdc $(TOP_COMMON) -- \
+	  $(TOP_OPENROAD) -log $(TOP_LOGS)/global.log flow/top/place.tcl
+
+.PHONY: top-place
+top-place: top-global
+	@$(TOP_STAMP) --stamp $(TOP_BUILD)/placed.stamp --output $(TOP_BUILD)/placed.odb \
+	  $(TOP_BUILD)/global.odb flow/top/detail.tcl flow/top/func.sdc flow/common/timing_report.tcl \
+	  $(TOP_COMMON) -- \
+	  $(TOP_OPENROAD) -log $(TOP_LOGS)/placed.log flow/top/detail.tcl
+
+# CI: synthesis through placement, then the checks
+# The checks read the legalised placement: the global placer leaves cells across the macros'
+# keep-outs, which only legalisation clears.
+TOP_CHECK_LIBS := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib \
+  $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib $(TOP_LANE_LIB)
+
+.PHONY: top-ci
+top-ci: top-place
+	CHECK_DB=$(TOP_BUILD)/placed.odb CHECK_SDC=flow/top/func.sdc CHECK_LIBS="$(TOP_CHECK_LIBS)" \
+	  $(TOP_OPENROAD) -log $(TOP_LOGS)/ci_func.log flow/common/ci_checks.tcl
+	CHECK_DB=$(TOP_BUILD)/placed.odb CHECK_SDC=flow/top/shift.sdc CHECK_LIBS="$(TOP_CHECK_LIBS)" \
+	  $(TOP_OPENROAD) -log $(TOP_LOGS)/ci_shift.log flow/common/ci_checks.tcl
+	CHECK_DB=$(TOP_BUILD)/placed.odb CHECK_TARGETS=flow/top/targets.tcl \
+	  $(TOP_OPENROAD) -log $(TOP_LOGS)/check_floorplan.log scripts/check_floorplan.tcl

@@ -1,0 +1,40 @@
+# Power grid of lakeshore_mdp
+source flow/top/settings.tcl
+read_db $::env(TOP_BUILD)/floorplan.odb
+
+# supplies
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Standard cells
+# M1 and M2 rails, M5 and M6 straps as in the lanes, and M7 straps over the whole die, which
+# also carry the top's supply pins.
+define_pdn_grid -name core -voltage_domains CORE -pins $supply_pin_layer
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+# pdngen's default cuts between M6 and M7 stand closer than the deck's V6 spacing allows.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+
+# Lanes: their M6 supply pins join the M7 straps above them
+define_pdn_grid -name lanes -macro -cells mdp_lane -voltage_domains CORE -halo {0.54 0.54 0.54 0.54}
+# V6 spacing, as above.
+add_pdn_connect -grid lanes -layers {M6 M7} -cut_pitch 0.078
+
+# SRAMs: M5 straps across their M4 supply stripes, joined to the M6 straps above
+define_pdn_grid -name srams -macro -cells {fakeram_256x64 fakeregfile_128x64} -voltage_domains CORE \
+  -halo [lrepeat 4 $macro_halo]
+add_pdn_stripe -grid srams -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.0
+add_pdn_connect -grid srams -layers {M4 M5}
+add_pdn_connect -grid srams -layers {M5 M6}
+
+pdngen
+
+write_db $::env(TOP_BUILD)/pdn.odb
