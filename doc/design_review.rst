@@ -4,8 +4,9 @@ lakeshore-mdp design review
 The plan was reviewed against "lakeshore-mdp requirements" before design work, by working concrete
 cases through it and recomputing its budgets. A second review of the interfaces between the units
 found four more cases (S1 to S4), and a third review of the plan as changed by them found six (T1 to
-T6). All three worked by reading, and no flow or simulation was run for them. Every fix below is part
-of "lakeshore-mdp specification" and "lakeshore-mdp interface".
+T6). A fourth review, of the datapath reset as aligned to the common edge, found five (U1 to U5).
+All four worked by reading, and no flow or simulation was run for them. Every fix below is part of
+"lakeshore-mdp specification" and "lakeshore-mdp interface".
 
 Runs of the top-level testbench are named ``test=NAME``. Runs and scripts marked (planned) do not
 exist yet.
@@ -183,15 +184,17 @@ exist yet.
        cycle the second extraction cycle could read the other slot's descriptor.
      - serious
      - Two template registers, one per slot, selected by ``tpl_slot``.
-     - ``test=starve`` with the starved lane's two slots holding messages of different keys.
-       ``FIELDS_PER_CYCLE`` = 3 by reasoning only, since 4 is the chosen value
+     - ``test=starve`` with the starved lane's two slots holding messages of different keys, at the
+       built ``FIELDS_PER_CYCLE`` = 3
    * - T3
      - No lane_h edge occurs during ``rst_n``, so ``wr_credit`` kept its old value. The framer left
        reset with the clock generator, sampled a stale 1 and then the 0 from the lane's reset, and took
        it as a returned credit.
      - serious
-     - The clock generator leaves reset first, every divided domain is reset at its first edges, and
-       the clk_core datapath leaves reset 8 clk_core cycles after the clock generator.
+     - The clock generator leaves reset first. One datapath reset serves every domain, and under
+       ``rst_n`` it is held 8 clk_core edges after the clock generator's release and then released at
+       the next edge that starts p = 3. Every lane's ``wr_credit`` is reset at the first lane_h edges
+       meanwhile, and the framer and the lanes leave reset together at the following common edge.
      - ``test=reset_n`` asserted after an odd number of records on some lanes, then traffic with the
        record credits held back, four-state reset simulation (planned)
    * - T4
@@ -200,9 +203,10 @@ exist yet.
        per lane, the lanes could also stop at different lane_q edges.
      - serious
      - ``rst_core_n`` is shared with the book builder, which drops its reorder state and restarts at
-       lane 0. The block synchronises it once, on clk_core, and registers it into every divided domain,
-       so every lane stops at the same lane_q edge and every record launched before that edge is
-       delivered.
+       lane 0. The block synchronises it once, on clk_core, into one datapath reset register that
+       changes only at the edge that starts p = 3, and every domain samples it at the next common
+       edge. So every lane stops at the same lane_q edge, and every record launched before that edge
+       is delivered.
      - ``test=reset_core`` checking at peak that every lane launches its last record at the same
        lane_q edge
    * - T5
@@ -217,6 +221,49 @@ exist yet.
      - minor
      - Release bounds are two or three edges of the domain's own clock.
      - ``test=reset_n``, ``test=reset_core``, ``test=reset_cfg``
+   * - U1
+     - A template write could land in a store held in the datapath reset. A TEMPLATE_WRITE taken
+       during ``rst_core_n``, or in the first AXI cycle after ``rst_n`` (the AXI slave runs 8
+       clk_core edges before the datapath), was answered while the stores ignored it, and the key kept
+       its old template.
+     - serious
+     - The SRAM write path is outside the datapath reset. Such a write completes, is kept and is
+       answered OKAY after it lands. "Where requests meet" gives the case.
+     - ``test=reset_n`` (a TEMPLATE_WRITE in the first AXI cycle after ``rst_n``) and
+       ``test=reset_core`` (one in the middle of a ``rst_core_n`` pulse), each followed after traffic
+       resumes by a message of that key whose record must use the new template
+   * - U2
+     - The interface did not say when the first record credit counts after ``rst_n``, so a book
+       builder could count a credit that the lane ignores, or the reverse, and the two counts drift
+       apart for good.
+     - serious
+     - The credit counters count from the second lane_q edge after the first edge at which
+       ``clk_phase`` is sampled high, and ignore earlier credits.
+     - ``test=reset_n`` (credits at the first lane_q edge the neighbour can identify and at the next,
+       then all credits drained and the records counted)
+   * - U3
+     - The datapath reset net was budgeted like a single wire, with more than half the period left. It
+       is a buffer tree from the centre into every lane, and its lane_q endpoints at the far corners
+       of the outer lanes have about 200 ps of margin, not 400.
+     - minor
+     - The lane's three reset pins get an input budget of 200 ps of the 800, the datapath reset
+       register is clocked at the lane-flop arrival like the other crossing registers, and the
+       specification's distance and margin figures are corrected.
+     - flat timing and the insertion-delay script (planned)
+   * - U4
+     - The lane ports said that ``reset_q`` does not force ``rec_valid`` low but not what does.
+     - minor
+     - ``rec_valid`` is forced low while ``reset_credit`` is high, so at once under ``rst_n``.
+     - ``test=reset_n``, ``test=reset_core``
+   * - U5
+     - Leaving scan mode had no rule for the clocks or the reset. With ``scan_mode`` falling while
+       ``clk_core`` or ``scan_clk`` is high a mux passes a shortened pulse, and with no ``scan_clk``
+       pulse in scan mode the dividers never take the held phase.
+     - minor
+     - ``scan_mode`` changes only while ``clk_core`` and ``scan_clk`` are low, at least one
+       ``scan_clk`` pulse comes while it is high, and functional operation after a scan test begins
+       with ``rst_n`` low when ``scan_mode`` falls for the last time.
+     - divider phase simulation (planned)
 
 The third review also worked these cases, which held: the slot loop at header length 0, at most one
 lookup per template copy and clk_h cycle, the cost of template writes at peak, the latency bound,

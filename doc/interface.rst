@@ -168,6 +168,19 @@ every lane_q rises at edges k-1+4m and clk_h at edges k-1+2m. The record ports a
 eight lanes are therefore sampled at the same clk_core edges. ``clk_phase`` is low during ``rst_n``
 and in scan mode.
 
+Scan mode
+~~~~~~~~~
+
+The chip's test logic must keep these rules, because the clock bypass muxes switch on ``scan_mode``
+and the dividers take their held phase only from a clock edge:
+
+- ``scan_mode`` changes only while ``clk_core`` and ``scan_clk`` are both low.
+- While ``scan_mode`` is high, ``scan_clk`` pulses at least once before ``scan_mode`` falls again,
+  so that the phase counter and every divider take the phase at which they are held.
+- Functional operation after a scan test begins with ``rst_n`` low when ``scan_mode`` falls for the
+  last time, and ``rst_n`` is released afterwards, because shift leaves the registers at the shifted
+  values. Capture between shifts needs no reset.
+
 Ingest
 ------
 
@@ -185,8 +198,14 @@ only with a credit in hand. Its credit counter (4 bits) starts at 0 after ``rst_
 with ``rec_credit[N]`` high adds one credit, and each edge at which a record leaves spends one, so a
 credit in the same edge as a leaving record leaves the count unchanged, and the next record can follow
 at once. With one credit returned every lane_q cycle, a lane sends one record every lane_q cycle. The
-book builder never has more than 15 credits outstanding. ``rst_core_n`` keeps the count, and only
-``rst_n`` clears it. While ``rec_valid`` is low the record fields are not specified.
+book builder never has more than 15 credits outstanding. ``rst_core_n`` keeps the count, and credits
+returned while it is asserted are counted. Only ``rst_n`` clears the count. While ``rec_valid`` is
+low the record fields are not specified.
+
+After ``rst_n`` the credit counters count from the second lane_q edge after the first clk_core edge
+at which ``clk_phase`` is sampled high. With that edge called s, the first credit counted is the one
+at edge s+7, and a credit offered at an earlier edge (at s+3, for example) is ignored, so the book
+builder must count its credits from s+7 too.
 
 The record order across lanes is the rotation 0, 2, 4, 6, 1, 3, 5, 7, so the book builder restores the
 message order by taking one record from each lane in that order.
@@ -321,8 +340,8 @@ template write is answered only after the template has been written to all four 
    * - 0x0004
      - STATUS
      - RO
-     - [0] template write pending. It reads 0, because no read is served while a template write
-       waits
+     - [0] template write pending. It always reads 0, because the slave answers TEMPLATE_WRITE only
+       after the write and serves one access at a time
    * - 0x0100 + 4f
      - FEED_CONFIG[f], f = 0 to 15
      - RW
@@ -338,7 +357,8 @@ template write is answered only after the template has been written to all four 
    * - 0x1000 + 0x10n + 4k
      - LANE_COUNT[n][k], n = 0 to 7
      - RO
-     - lane n's counter k: 0 messages, 1 records, 2 bad records, 3 credit-stall lane_q cycles (32 bits)
+     - lane n's counter k: 0 messages extracted, 1 records, 2 bad records, 3 credit-stall lane_q
+       cycles (32 bits)
    * - 0x2000 + 4f
      - FEED_ERRORS[f]
      - RO
@@ -411,14 +431,14 @@ the three resets and the scan ports enter on the north edge, clocks and resets a
 Lane ports
 ----------
 
-``mdp_lane`` has one parameter, ``FIELDS_PER_CYCLE`` (default 4, 3 is also supported). Its resets are
-active high. ``reset_core``, ``reset_h`` and ``reset_q`` all carry the block's datapath reset, a
-clk_core register that changes only at the edge that starts p = 3 (and at once under ``rst_n``). The
-lane's clk_core, lane_h and lane_q logic samples it at the next edge, a common rising edge, so the
-whole lane enters and leaves reset at one edge, the same in every lane. ``reset_credit`` is
-synchronous to lane_q and asserts at once under ``rst_n``. ``rec_valid`` drops at once under
-``rst_n``, but not when ``reset_q`` rises under ``rst_core_n`` alone: a record already valid then
-stays valid until the common edge.
+``mdp_lane`` has one parameter, ``FIELDS_PER_CYCLE``. The lane is built with 3, and 4 is also
+supported. Its resets are active high. ``reset_core``, ``reset_h`` and ``reset_q`` all carry the
+block's datapath reset, a clk_core register that changes only at the edge that starts p = 3 (and at
+once under ``rst_n``). The lane's clk_core, lane_h and lane_q logic samples it at the next edge, a
+common rising edge, so the whole lane enters and leaves reset at one edge, the same in every lane.
+``reset_credit`` is synchronous to lane_q and asserts at once under ``rst_n``. ``rec_valid`` is
+forced low while ``reset_credit`` is high, so it drops at once under ``rst_n``. ``reset_q`` does not
+force it: under ``rst_core_n`` alone a record already valid stays valid until the common edge.
 
 .. list-table::
    :header-rows: 1
@@ -453,7 +473,7 @@ stays valid until the common edge.
      - in
      - 1
      - lane_q
-     - from ``rst_n`` only, resets the record credit counter
+     - from ``rst_n`` only, resets the record credit counter and holds ``rec_valid`` low
    * - ``wr_valid``
      - in
      - 1
@@ -513,7 +533,7 @@ stays valid until the common edge.
      - in
      - 2
      - clk_h
-     - 0 messages, 1 records, 2 bad records, 3 credit-stall cycles
+     - 0 messages extracted, 1 records, 2 bad records, 3 credit-stall cycles
    * - ``cnt_data``
      - out
      - 32
@@ -548,8 +568,9 @@ of slot s starts at the first lane_h edge at which both of these hold:
   ``wr_slot`` = s) and is written at that edge
 - its template is in its register, or arrives at that edge (``tpl_valid`` high, ``tpl_slot`` = s)
 
-The fields are captured one lane_h cycle later (two with ``FIELDS_PER_CYCLE`` = 3), and the buffer
-holds the last segment's bytes from the start edge on.
+The fields are captured two lane_h cycles later (one with ``FIELDS_PER_CYCLE`` = 4), and the buffer
+holds the last segment's bytes from the start edge on. With 3 the first cycle extracts the quantity
+and the second fields 0 to 2.
 
 Where requests meet
 -------------------
@@ -592,6 +613,11 @@ Where requests meet
        queued are flushed, and credits arriving meanwhile are counted
    * - ``rst_core_n`` and a counter read
      - the read returns the value before the clear, or a count since the clear
+   * - datapath reset and a template write
+     - the SRAM write path is outside the datapath reset. A TEMPLATE_WRITE taken while ``rst_core_n``
+       holds the datapath in reset, or in the first AXI cycle after ``rst_n`` (the AXI slave runs
+       before the datapath), completes and is kept, and is answered OKAY after it has landed. A
+       message accepted after the response gets the new template
    * - ``rst_cfg_n`` and an AXI access
      - an access accepted but not answered is answered SLVERR (a read with data 0). A response already
        valid stays valid until taken. The ready signals are low while the configuration reset lasts
@@ -601,7 +627,8 @@ Where requests meet
    * - ``rst_n`` and any port
      - ``in_ready``, ``rec_valid``, the AXI ready and valid outputs and ``clk_phase`` go low at once.
        A record or response on the port is not taken, an AXI access in flight is lost, and credits
-       are cleared. The neighbours share ``rst_n`` and restart with it
+       are cleared and counted again from the edge given in Records and credits. The neighbours
+       share ``rst_n`` and restart with it
    * - lane write and extraction of the same slot
      - cannot meet, because the framer writes a slot only with its credit, and the credit returns when
        extraction starts. The lane buffer asserts it

@@ -98,9 +98,10 @@ Counters
 
 The framer counts, per feed, framing errors and dropped payloads (16 bits each), and in total the
 accepted beats (every one, dropped or not) and the granted messages (32 bits each). Each lane counts its
-messages (counted when a message is complete in its slot), records and bad records (counted when they
-leave the record port), and credit-stall cycles (lane_q cycles in which a record waits at the head of
-the queue with no credit in hand). All counters wrap, and ``rst_n`` and ``rst_core_n`` clear them.
+messages (counted as each is extracted, good or bad, so once traffic has drained the count equals the
+messages written to the lane), records and bad records (counted when they leave the record port), and
+credit-stall cycles (lane_q cycles in which a record waits at the head of the queue with no credit in
+hand). All counters wrap, and ``rst_n`` and ``rst_core_n`` clear them.
 
 Units and pipeline
 ------------------
@@ -228,10 +229,14 @@ has its type byte at byte 16, the first byte of the next beat).
      - E+1
      - E+1
      - no further register
-   * - fields captured, slot s can be granted again
+   * - slot s can be granted again
      - E+2, at most A+7
      - E+2, at most A+8
-     -
+     - from the credit sampled at E+1
+   * - fields captured
+     - E+4, at most A+9
+     - E+4, at most A+10
+     - two lane_h cycles, quantity first, then fields 0 to 2
 
 Either half may arrive at the edge E itself. The lane takes ``wr_valid``, ``wr_last`` and
 ``wr_slot`` from its pins as a bypass of the complete flag, so a last segment written at a lane_h edge
@@ -245,14 +250,15 @@ grant beat and whose end lies in the next has its template at A+4 or A+5 and its
 so it also starts at A+5 or A+6.
 
 The next write to slot s belongs to a message granted at E+2 or later. A message's first segment
-reaches the buffer four edges after its grant, so that write comes at E+6 at the earliest, four cycles
-after the fields were captured. An assertion in the lane buffer checks that no write reaches a slot
-whose fields are still waiting to be captured.
+reaches the buffer four edges after its grant, so that write comes at E+6 at the earliest, two cycles
+after the fields were captured. At peak the slot is granted again at A+8, so its next write comes at
+A+12, after fields captured by A+10. An assertion in the lane buffer checks that no write reaches a
+slot whose fields are still waiting to be captured.
 
 Each slot has its own template register, because a lane can hold the templates of both slots at once.
 When the book builder withholds credits the record queue fills, extraction of slot 0 waits, and the
 template of slot 1 arrives meanwhile. With ``FIELDS_PER_CYCLE`` = 3 the second extraction cycle reads
-the last descriptor from the slot's register, by which time the other slot's template may have
+descriptors 0 to 2 from the slot's register, by which time the other slot's template may have
 arrived.
 
 Three consequences for the RTL: the framer's grant at E+2 must use the credit sampled at E+1 directly,
@@ -304,16 +310,18 @@ requirements", Requirements, item 7). For a single-beat message at light load th
      - extraction starts (E)
      - extraction starts (E)
    * - 10 or 11
-     - fields captured (E+2)
+     - quantity captured (E+2)
      -
-   * - 12 to 15
+   * - 12 or 13
+     - fields 0 to 2 captured (E+4)
+     -
+   * - 14 to 17
      - record at the queue head, ``rec_valid`` launched at the next lane_q edge
      -
 
 Extraction starts at edge 8 when the template arrives with the last segment, and at 9 otherwise. The
-worst case is 15 cycles, which leaves 9 cycles of the budget. The book builder takes the record at the
-following lane_q edge, 16 to 19 cycles after the beat. With ``FIELDS_PER_CYCLE`` = 3 a message takes
-two lane_h cycles and the worst case grows to 17 cycles. The testbench measures this figure
+worst case is 17 cycles, which leaves 7 cycles of the budget. The book builder takes the record at the
+following lane_q edge, 18 to 21 cycles after the beat. The testbench measures this figure
 (``latency_max_cycles``).
 
 Throughput
@@ -323,9 +331,10 @@ The sustained rates are one beat per clk_core cycle and two message starts per b
 beats and 2,000 messages per 1,000 cycles. A lane handles one message every four clk_core cycles, which
 is one extraction every two lane_h cycles and one record every lane_q cycle. Its record queue must
 hold enough records to keep extraction going while credits arrive one per lane_q cycle, and it holds
-back ``wr_credit`` when full, which stalls the framer. ``FIELDS_PER_CYCLE`` = 4 extracts a message in
-one lane_h cycle and 3 in two, which still meets the rate. A fifth extractor would have no descriptor to
-work on.
+back ``wr_credit`` when full, which stalls the framer. The lane is built with ``FIELDS_PER_CYCLE`` = 3,
+which extracts a message in two lane_h cycles (the quantity first, then fields 0 to 2), exactly the
+rate. With 4 a message takes one lane_h cycle, and a fifth extractor would have no descriptor to work
+on.
 
 Memories
 --------
@@ -435,12 +444,17 @@ chains.
 
 While ``scan_mode`` is high, the phase counter and every divider are held at p = 3, so every divided
 clock is low behind its bypass mux, and the reset synchronizers and the datapath reset hold their
-outputs released. When ``scan_mode`` rises, a divided clock that was high falls, which no rising-edge
-flop sees. When ``scan_mode`` falls (with ``scan_clk`` low), each mux switches from a low
-``scan_clk`` to a low divided clock, so no clock rises in the switch. The first clk_core edge after it is the common rising edge of
-all divided clocks. Capture pulses come in multiples of four clk_core cycles, so the dividers are back
-at p = 3 when shifting resumes. The divider phase simulation checks this after reset and after a scan
-shift.
+outputs released. The phase counter and the dividers run on the muxed core clock, so they take the
+held phase only at a ``scan_clk`` edge, and at least one ``scan_clk`` pulse must come while
+``scan_mode`` is high. When ``scan_mode`` rises, a divided clock that was high falls, which no
+rising-edge flop sees. ``scan_mode`` changes only while ``clk_core`` and ``scan_clk`` are both low, so
+no mux passes a shortened pulse, and when it falls each mux switches from a low ``scan_clk`` to a low
+divided clock. The first clk_core edge after that is the common rising edge of all divided clocks.
+Capture pulses come in multiples of four clk_core cycles, so the dividers are back at p = 3 when
+shifting resumes. Functional operation after the test begins with ``rst_n`` low when ``scan_mode``
+falls for the last time. These rules for the chip's test logic are listed in "lakeshore-mdp
+interface" (Scan mode). The divider phase simulation checks the dividers under them after reset and
+after a scan shift.
 
 Resets
 ------
@@ -451,7 +465,9 @@ ASAP7's scan flops have no asynchronous reset.
 - ``rst_core_n`` resets the datapath, which spans four clock domains: every clk_core register outside
   the clock generator, the template stores' clk_core and clk_h sides, and the clk_core, lane_h and
   lane_q logic of every lane. One datapath reset serves all of them, so they enter and leave reset
-  together at one common rising edge of the divided clocks.
+  together at one common rising edge of the divided clocks. The SRAM write path (the AXI slave's
+  write pulse, key and data into every store) is outside it, so a template write taken during a
+  datapath reset completes and is kept.
 - ``rst_cfg_n`` resets the configuration on clk_h.
 - ``rst_n`` resets everything, including the clock generator, the dividers, the AXI handshake and
   the lanes' record credit counters. It asserts every reset at once (asynchronously) and releases
@@ -525,10 +541,12 @@ generator's synchronizer releases (the second or third), the parts run from thes
      - phase counter and dividers, so this is the first common rising edge of the divided clocks, and
        ``clk_phase`` is high in the cycle after it
    * - k + 5
-     - AXI slave and configuration, released by their own synchronizer at the second clk_h edge
+     - AXI slave and configuration, released by their own synchronizer at the second clk_h edge. A
+       template write taken from here on lands and is kept, although the datapath is still in reset
    * - k + 9
      - record credit counters, released at the second lane_q edge, so the first credit counted is the
-       one at the third
+       one at the third. This is the second lane_q edge after k + 2, the first edge at which
+       ``clk_phase`` is sampled high
    * - k + 13
      - datapath, the 15th or 16th edge after the pin
 
@@ -574,8 +592,8 @@ What each reset alone does:
      - unaffected, but payloads framed after the clear are dropped, because every feed is then
        disabled
    * - templates
-     - unknown (SRAM is not reset)
-     - kept
+     - unknown (SRAM is not reset), and written again over AXI, which runs before the datapath
+     - kept, and a template write taken during the reset lands
      - kept, but a template write still waiting is cancelled
    * - configuration, staging
      - cleared
@@ -673,6 +691,10 @@ adds 11 to 13%, so the lane's cell area is about 25,000 x 0.13 x 1.12 = 3,640 um
 specification's 52% utilization that needs 7,000 um2, and a lane of 72 x 100 um (7,200 um2) gives it
 with 3% to spare. Both sizes are derived again from the first synthesis's cell area.
 
+``FIELDS_PER_CYCLE`` was chosen at the first synthesis of the lane, which gave 26,134 cells with 3
+extractors and 28,476 with 4. The lane is built with 3, the count nearer the 25,000 estimate. It
+still meets the rate and the slot loop (see Slot loop and Throughput).
+
 The lane's south edge carries the write port (164 pins) and the record port (226 pins). At one pin
 every three M5 tracks (0.144 um) these 390 pins take 56 um of the 72 um edge, which sets the lane's
 least width. The row of lanes is 8 x 72 + 7 x 12 = 660 um, and the 12 um left at each end gives 684 um.
@@ -754,7 +776,7 @@ requirements", Requirements, item 5). We share these out as follows.
    * - launch against capture at a crossing in a lane
      - at most 40 ps (10 at the pins plus 30 in the lane)
      - 10 ps below 50
-   * - top's own crossing registers (framer, stores, AXI slave)
+   * - top's own crossing registers (framer, stores, AXI slave, datapath reset register)
      - the lane-flop arrival, within 20 ps
      - keeps crossings to the lanes within 50 ps
    * - skew of one clock across the block
@@ -810,16 +832,42 @@ The crossings and the time each has are:
    * - datapath reset register to every datapath flop
      - clk_core to clk_core, clk_h, lane_h, lane_q
      - 0.8 ns
-     - launched at the edge that starts p = 3, a buffer tree from the centre into every lane (up to
-       about 450 um to the far corners of the outer lanes)
+     - launched at the edge that starts p = 3, a buffer tree from the centre of the north band, about
+       300 um to the reset pins of lanes 0 and 7, then up to 140 um inside the lane, and about 510 um
+       to the ingest at the west end of the south band
    * - ``cnt_select`` to lane, ``cnt_data`` to ``mdp_axi``
      - clk_h to lane_h, lane_h to clk_h
      - 1.6 ns
      - registered on both sides
 
 We take a buffered M6 or M7 wire in ASAP7 at the slow corner as about 35 ps per 100 um (estimate from
-the layer resistance and capacitance). Every long path above is a single wire between two registers,
-so it fits its period with more than half left.
+the layer resistance and capacitance). Every other long path above is a single wire between two
+registers, so it fits its period with more than half left. The datapath reset is a buffer tree into
+every datapath flop, and its tightest endpoints are the lane_q flops at the far corners of lanes 0
+and 7, which carry lane_q's larger uncertainty. It has about 200 ps of margin (estimates):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - item
+     - ps
+   * - clk_core period
+     - 800
+   * - lane_q setup uncertainty (3% of 3.2 ns)
+     - 96
+   * - reset register to the lane's ``reset_core``, ``reset_h`` and ``reset_q`` pins (clock to output
+       and about 300 um of buffered wire), the lane's input budget
+     - 200
+   * - the lane's reset tree to its farthest flop (about 140 um and four buffer levels)
+     - 270
+   * - flop setup
+     - 30
+   * - margin
+     - about 200
+
+The south band's flops are farther from the register, but they are clk_core flops with 24 ps of
+uncertainty and no lane tree, so they have more room.
 
 Power
 -----

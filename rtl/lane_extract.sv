@@ -6,7 +6,7 @@
 // second pass together with the order reference and the price. The field registers load at the
 // end of the last pass.
 module lane_extract #(
-  parameter int FIELDS_PER_CYCLE = 4
+  parameter int FIELDS_PER_CYCLE = 3
 ) (
   input  logic         lane_h,
   input  logic         capture,

@@ -3,8 +3,9 @@
 // Beats from the FIFO pass three stages. The table stage builds the beat's next-start table. The
 // carry stage holds the framing state between beats (header bytes to skip, the end of the open
 // message, a pending length byte) and closes its loop in one cycle with a lookup into that table,
-// giving up to two starts per beat. The grant stage spends slot credits and issues lookups, and a
-// beat whose starts cannot all be granted holds the stages behind it.
+// giving up to two starts per beat. The grant stage spends slot credits and issues lookups. A beat
+// whose starts cannot all be granted is kept in a skid register, and the stages behind it stop
+// one cycle later, when the skid is full, so no stage before the grant sees the credits directly.
 module mdp_framer (
   input  logic         clk,
   input  logic         reset,
@@ -130,22 +131,31 @@ module mdp_framer (
   logic              move;
   logic              hold;
 
-  // Framed stage registers
+  // Framed beat
+  typedef struct packed {
+    logic [127:0] data;
+    logic [4:0]   limit;
+    logic         eop;
+    logic [3:0]   feed;
+    logic [1:0]   protocol;
+    logic         first_valid;
+    logic [3:0]   first;
+    logic         second_valid;
+    logic [3:0]   second;
+    logic         type_next;
+    logic         continue_valid;
+    logic [4:0]   continue_count;
+    logic         continue_last;
+    logic         continue_bad;
+  } framed_t;
+
+  // Framed stage, skid and the beat offered to the grant stage
   logic              framed_valid;
-  logic [127:0]      framed_data;
-  logic [4:0]        framed_limit;
-  logic              framed_eop;
-  logic [3:0]        framed_feed;
-  logic [1:0]        framed_protocol;
-  logic              framed_first_valid;
-  logic [3:0]        framed_first;
-  logic              framed_second_valid;
-  logic [3:0]        framed_second;
-  logic              framed_type_next;
-  logic              framed_continue;
-  logic [4:0]        framed_continue_count;
-  logic              framed_continue_last;
-  logic              framed_continue_bad;
+  framed_t           framed;
+  logic              skid_valid;
+  framed_t           skid;
+  logic              offer_valid;
+  framed_t           offer;
 
   // Counter events
   logic              error_old;
@@ -173,15 +183,16 @@ module mdp_framer (
     .pending_end       (pending_end)
   );
 
-  // A beat moves on when the stage ahead is empty or moving
-  assign move      = table_valid & ~hold;
-  assign head_take = head_valid & ~(table_valid & hold);
+  // Every stage before the grant stops while the skid is full, so their enables come from
+  // registers only
+  assign move      = table_valid & ~skid_valid;
+  assign head_take = head_valid & ~(table_valid & skid_valid);
 
   always_ff @(posedge clk) begin
     if (reset) begin
       table_valid <= 1'b0;
     end else begin
-      table_valid <= head_take | (table_valid & hold);
+      table_valid <= head_take | (table_valid & skid_valid);
     end
   end
 
@@ -301,28 +312,48 @@ module mdp_framer (
     if (reset) begin
       framed_valid <= 1'b0;
     end else begin
-      framed_valid <= move | hold;
+      framed_valid <= move | (framed_valid & skid_valid);
     end
   end
 
   always_ff @(posedge clk) begin
     if (move) begin
-      framed_data           <= table_data;
-      framed_limit          <= table_limit;
-      framed_eop            <= table_eop;
-      framed_feed           <= table_feed;
-      framed_protocol       <= table_sop ? table_protocol : carry_protocol;
-      framed_first_valid    <= start;
-      framed_first          <= first;
-      framed_second_valid   <= second;
-      framed_second         <= table_second[first];
-      framed_type_next      <= start & ~table_eop & (last_upper == 3'b111) & ~table_drop[first];
-      framed_continue       <= close | (parse & position_open);
-      framed_continue_count <= close ? 5'd0 : (end_within ? position[4:0] : table_limit);
-      framed_continue_last  <= close | length_error | table_eop | end_within;
-      framed_continue_bad   <= close | length_error | (table_eop & ~end_within);
+      framed.data           <= table_data;
+      framed.limit          <= table_limit;
+      framed.eop            <= table_eop;
+      framed.feed           <= table_feed;
+      framed.protocol       <= table_sop ? table_protocol : carry_protocol;
+      framed.first_valid    <= start;
+      framed.first          <= first;
+      framed.second_valid   <= second;
+      framed.second         <= table_second[first];
+      framed.type_next      <= start & ~table_eop & (last_upper == 3'b111) & ~table_drop[first];
+      framed.continue_valid <= close | (parse & position_open);
+      framed.continue_count <= close ? 5'd0 : (end_within ? position[4:0] : table_limit);
+      framed.continue_last  <= close | length_error | table_eop | end_within;
+      framed.continue_bad   <= close | length_error | (table_eop & ~end_within);
     end
   end
+
+  // Skid. It copies the framed beat while empty and is full from the edge at which the grant
+  // stage holds a beat. The offer then comes from the skid, and the framed stage keeps the next
+  // beat until the skid drains, so a stall costs no cycle beyond its own.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      skid_valid <= 1'b0;
+    end else begin
+      skid_valid <= hold;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!skid_valid) begin
+      skid <= framed;
+    end
+  end
+
+  assign offer_valid = skid_valid | framed_valid;
+  assign offer       = skid_valid ? skid : framed;
 
   // Counter events of the carry stage
   assign error_old = move & (restart | (changed & parsing));
@@ -333,21 +364,21 @@ module mdp_framer (
   mdp_slot_grant u_slot_grant (
     .clk              (clk),
     .reset            (reset),
-    .framed_valid     (framed_valid),
-    .framed_data      (framed_data),
-    .framed_limit     (framed_limit),
-    .framed_eop       (framed_eop),
-    .framed_feed      (framed_feed),
-    .framed_protocol  (framed_protocol),
-    .first_valid      (framed_first_valid),
-    .first_start      (framed_first),
-    .second_valid     (framed_second_valid),
-    .second_start     (framed_second),
-    .type_next        (framed_type_next),
-    .continue_valid   (framed_continue),
-    .continue_count   (framed_continue_count),
-    .continue_last    (framed_continue_last),
-    .continue_bad     (framed_continue_bad),
+    .framed_valid     (offer_valid),
+    .framed_data      (offer.data),
+    .framed_limit     (offer.limit),
+    .framed_eop       (offer.eop),
+    .framed_feed      (offer.feed),
+    .framed_protocol  (offer.protocol),
+    .first_valid      (offer.first_valid),
+    .first_start      (offer.first),
+    .second_valid     (offer.second_valid),
+    .second_start     (offer.second),
+    .type_next        (offer.type_next),
+    .continue_valid   (offer.continue_valid),
+    .continue_count   (offer.continue_count),
+    .continue_last    (offer.continue_last),
+    .continue_bad     (offer.continue_bad),
     .hold             (hold),
     .granted          (granted),
     .wr_credit        (wr_credit),

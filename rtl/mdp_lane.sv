@@ -5,7 +5,7 @@
 // from the book builder. Every message written gives exactly one record, in order, also when it
 // is bad.
 module mdp_lane #(
-  parameter int FIELDS_PER_CYCLE = 4  // 3 or 4
+  parameter int FIELDS_PER_CYCLE = 3  // 3 or 4
 ) (
   input  logic         clk_core,
   input  logic         lane_h,
@@ -63,6 +63,7 @@ module mdp_lane #(
   localparam int RECORD_CAPACITY = (FIELDS_PER_CYCLE == 3) ? 4 : 3;
 
   logic [1:0]   slot_ready;
+  logic [1:0]   slot_arriving;
   logic [511:0] read_message;
   logic [6:0]   read_length;
   logic         read_bad;
@@ -119,6 +120,9 @@ module mdp_lane #(
     .read_type(read_type)
   );
 
+  // last segment at the write port, for the start bypass
+  assign slot_arriving = {wr_valid & wr_last & wr_slot, wr_valid & wr_last & ~wr_slot};
+
   // templates
   assign tpl_descriptors = {tpl_data[107:96], tpl_data[75:64], tpl_data[43:32], tpl_data[11:0]};
 
@@ -142,6 +146,7 @@ module mdp_lane #(
     .lane_h(lane_h),
     .reset_h(reset_h),
     .slot_ready(slot_ready),
+    .slot_arriving(slot_arriving),
     .template_ready(template_ready),
     .record_space(record_space),
     .start(start),

@@ -60,26 +60,24 @@ module mdp_slot_grant (
             positions[5], positions[1], positions[4], positions[0]};
   endfunction
 
-  function automatic logic [7:0] positions_of(logic [7:0] lanes);
-    return {lanes[7], lanes[5], lanes[3], lanes[1], lanes[6], lanes[4], lanes[2], lanes[0]};
-  endfunction
-
   logic [7:0]        credit_sample;
   logic [7:0]        credit_previous;
   logic [7:0]        credit_return;
   logic [7:0][1:0]   credit_count;
-  logic [7:0]        credit_free;
-  logic [7:0]        free_position;
+  logic [7:0][1:0]   credit_kept;
+  logic [7:0]        credit_held;
   logic [7:0]        ready_position;
   logic [7:0]        position;
   logic [7:0]        next_position;
-  logic              first_ok;
-  logic              second_ok;
+  logic              first_ready;
+  logic              second_ready;
   logic              advance;
   logic              grant_first;
   logic              grant_second;
   logic [7:0]        first_lane;
   logic [7:0]        second_lane;
+  logic [7:0]        asked_lanes;
+  logic [7:0]        short_lanes;
   logic [7:0]        granted_lanes;
   logic [7:0]        slot_of_lane;
   logic              first_slot;
@@ -142,31 +140,38 @@ module mdp_slot_grant (
 
   assign credit_return = credit_sample ^ credit_previous;
 
+  // Grant check; position p looks up template copy p % 4. The two starts ask for two different
+  // lanes. A returned credit enters the hold only at its last levels, and the credit counts take
+  // the grant as the select of their last multiplexer, to keep the logic behind the sample
+  // registers short.
+  assign next_position  = {position[6:0], position[7]};
+  assign first_lane     = lanes_of(position);
+  assign second_lane    = lanes_of(next_position);
+  assign asked_lanes    = (first_lane & {8{first_valid}}) | (second_lane & {8{second_valid}});
+
   always_comb begin
     for (int l = 0; l < 8; l++) begin
-      credit_free[l] = (credit_count[l] != 2'd0) | credit_return[l];
+      credit_held[l] = credit_count[l] != 2'd0;
+      credit_kept[l] = credit_count[l] + 2'(credit_return[l]);
     end
   end
 
-  // Grant check; position p looks up template copy p % 4
+  assign short_lanes    = asked_lanes & ~credit_held;
   assign ready_position = {lookup_ready, lookup_ready};
-  assign free_position  = positions_of(credit_free) & ready_position;
-  assign next_position  = {position[6:0], position[7]};
-  assign first_ok       = |(position & free_position);
-  assign second_ok      = |(next_position & free_position);
+  assign first_ready    = |(position & ready_position);
+  assign second_ready   = |(next_position & ready_position);
   assign deferred_ready = |(deferred_position & ready_position);
 
-  assign hold         = framed_valid & ((first_valid & ~first_ok) |
-                                        (second_valid & ~second_ok) |
+  assign hold         = framed_valid & ((|(short_lanes & ~credit_return)) |
+                                        (first_valid & ~first_ready) |
+                                        (second_valid & ~second_ready) |
                                         (deferred_valid & ~deferred_ready));
   assign advance      = framed_valid & ~hold;
   assign grant_first  = advance & first_valid;
   assign grant_second = advance & second_valid;
   assign granted      = {grant_first & grant_second, grant_first ^ grant_second};
 
-  assign first_lane    = lanes_of(position);
-  assign second_lane   = lanes_of(next_position);
-  assign granted_lanes = (first_lane & {8{grant_first}}) | (second_lane & {8{grant_second}});
+  assign granted_lanes = asked_lanes & {8{advance}};
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -175,7 +180,11 @@ module mdp_slot_grant (
       end
     end else begin
       for (int l = 0; l < 8; l++) begin
-        credit_count[l] <= credit_count[l] + 2'(credit_return[l]) - 2'(granted_lanes[l]);
+        if (granted_lanes[l]) begin
+          credit_count[l] <= credit_kept[l] - 2'd1;
+        end else begin
+          credit_count[l] <= credit_kept[l];
+        end
       end
     end
   end

@@ -25,6 +25,9 @@ module lakeshore_mdp_tb;
   localparam int STALL_LIMIT_CYCLES = 400;
   localparam int ERROR_LIMIT = 20;
 
+  // Key that the traffic generators never use, for template writes into a datapath reset
+  localparam logic [7:0] RESET_KEY = {2'd0, 6'd63};
+
   // Clocks
   real         period_ns;
   logic        clk_core;
@@ -1299,7 +1302,11 @@ module lakeshore_mdp_tb;
 
   // Back-to-back write and read of feed 15's configuration, which traffic never enables.
   // Accesses that meet a reset get a looser check: under rst_n they may be lost, and
-  // under rst_cfg_n they may be answered SLVERR or read the cleared value.
+  // under rst_cfg_n they may be answered SLVERR or read the cleared value. With
+  // template_in_reset set, one TEMPLATE_WRITE of RESET_KEY goes in the middle of the
+  // next rst_core_n pulse instead.
+  logic        template_in_reset;
+  int unsigned template_edge;
   logic [31:0] offered_value;
   logic        offered_written;
   int unsigned offered_after;
@@ -1315,6 +1322,12 @@ module lakeshore_mdp_tb;
     offered_written = 1'b0;
     offered_after = 0;
     while (!stop) begin
+      if (template_in_reset && !rst_core_n && cycle >= core_fall_edge + 12) begin
+        reg_write(ADDRESS_TEMPLATE_WRITE, {24'd0, RESET_KEY});
+        template_edge = last_aw_edge;
+        template_in_reset = 1'b0;
+        continue;
+      end
       value = feed_word(1'b0, $urandom_range(3, 0), $urandom_range(63, 0));
       power_before = power_falls;
       config_before = config_falls;
@@ -1395,6 +1408,26 @@ module lakeshore_mdp_tb;
     end
   endtask
 
+  // Every field enabled over message bytes 0 to 7, so that the two byte orders give
+  // different records for every message
+  function automatic logic [127:0] byte_order_template(logic little);
+    return {4{descriptor(0, 8, little, 1'b0, 1'b1)}};
+  endfunction
+
+  // One message of the given key, alone in a payload of a feed with the key's protocol
+  task automatic queue_keyed_payload(int feed, logic [7:0] key);
+    byte_queue_t bytes;
+    byte_queue_t one;
+    if (model.feed_protocol[feed] != key[7:6]) begin
+      fail($sformatf("feed %0d has protocol %0d, not that of key %h", feed,
+                     model.feed_protocol[feed], key));
+    end
+    bytes = random_bytes(int'(model.feed_header_bytes[feed]));
+    one = message($urandom_range(16, 8), type_byte(int'(key[5:0])));
+    bytes = {bytes, one};
+    append_payload(source.queue, bytes, feed);
+  endtask
+
   // Template loads in mid-traffic
   task automatic run_template();
     logic stop;
@@ -1445,6 +1478,7 @@ module lakeshore_mdp_tb;
   task automatic run_reset_core();
     logic stop;
     logic peak;
+    logic [127:0] swapped;
     watchdog_cycles = 12000;
     standard_setup(4, 2, 8, 8, 24);
     set_feed(0, 1'b1, 0, 0);
@@ -1469,7 +1503,26 @@ module lakeshore_mdp_tb;
         expect_busy_lanes = 1'b0;
         peak = 1'b0;
         wait_cycles(400);
-        core_reset(33);
+
+        // a template write taken while the datapath is surely in reset must land, and
+        // the next message of its key must use it
+        load_template(RESET_KEY, byte_order_template(1'b0));
+        swapped = byte_order_template(1'b1);
+        for (int i = 0; i < 4; i++) begin
+          reg_write(ADDRESS_TEMPLATE_DATA + 16'(4 * i), swapped[32 * i +: 32]);
+        end
+        template_in_reset = 1'b1;
+        core_reset(40);
+        if (template_in_reset) begin
+          fail("no template write was offered during rst_core_n");
+        end else if (template_edge < core_stop[1] || template_edge >= core_run[0]) begin
+          fail($sformatf("template write taken at edge %0d after rst_core_n fell, not surely in reset",
+                         template_edge - core_fall_edge + 1));
+        end
+        $display("rst_core_n: template write taken at edge %0d after the pin fell",
+                 template_edge - core_fall_edge + 1);
+        queue_keyed_payload(0, RESET_KEY);
+
         wait_cycles(400);
         core_reset(17);
         wait_cycles(300);
@@ -1553,29 +1606,56 @@ module lakeshore_mdp_tb;
     drain();
 
     // rst_n while some lanes have had an odd number of messages, so their wr_credit
-    // is high. With every record credit held back after it, a toggle from before the
+    // is high. With the record credits held back after it, a toggle from before the
     // reset taken for a returned slot credit would let the framer write over a slot
-    // whose message still waits for extraction.
+    // whose message still waits for extraction. RESET_KEY's template before the reset
+    // has every field enabled, and the write after it clears them.
+    load_template(RESET_KEY, byte_order_template(1'b0));
     make_odd_lanes();
     rst_n = 1'b0;
     book.rec_credit = 8'd0;
     for (int n = 0; n < 8; n++) begin
       book.mode[n] = CREDIT_HOLD;
+      book.grants[n] = 1;
     end
+    book.early_credit = 1'b1;
     wait_cycles(20);
     rst_n = 1'b1;
     model.reset_power();
     wait_lock();
+
+    // TEMPLATE_WRITE offered before the AXI slave runs, so it is taken in the first
+    // AXI cycle, while the datapath is still held in reset; staging is cleared
+    reg_write(ADDRESS_TEMPLATE_WRITE, {24'd0, RESET_KEY});
+    if (last_aw_edge <= power_rise_edge || last_aw_edge >= power_run) begin
+      fail($sformatf("template write taken at edge %0d after rst_n rose, the datapath runs from %0d",
+                     last_aw_edge - power_rise_edge + 1, power_run - power_rise_edge + 1));
+    end
+    $display("rst_n: template write taken at edge %0d after the pin rose",
+             last_aw_edge - power_rise_edge + 1);
     wait_cycles(20);
     for (int f = 0; f < feeds.size(); f++) begin
       set_feed(feeds[f], 1'b1, f % 2, $urandom_range(8, 0));
     end
     load_templates(2);
+    queue_keyed_payload(feeds[0], RESET_KEY);
+    for (int n = 0; n < 8; n++) begin
+      records_before[n] = book.records[n];
+    end
     stop = 1'b0;
     fork
       produce(stop, 48, 8, 16);
       begin
         wait_input_blocked(32, 3000);
+
+        // credits were offered at the first two lane_q edges the bench could name,
+        // and only the second counts, so every lane has sent exactly one record
+        for (int n = 0; n < 8; n++) begin
+          if (book.records[n] - records_before[n] != 1 || book.credits[n] != 0) begin
+            fail($sformatf("lane %0d sent %0d records on the credits offered after rst_n, expected 1",
+                           n, book.records[n] - records_before[n]));
+          end
+        end
         all_credits(CREDIT_STEADY);
         wait_cycles(300);
         stop = 1'b1;
@@ -1792,6 +1872,8 @@ module lakeshore_mdp_tb;
 
   initial begin
     response_unused = '0;
+    template_in_reset = 1'b0;
+    template_edge = 0;
     offered_value = '0;
     offered_written = 1'b0;
     offered_after = 0;

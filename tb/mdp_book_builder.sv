@@ -30,6 +30,10 @@ module mdp_book_builder (
   // later. So the first lane_q edge accounted here still ignores credits.
   int unsigned  ignored_edges;
 
+  // With early_credit set while rst_n is low, every lane is also offered a credit at
+  // that first accounted edge, which the lanes must ignore
+  logic         early_credit;
+
   initial begin
     for (int n = 0; n < LANES; n++) begin
       mode[n] = CREDIT_STEADY;
@@ -41,6 +45,7 @@ module mdp_book_builder (
       both[n] = 0;
     end
     ignored_edges = 1;
+    early_credit = 1'b0;
     failures = 0;
     rec_credit = '0;
   end
@@ -85,7 +90,10 @@ module mdp_book_builder (
 
   // Credits change just after a lane_q edge and hold for the whole lane_q cycle
   always @(negedge clk_core) begin
-    if (phase_known && phase == 2'd0 && rst_n) begin
+    if (phase_known && rst_n && early_credit) begin
+      rec_credit = '1;
+      early_credit = 1'b0;
+    end else if (phase_known && phase == 2'd0 && rst_n) begin
       for (int n = 0; n < LANES; n++) begin
         rec_credit[n] = choose(n);
       end

@@ -1,9 +1,9 @@
 #!/bin/bash
 # Builds the top-level testbench with Verilator and runs every test, printing each verdict.
-# BENCH_RTL replaces the RTL file list and BENCH_RUNS the list of tests.
+# BENCH_RTL replaces the RTL file list, BENCH_RUNS the list of tests and BENCH_BUILD the build folder.
 set -u
 cd "$(dirname "$0")/.."
-build=build/bench
+build=${BENCH_BUILD:-build/bench}
 mkdir -p $build
 
 runs=(workload peak latency mixed framing starve template reset_n reset_core reset_cfg order short)
