@@ -270,7 +270,7 @@ Latency
 
 The latency budget is 24 clk_core cycles from the edge that accepts a message's last beat to the
 lane_q edge that launches its record at ``rec_valid``, with no contention ("lakeshore-mdp
-requirements", Requirements, item 7). For a single-beat message at light load the two paths are:
+requirements", Requirements, known risks). For a single-beat message at light load the two paths are:
 
 .. list-table::
    :header-rows: 1
@@ -752,7 +752,7 @@ Clocking
 
 The requirements set clk_core insertion at lane flops to 595 ps, 714 ps for divided clocks, and
 launch and capture insertion within 50 ps at every ratio crossing in every lane ("lakeshore-mdp
-requirements", Requirements, item 5). We share these out as follows.
+requirements", Requirements, targets). We share these out as follows.
 
 .. list-table::
    :header-rows: 1

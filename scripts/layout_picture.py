@@ -38,6 +38,7 @@ view.set_config("grid-visible", "false")
 index = view.show_layout(layout, False)
 view.add_missing_layers()
 colours = iter(palette)
+legend = []
 for node in view.each_layer():
     group = layout.get_info(node.layer_index()).name
     colour = "#000000" if group == "die" else fixed.get(group) or next(colours, "#7f7f7f")
@@ -45,8 +46,10 @@ for node in view.each_layer():
     node.frame_color = int(colour[1:], 16)
     node.dither_pattern = 1 if group == "die" else 0
     node.width = 1
+    if group != "die":
+        legend.append(f"{group} {colour}")
 view.max_hier()
 view.zoom_box(die.enlarged(die.width() * 0.01, die.height() * 0.01))
 height = max(1, int(width * die.height() / die.width()))
 view.save_image(out, width, height)
-print("groups:", ", ".join(sorted(layers)))
+print("\n".join(legend))

@@ -1,0 +1,61 @@
+Runs
+====
+
+Each row is one run of a flow at SS. Slack is with ideal clocks and placement parasitics until the
+clock tree is built. Records of the runs that decided something are beside this file.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - commit
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold
+     - overflow
+     - DRC
+     - cell area (um²)
+   * - 1
+     - lane, 4 fields
+     - before 544cd55
+     - detailed placement
+     - +1.0
+     - 0
+     - not run
+     - not run
+     - not run
+     - 3,372
+   * - 2
+     - top
+     - before 6715182
+     - detailed placement
+     - -1679.3 (lane_q_0); clk_core -100.9
+     - -13,072.8
+     - not run
+     - not run
+     - not run
+     - not recorded
+   * - 4
+     - lane, 3 fields
+     - 335340d
+     - detailed placement
+     - +3.0
+     - 0
+     - not run
+     - not run
+     - not run
+     - 3,132
+   * - 5
+     - top
+     - 335340d
+     - detailed placement
+     - +4.1
+     - 0
+     - not run
+     - not run
+     - not run
+     - 4,418 (own cells)
+
+Run 3 is a testbench run (peak throughput); its record is beside this file.
