@@ -112,13 +112,3 @@ load_ff = 4
 name = "*"
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4
-
-# Yosys's flattened reading loses the order in which a divider's clock and the data it captures
-# change at the common edge, so the clock generator and the dividers are simulated as written.
-[[mutants.keep]]
-module = "mdp_clock_gen"
-reason = "its divided clocks must change ahead of the data that they capture, which the flattened reading does not keep"
-
-[[mutants.keep]]
-module = "mdp_lane_divider"
-reason = "its divided clocks must change ahead of the data that they capture, which the flattened reading does not keep"
