@@ -816,9 +816,11 @@ module lakeshore_mdp_tb;
                                 int reach_max);
     feeds.delete();
     types.delete();
+    // odd entries swap the top feed ID bit (0, 9, 2, 11 ...), so that every bit of
+    // the feed ID reaches every lane
     for (int f = 0; f < feed_count; f++) begin
-      feeds.push_back(f);
-      set_feed(f, 1'b1, f % protocols, $urandom_range(header_max, 0));
+      feeds.push_back(f ^ (8 * (f % 2)));
+      set_feed(feeds[f], 1'b1, f % protocols, $urandom_range(header_max, 0));
     end
     for (int t = 0; t < type_count; t++) begin
       types.push_back(t * 7 % 64);
@@ -867,6 +869,7 @@ module lakeshore_mdp_tb;
           @(negedge clk_core);
         end
         window_open = 1'b0;
+        peak_template_write();
         stop = 1'b1;
       end
     join
@@ -876,6 +879,46 @@ module lakeshore_mdp_tb;
     $display("FIGURE window_end_ns %0.1f", start_ns + length * period_ns);
     drain();
     check_counters();
+  endtask
+
+  // A template write at sustained peak, where every store reads in every clk_h cycle,
+  // waits its 16 clk_h cycles. A staging write offered meanwhile is served after it,
+  // so the template written is the one staged before, which a message of its key shows.
+  localparam int TEMPLATE_WAIT_CYCLES = 16;
+
+  task automatic peak_template_write();
+    logic [127:0] data;
+    logic [127:0] later;
+    int unsigned accepted;
+    int unsigned answered;
+    int unsigned wait_h;
+    data = byte_order_template(1'b0);
+    later = byte_order_template(1'b1);
+    later[31:0] = descriptor(2, 4, 1'b1, 1'b1, 1'b1);
+    for (int i = 0; i < 4; i++) begin
+      reg_write(ADDRESS_TEMPLATE_DATA + 16'(4 * i), data[32 * i +: 32]);
+    end
+    accepted = last_aw_edge;
+    fork
+      begin
+        reg_write(ADDRESS_TEMPLATE_WRITE, {24'd0, RESET_KEY});
+        answered = cycle;
+      end
+      begin
+        while (last_aw_edge == accepted) begin
+          @(negedge clk_core);
+        end
+        accepted = last_aw_edge;
+        reg_write(ADDRESS_TEMPLATE_DATA, later[31:0]);
+      end
+    join
+    wait_h = (answered - accepted) / 2;
+    $display("template write at peak answered %0d clk_h cycles after it was taken", wait_h);
+    if (wait_h < TEMPLATE_WAIT_CYCLES || wait_h > TEMPLATE_WAIT_CYCLES + 6) begin
+      fail($sformatf("template write at peak answered after %0d clk_h cycles, expected about %0d",
+                     wait_h, TEMPLATE_WAIT_CYCLES));
+    end
+    queue_keyed_payload(feeds[0], RESET_KEY);
   endtask
 
   // Peak behind every session header length from 0 to 15 bytes: back-to-back 8-byte
@@ -988,13 +1031,27 @@ module lakeshore_mdp_tb;
 
   // Mixed lengths, feeds and headers with gaps on both sides
   task automatic run_mixed();
-    watchdog_cycles = 16000;
+    watchdog_cycles = 20000;
     axi.response_delay_max = 3;
-    standard_setup(6, 4, 63, 12, 40);
+    standard_setup(16, 4, 63, 12, 40);
     all_credits(CREDIT_RANDOM);
     source.gap_percent = 20;
     source.noise_when_idle = 1'b1;
     for (int i = 0; i < 220; i++) begin
+      if (i % 110 == 0) begin
+        // halfway, every feed's protocol and header length bits the other way round
+        if (i > 0) begin
+          drain();
+          for (int f = 0; f < 16; f++) begin
+            set_feed(f, 1'b1, 3 - model.feed_protocol[f], 63 - model.feed_header_bytes[f]);
+          end
+        end
+
+        // even lanes, then odd ones, slow enough that their record queues fill and wrap
+        for (int n = 0; n < 8; n++) begin
+          book.percent[n] = (n % 2 == i / 110) ? $urandom_range(30, 8) : $urandom_range(100, 60);
+        end
+      end
       queue_payload(pick_feed(), (model.feed_header_bytes[feeds[0]] > 0 && i % 37 == 0) ? 0 : $urandom_range(8, 1),
                     8, 64, 10);
       while (source.backlog() > 32) begin
@@ -1010,7 +1067,17 @@ module lakeshore_mdp_tb;
     watchdog_cycles = 16000;
     check_register_map();
     standard_setup(4, 2, 20, 8, 24);
-    set_feed(5, 1'b0, 1, 3);
+
+    // the other twelve feeds disabled, each with a configuration of its own
+    idle_feeds.delete();
+    for (int f = 0; f < 16; f++) begin
+      if (!(f inside {feeds})) begin
+        idle_feeds.push_back(f);
+        set_feed(f, 1'b0, $urandom_range(3, 0), $urandom_range(63, 0));
+      end
+    end
+    drops_queued = 0;
+    strays_queued = 0;
     all_credits(CREDIT_STEADY);
     source.gap_percent = 5;
     for (int i = 0; i < 160; i++) begin
@@ -1022,6 +1089,13 @@ module lakeshore_mdp_tb;
     drain(6000);
     check_counters();
   endtask
+
+  // Disabled payloads go to every idle feed in turn and stray beats to every feed,
+  // then both to random ones, so that each feed's two counters differ from its
+  // neighbours'
+  int unsigned idle_feeds[$];
+  int unsigned drops_queued;
+  int unsigned strays_queued;
 
   // One payload, broken in the way kind selects
   task automatic queue_broken_payload(int kind);
@@ -1062,7 +1136,9 @@ module lakeshore_mdp_tb;
       end
       // disabled feed
       5: begin
-        feed = 5;
+        feed = int'(idle_feeds[(drops_queued < idle_feeds.size()) ? drops_queued :
+                               $urandom_range(idle_feeds.size() - 1, 0)]);
+        drops_queued++;
       end
       default: begin
       end
@@ -1084,14 +1160,17 @@ module lakeshore_mdp_tb;
           beats[$urandom_range(beats.size() - 1, 1)].feed = 4'(feed ^ ($urandom_range(15, 1)));
         end
       end
-      // a beat without sop after the payload
+      // one or two beats without sop after the payload
       8: begin
-        stray.data = {$urandom, $urandom, $urandom, $urandom};
-        stray.eop = 1'($urandom);
-        stray.bytes = stray.eop ? 5'($urandom_range(16, 1)) : 5'd16;
-        stray.feed = 4'(pick_feed());
-        stray.sop = 1'b0;
-        beats.push_back(stray);
+        repeat ($urandom_range(2, 1)) begin
+          stray.data = {$urandom, $urandom, $urandom, $urandom};
+          stray.eop = 1'($urandom);
+          stray.bytes = stray.eop ? 5'($urandom_range(16, 1)) : 5'd16;
+          stray.feed = (strays_queued < 16) ? 4'(strays_queued) : 4'($urandom);
+          stray.sop = 1'b0;
+          beats.push_back(stray);
+          strays_queued++;
+        end
       end
       default: begin
       end
@@ -1108,6 +1187,8 @@ module lakeshore_mdp_tb;
     logic [1:0] read_response;
     logic [31:0] data;
     logic [15:0] unmapped [8];
+    logic [31:0] pattern [16];
+    logic [31:0] staged [4];
 
     reg_check(ADDRESS_ID);
     reg_check(ADDRESS_STATUS);
@@ -1151,6 +1232,16 @@ module lakeshore_mdp_tb;
     reg_check(ADDRESS_FEED_CONFIG + 16'h0028);
     reg_check(ADDRESS_FEED_CONFIG + 16'h0028, 2);
 
+    // staging writes whose halves come apart while the other channel still holds the
+    // last write's address or data: only the handshake's bytes may land
+    reg_write(ADDRESS_TEMPLATE_DATA + 16'h0004, 32'h0000_0000);
+    reg_write(ADDRESS_TEMPLATE_DATA + 16'h0008, 32'h0000_0000);
+    reg_write(ADDRESS_FEED_CONFIG + 16'h0028, 32'hFFFF_FFFF);
+    reg_write(ADDRESS_TEMPLATE_DATA + 16'h0004, 32'h0000_0000, 4'b0101, 0, 3);
+    reg_write(ADDRESS_TEMPLATE_DATA + 16'h0008, 32'h5A5A_5A5A, 4'b1010, 3, 0);
+    reg_check(ADDRESS_TEMPLATE_DATA + 16'h0004);
+    reg_check(ADDRESS_TEMPLATE_DATA + 16'h0008);
+
     // a write and a read waiting together: the write goes first
     fork
       reg_write(ADDRESS_FEED_CONFIG + 16'h002C, 32'h0000_3F30);
@@ -1183,6 +1274,25 @@ module lakeshore_mdp_tb;
       end
     end
     axi.response_delay_max = 0;
+
+    // every bit of every feed's configuration and of the staging both ways, all
+    // written before any is read back
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int f = 0; f < 16; f++) begin
+        pattern[f] = pass ? ~pattern[f] : $urandom;
+        reg_write(ADDRESS_FEED_CONFIG + 16'(4 * f), pattern[f]);
+      end
+      for (int i = 0; i < 4; i++) begin
+        staged[i] = pass ? ~staged[i] : $urandom;
+        reg_write(ADDRESS_TEMPLATE_DATA + 16'(4 * i), staged[i]);
+      end
+      for (int f = 0; f < 16; f++) begin
+        reg_check(ADDRESS_FEED_CONFIG + 16'(4 * f));
+      end
+      for (int i = 0; i < 4; i++) begin
+        reg_check(ADDRESS_TEMPLATE_DATA + 16'(4 * i));
+      end
+    end
 
     // leave the feeds used here disabled
     for (int f = 9; f < 12; f++) begin
@@ -1757,7 +1867,81 @@ module lakeshore_mdp_tb;
       end
     join
     drain();
+    config_reset_reads();
+    config_reset_template_write();
     check_counters();
+  endtask
+
+  // Pulse on rst_cfg_n, with the model's configuration cleared at once
+  task automatic config_pulse();
+    rst_cfg_n = 1'b0;
+    model.reset_cfg();
+    wait_cycles(12);
+    rst_cfg_n = 1'b1;
+  endtask
+
+  // rst_cfg_n falling at every clk_core offset from a counter read, which takes at
+  // least two clk_h cycles: a read taken before the reset but not yet answered is
+  // answered SLVERR with data 0, any other one OKAY with its value
+  task automatic config_reset_reads();
+    logic [31:0] data;
+    logic [31:0] expected_data;
+    logic [1:0] response;
+    logic [1:0] expected;
+    int unsigned cut;
+    cut = 0;
+    model.register_read(ADDRESS_BEATS, expected_data, expected);
+    for (int offset = 0; offset < 16; offset++) begin
+      fork
+        axi.read(ADDRESS_BEATS, data, response);
+        begin
+          wait_cycles(offset);
+          config_pulse();
+        end
+      join
+      if (response === RESP_SLVERR && data === 32'd0) begin
+        cut++;
+      end else if (response !== RESP_OKAY || data !== expected_data) begin
+        fail($sformatf("read beside rst_cfg_n at offset %0d: %h %b, expected %h", offset, data,
+                       response, expected_data));
+      end
+      wait_cycles(12);
+    end
+    $display("rst_cfg_n cut off %0d of 16 counter reads", cut);
+    if (cut == 0) begin
+      fail("rst_cfg_n cut off no counter read at any offset");
+    end
+  endtask
+
+  // A template write still waiting at peak when rst_cfg_n asserts is answered SLVERR,
+  // and its key may or may not have been written. One long payload keeps the stores
+  // busy, framed with the configuration it sampled before the clear.
+  task automatic config_reset_template_write();
+    logic [1:0] response;
+    logic [1:0] expected;
+    int unsigned accepted;
+    set_feed(feeds[0], 1'b1, 0, $urandom_range(8, 0));
+    queue_payload(feeds[0], 320, 8, 8);
+    wait_cycles(60);
+    model.register_write(ADDRESS_TEMPLATE_WRITE, {24'd0, RESET_KEY}, 4'hF, expected);
+    accepted = last_aw_edge;
+    fork
+      axi.write(ADDRESS_TEMPLATE_WRITE, {24'd0, RESET_KEY}, 4'hF, response);
+      begin
+        while (last_aw_edge == accepted) begin
+          @(negedge clk_core);
+        end
+        wait_cycles(4);
+        config_pulse();
+      end
+    join
+    if (response !== RESP_SLVERR) begin
+      fail($sformatf("template write waiting at rst_cfg_n answered %b, expected SLVERR", response));
+    end
+    for (int f = 0; f < feeds.size(); f++) begin
+      set_feed(feeds[f], 1'b1, f % 2, $urandom_range(8, 0));
+    end
+    drain();
   endtask
 
   // A truncated message on lane 2 while lane 4 has no credits, then a credit
