@@ -35,7 +35,7 @@ from its own register. Same flow and settings as run 1 (``make lane``), SS, idea
      - 11.8%
      - 8.7%
 
-The die stayed 70.47 x 100 um. The closest paths are the credit register to its pin (+3.0 ps; the
+The floorplan sized the die again from the cell area, to 65.29 x 100 um (70.47 in run 1). The closest paths are the credit register to its pin (+3.0 ps; the
 register is placed away from the south-edge pin) and the message-length compare from the buffer
 (clk_core) into the field registers (lane_h), +28 ps through 13 cells::
 

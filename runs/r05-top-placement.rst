@@ -36,7 +36,7 @@ The worst clk_core paths are now spread over the framer's input and grant stages
 
 Placed cells: 33,384 (27.4k from synthesis, the rest port, repair and repeater buffers, about 2,500 of
 them repeaters on the record nets that the field-by-field pin order spreads along the south edge).
-Utilization of the core with lanes and SRAMs is 44.5%, SLVT 4.3%. The die is 673.92 x 227.07 um.
+Utilization of the core with lanes and SRAMs is 44.5%, SLVT 4.3%. The die is 632.45 x 227.07 um (2.79:1), narrower than the planned 684 um because the lanes came out 65.29 um wide; it keeps the 12 um channels.
 
 The layout picture shows the framer's counters placed in the north band beside the AXI slave, with a
 column of framer cells in the channel between lanes 2 and 3. The specification routes the

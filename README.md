@@ -36,8 +36,8 @@ with ideal clocks and placement parasitics.
 | top's own cells | estimate 15,000; limit 30,000, synthesis may hold 1.5 times | 27,414 synthesised, 33,384 placed | run 5 |
 | FIELDS_PER_CYCLE | 3 to 5, nearest 25,000 cells | 3 (4 gave 28,476 cells) | run 1, run 4 |
 | lane utilization | 52% | 50.8% | run 4 |
-| lane size | about 72 x 100 um | 70.47 x 100 um | run 4 |
-| top outline | about 3:1 | 673.92 x 227.07 um (2.97:1) | run 5 |
+| lane size | about 72 x 100 um, from cell area at 52% | 65.29 x 100 um | run 4 |
+| top outline | about 3:1 | 632.45 x 227.07 um (2.79:1) | run 5 |
 | channels between lanes | at most 12 um | 12 um | run 5 |
 | SLVT share | at most 28% | lane 8.7%, top 4.3% | runs 4, 5 |
 | routing layers | lane M2 to M6, top M2 to M7 | set in the flows, not yet routed | |
