@@ -45,7 +45,8 @@ with ideal clocks and placement parasitics.
 | skew, insertion delay, crossing match | 100 ps, 595/714 ps, 50 ps | not measured yet (no clock tree) | |
 | hold at SS and FF | 0 or more | not run | |
 | static IR drop | 1% lane, 2% top | not run | |
-| mutants caught | 85% of 30, 70% of 20 control | see the pending list | `make function` |
+| mutants caught | 85% of 30, 70% of 20 control | top 27 of 30 and 20 of 20; lane 26 of 30 and 18 of 20 | `make ci` at 25fda1f |
+| line and branch coverage | 90% (from RTL freeze) | 99.5% of lines, 99.7% of branches | `signoff run --only coverage` at 3a95b28 |
 
 ## Open items
 
