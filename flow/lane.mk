@@ -85,3 +85,18 @@ lane-ci: lane-global
 lane-check: lane-place
 	CHECK_DB=$(LANE_BUILD)/placed.odb CHECK_TARGETS=flow/lane/targets.tcl \
 	  $(LANE_OPENROAD) -log $(LANE_LOGS)/check_placed.log scripts/check_floorplan.tcl
+
+# Clock trees and repair, then routing
+.PHONY: lane-cts
+lane-cts: lane-place
+	@$(LANE_STAMP) --stamp $(LANE_BUILD)/cts.stamp --output $(LANE_BUILD)/cts.odb \
+	  $(LANE_BUILD)/placed.odb flow/lane/cts.tcl flow/lane/func.sdc flow/common/read_constraints.tcl \
+	  flow/common/timing_report.tcl $(LANE_COMMON) -- \
+	  $(LANE_OPENROAD) -log $(LANE_LOGS)/cts.log flow/lane/cts.tcl
+
+.PHONY: lane-route
+lane-route: lane-cts
+	@$(LANE_STAMP) --stamp $(LANE_BUILD)/routed.stamp --output $(LANE_BUILD)/routed.odb \
+	  $(LANE_BUILD)/cts.odb flow/lane/route.tcl flow/lane/func.sdc flow/common/read_constraints.tcl \
+	  $(LANE_COMMON) -- \
+	  $(LANE_OPENROAD) -log $(LANE_LOGS)/route.log flow/lane/route.tcl

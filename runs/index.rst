@@ -58,4 +58,15 @@ clock tree is built. Records of the runs that decided something are beside this 
      - not run
      - 4,418 (own cells)
 
+   * - 6
+     - lane, clock trees
+     - d6ba37e
+     - global route; detailed route stopped in pass 2
+     - -10.4 (lane_h, global route)
+     - -14.6
+     - +2.8 at FF
+     - 0
+     - 21,085 after pass 1
+     - 3,228
+
 Run 3 is a testbench run (peak throughput); its record is beside this file.

@@ -1,0 +1,65 @@
+# Lane global and detailed routing
+
+set corners {SS FF}
+source flow/common/kit.tcl
+source flow/lane/settings.tcl
+read_db build/lane/cts.odb
+source flow/common/estimates.tcl
+
+set sdc_file flow/lane/func.sdc
+set ::clock_tree_built 1
+source flow/common/read_constraints.tcl
+set_propagated_clock [all_clocks]
+# Shift paths keep their hold repair, as in the earlier stages
+unset_case_analysis [get_ports scan_en]
+set_false_path -setup -from [get_ports scan_en]
+
+# Global route
+set_routing_layers -signal [join $routing_layers -] -clock [join $clock_routing_layers -]
+set_global_routing_layer_adjustment [join $routing_layers -] 0.25
+file mkdir build/lane/reports
+pin_access
+set routed [catch {tee -variable route_messages \
+  {global_route -verbose -congestion_report_file build/lane/reports/congestion.rpt}} route_error]
+set overflow -1
+regexp -line {^Total\s.*\s(\d+)\s*$} $route_messages -> overflow
+puts "lane: global route overflow $overflow"
+if {$routed} {
+  write_db build/lane/global_route.odb
+  error "lane: global route overflows, so detailed routing is not started: $route_error"
+}
+
+# Repair on global-route parasitics
+# Wires on the real layers cost the worst paths about 60 ps against the
+# placement estimate, so setup and hold are repaired again here.
+estimate_parasitics -global_routing
+repair_design
+repair_timing -setup
+repair_timing -hold -hold_margin 5
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file build/lane/reports/congestion_repair.rpt
+check_placement
+global_connect
+
+estimate_parasitics -global_routing
+foreach corner $corners {
+  report_checks -path_delay max -scenes $corner -format end -group_path_count 1
+  report_checks -path_delay min -scenes $corner -format end -group_path_count 1
+}
+report_tns -max
+report_tns -min
+write_db build/lane/global_route.odb
+
+# Antennas
+# ASAP7's technology LEF has no antenna rules, so no net is expected to
+# need a diode.
+if {[check_antennas]} {
+  repair_antennas -iterations 5 -ratio_margin 30
+}
+
+# Detailed route
+detailed_route -output_drc build/lane/reports/route_drc.rpt -save_guide_updates -verbose 1
+puts "lane: [detailed_route_num_drvs] violations after detailed route"
+
+write_db build/lane/routed.odb

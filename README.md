@@ -14,8 +14,9 @@ blue, the crossbar red, the write bus grey, the AXI slave orange and the stores 
 is light grey.
 
 **Status: not signed off.** Both levels are placed at the real clock with every clock met at SS with
-ideal clocks. Clock trees, hold, routing, GDS and the full sign-off have not been run yet, so no
-`signoff run` of either level has given SIGNOFF PASS. RTL is not frozen.
+ideal clocks. The lane has its clock trees and a clean global route; its detailed route, the top's
+tree, routing, GDS and the full sign-off have not been run yet, so no `signoff run` of either level
+has given SIGNOFF PASS. RTL is not frozen.
 
 ## Targets and results
 
@@ -40,10 +41,11 @@ with ideal clocks and placement parasitics.
 | top outline | about 3:1 | 632.45 x 227.07 um (2.79:1) | run 5 |
 | channels between lanes | at most 12 um | 12 um | run 5 |
 | SLVT share | at most 28% | lane 8.7%, top 4.3% | runs 4, 5 |
-| routing layers | lane M2 to M6, top M2 to M7 | set in the flows, not yet routed | |
+| routing layers | lane M2 to M6, top M2 to M7 | lane global route on M2 to M6 with no overflow; detailed route not finished | run 6 |
 | ingest, record and AXI port budgets | 320, 1,600, 880 ps | in the constraints, met at placement | run 5 |
-| skew, insertion delay, crossing match | 100 ps, 595/714 ps, 50 ps | not measured yet (no clock tree) | |
-| hold at SS and FF | 0 or more | not run | |
+| lane clock trees | within 30 ps, at most 300 ps | means 197.5 to 211.8 ps, largest 219.8 ps (placement parasitics) | run 6 |
+| skew, insertion delay, crossing match across levels | 100 ps, 595/714 ps, 50 ps | not measured yet (no top tree) | |
+| hold at SS and FF | 0 or more | lane +17.6 / +4.3 ps after its tree (placement parasitics); top not run | run 6 |
 | static IR drop | 1% lane, 2% top | not run | |
 | mutants caught | 85% of 30, 70% of 20 control | top 27 of 30 and 20 of 20; lane 26 of 30 and 18 of 20 | `make ci` at 25fda1f |
 | line and branch coverage | 90% (from RTL freeze) | 99.5% of lines, 99.7% of branches | `signoff run --only coverage` at 3a95b28 |
