@@ -20,8 +20,8 @@ has given SIGNOFF PASS. RTL is not frozen.
 
 ## Targets and results
 
-Figures are from commit 335340d: the testbench runs (`make bench`) and the placement runs 4 and 5
-recorded in `runs/`. Slack is at SS (0.63 V, 100 C) with 5% OCV and the specification's uncertainty,
+Figures are from commit 335340d (the testbench runs of `make bench` and the placement runs 4 and 5)
+and d6ba37e (the lane's clock trees, run 6), all recorded in `runs/`. Slack is at SS (0.63 V, 100 C) with 5% OCV and the specification's uncertainty,
 with ideal clocks and placement parasitics.
 
 | target | specification | measured | from |
