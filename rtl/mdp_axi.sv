@@ -125,13 +125,7 @@ module mdp_axi (
           end
         end
         READ_SELECT: begin
-          if (reset_cfg) begin
-            state      <= READ_RESPONSE;
-            read_error <= 1'b1;
-            axi_rdata  <= '0;
-          end else begin
-            state <= READ_CAPTURE;
-          end
+          state <= READ_CAPTURE;
         end
         READ_CAPTURE: begin
           state      <= READ_RESPONSE;
