@@ -15,17 +15,17 @@ bench:
 
 # Function checks, one level each: design rules, bench on the RTL, mutants
 top-function:
-	signoff run signoff/lakeshore_mdp.toml --only lock,design,bench,mutants -j 5 --out build/signoff/top_function
+	signoff run signoff/lakeshore_mdp.toml --only lock,design,bench,coverage,mutants -j 5 --out build/signoff/top_function
 
 lane-function:
-	signoff run signoff/mdp_lane.toml --only lock,design,bench,mutants -j 5 --out build/signoff/lane_function
+	signoff run signoff/mdp_lane.toml --only lock,design,bench,coverage,mutants -j 5 --out build/signoff/lane_function
 
 function: top-function lane-function
 
 # Constraints and taps before routing: the placed lane, the synthesised top
 early: lane-ci lane-abstract top-synth
 	signoff run signoff/mdp_lane.toml --early build/lane/global.odb --out build/signoff/lane_early
-	signoff run signoff/lakeshore_mdp.toml --early build/top/synth.v --out build/signoff/top_early
+	signoff run signoff/lakeshore_mdp.toml -D lane_views=build/lane/abstract --early build/top/synth.v --out build/signoff/top_early
 
 lane: lane-place lane-abstract
 top: top-place

@@ -3,6 +3,11 @@ include = "signoff/lakeshore_mdp.limits.toml"
 design = "design.json"
 patience = 4
 
+# The lane's views: the final ones from its routed layout. The early run before routing takes
+# the placement abstract instead (-D lane_views=build/lane/abstract).
+[vars]
+lane_views = "build/lane/final"
+
 [files]
 synth = "build/top/synth.v"
 odb = "build/top/final/lakeshore_mdp.odb"
@@ -33,6 +38,13 @@ output_ns = [0.0, 3.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
 
+# Scan flops are swapped in and stitched after synthesis
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in at the floorplan and stitched by location after global placement"
+
 [[mode]]
 name = "func"
 sdc = ["flow/top/func.sdc"]
@@ -51,9 +63,9 @@ model = ["rtl/macro_models/fakeregfile_128x64.sv"]
 
 [[macro]]
 name = "mdp_lane"
-lef = "build/lane/abstract/mdp_lane.lef"
+lef = "$lane_views/mdp_lane.lef"
 gds = "build/lane/final/mdp_lane.gds"
-lib = { slow = "build/lane/abstract/mdp_lane_SS.lib", fast = "build/lane/abstract/mdp_lane_FF.lib", typical = "build/lane/abstract/mdp_lane_TT.lib" }
+lib = { slow = "$lane_views/mdp_lane_SS.lib", fast = "$lane_views/mdp_lane_FF.lib", typical = "$lane_views/mdp_lane_TT.lib" }
 
 # the divider registers change in the active region, ahead of the data that their clocks capture
 [sim]

@@ -3,9 +3,16 @@ include = "signoff/mdp_lane.limits.toml"
 design = "designs/mdp_lane.json"
 
 [files]
-synth = "build/lane/synth/mdp_lane.v"
+synth = "build/lane/synth.v"
 odb = "build/lane/final/mdp_lane.odb"
 gds = "build/lane/final/mdp_lane.gds"
+
+# Scan flops are swapped in and stitched after synthesis
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in at the floorplan and stitched by location after global placement"
 
 [[mode]]
 name = "func"

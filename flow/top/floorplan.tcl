@@ -40,8 +40,14 @@ set lane_master [$db findMaster mdp_lane]
 set lane_width [ord::dbu_to_microns [$lane_master getWidth]]
 set lane_height [ord::dbu_to_microns [$lane_master getHeight]]
 set lane_band [rows_up [expr {$lane_height + 0.54}]]
-set core_width [expr {ceil((8 * $lane_width + 7 * $channel_width + 2 * $edge_width) / $site_width) * $site_width}]
 set core_height [expr {$south_band + $lane_band + $north_band}]
+set row_width [expr {8 * $lane_width + 7 * $channel_width + 2 * $edge_width}]
+
+# The lanes come out narrower than planned, so the die is widened at its west end, beside the
+# ingest and the FIFO, until it reaches the specification's aspect ratio.
+set west_extension [expr {max(0.0, $aspect_ratio * ($core_height + 2 * $core_margin) - 2 * $core_margin - $row_width)}]
+set core_width [expr {ceil(($row_width + $west_extension) / $site_width) * $site_width}]
+set west_extension [expr {$core_width - $row_width}]
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 initialize_floorplan -site asap7sc7p5t \
@@ -57,7 +63,7 @@ set north_y [expr {$core_y + $south_band + $lane_band}]
 # Lanes, west to east, channels between them
 set lanes [instances_of mdp_lane]
 for {set index 0} {$index < [llength $lanes]} {incr index} {
-  set lane_x($index) [expr {$core_x + $edge_width + $index * ($lane_width + $channel_width)}]
+  set lane_x($index) [expr {$core_x + $west_extension + $edge_width + $index * ($lane_width + $channel_width)}]
   place_macro -macro_name [[lindex $lanes $index] getName] -location [list $lane_x($index) $lane_y] -orientation R0
 }
 
@@ -225,8 +231,8 @@ foreach inst [$block getInsts] {
   }
 }
 set band_area [expr {$core_width * ($south_band + $north_band) + ($core_width - 8 * $lane_width) * $lane_band}]
-puts [format "floorplan: die %.3f x %.3f um, lanes %.3f x %.3f um, channels %.1f um" \
-  $die_width $die_height $lane_width $lane_height $channel_width]
+puts [format "floorplan: die %.3f x %.3f um (%.2f:1), lanes %.3f x %.3f um, channels %.1f um, west extension %.2f um" \
+  $die_width $die_height [expr {$die_width / $die_height}] $lane_width $lane_height $channel_width $west_extension]
 puts [format "floorplan: %d cells of %.1f um2 and %.1f um2 of SRAM in %.1f um2 outside the lanes, utilization %.1f%%" \
   $cell_count $cell_area $macro_area $band_area [expr {100.0 * ($cell_area + $macro_area) / $band_area}]]
 

@@ -10,6 +10,7 @@ set south_band 68.04
 set north_band 56.16
 set core_margin 1.08
 set macro_halo 1.08
+set aspect_ratio 3.0
 set tap_distance 25
 
 # Power grid
