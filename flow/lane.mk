@@ -70,6 +70,17 @@ lane-abstract: lane-place
 	    $(LANE_OPENROAD) -log $(LANE_LOGS)/abstract_$$corner.log flow/lane/abstract.tcl || exit 1; \
 	done
 
+# Abstract from the lane's clock trees, for the top's trees and routing before the lane is routed
+.PHONY: lane-abstract-cts
+lane-abstract-cts: lane-cts
+	@for corner in $(LANE_CORNERS); do \
+	  LANE_CORNER=$$corner LANE_ABSTRACT_STAGE=cts $(LANE_STAMP) --stamp $(LANE_BUILD)/abstract_cts/$$corner.stamp \
+	    --output $(LANE_BUILD)/abstract_cts/mdp_lane_$$corner.lib --output $(LANE_BUILD)/abstract_cts/mdp_lane.lef \
+	    --setting $$corner $(LANE_BUILD)/cts.odb flow/lane/abstract.tcl flow/lane/func.sdc \
+	    flow/common/read_constraints.tcl flow/common/kit.tcl flow/common/estimates.tcl -- \
+	    $(LANE_OPENROAD) -log $(LANE_LOGS)/abstract_cts_$$corner.log flow/lane/abstract.tcl || exit 1; \
+	done
+
 # CI: synthesis through global placement, then the checks
 .PHONY: lane-ci
 lane-ci: lane-global
@@ -94,9 +105,95 @@ lane-cts: lane-place
 	  flow/common/timing_report.tcl $(LANE_COMMON) -- \
 	  $(LANE_OPENROAD) -log $(LANE_LOGS)/cts.log flow/lane/cts.tcl
 
+.PHONY: lane-groute
+lane-groute: lane-cts
+	@$(LANE_STAMP) --stamp $(LANE_BUILD)/global_route.stamp --output $(LANE_BUILD)/global_route.odb \
+	  $(LANE_BUILD)/cts.odb flow/lane/route_global.tcl flow/lane/func.sdc flow/common/read_constraints.tcl \
+	  flow/common/timing_report.tcl $(LANE_COMMON) -- \
+	  $(LANE_OPENROAD) -log $(LANE_LOGS)/global_route.log flow/lane/route_global.tcl
+
+# Detailed route runs on eight threads
 .PHONY: lane-route
-lane-route: lane-cts
+lane-route: lane-groute
 	@$(LANE_STAMP) --stamp $(LANE_BUILD)/routed.stamp --output $(LANE_BUILD)/routed.odb \
-	  $(LANE_BUILD)/cts.odb flow/lane/route.tcl flow/lane/func.sdc flow/common/read_constraints.tcl \
-	  $(LANE_COMMON) -- \
-	  $(LANE_OPENROAD) -log $(LANE_LOGS)/route.log flow/lane/route.tcl
+	  $(LANE_BUILD)/global_route.odb flow/lane/route_detail.tcl flow/common/kit.tcl -- \
+	  openroad -exit -no_init -threads 8 -log $(LANE_LOGS)/route.log flow/lane/route_detail.tcl
+
+# Fill and hand-off files of the routed lane: database, DEF, netlist, SPEF at each corner
+LANE_FINAL := $(LANE_BUILD)/final
+LANE_FINAL_FILES := $(addprefix $(LANE_FINAL)/mdp_lane,.odb .def .v $(LANE_CORNERS:%=_%.spef))
+
+# ECO on the routed database, on parasitics extracted in a session of their own
+.PHONY: lane-eco
+lane-eco: lane-route
+	@mkdir -p $(LANE_BUILD)/eco
+	@EXTRACT_DB=$(LANE_BUILD)/routed.odb EXTRACT_SPEF=$(LANE_BUILD)/eco/routed.spef \
+	  $(LANE_STAMP) --stamp $(LANE_BUILD)/eco/extract.stamp --output $(LANE_BUILD)/eco/routed.spef \
+	  $(LANE_BUILD)/routed.odb flow/common/extract.tcl -- \
+	  $(LANE_OPENROAD) -log $(LANE_LOGS)/extract.log flow/common/extract.tcl
+	@$(LANE_STAMP) --stamp $(LANE_BUILD)/eco.stamp --output $(LANE_BUILD)/eco.odb \
+	  $(LANE_BUILD)/routed.odb $(LANE_BUILD)/eco/routed.spef flow/lane/eco.tcl flow/lane/func.sdc \
+	  flow/common/read_constraints.tcl flow/common/timing_report.tcl $(LANE_COMMON) -- \
+	  openroad -exit -no_init -threads 8 -log $(LANE_LOGS)/eco.log flow/lane/eco.tcl
+
+.PHONY: lane-final
+lane-final: lane-eco
+	@$(LANE_STAMP) --stamp $(LANE_FINAL)/final.stamp $(LANE_FINAL_FILES:%=--output %) \
+	  $(LANE_BUILD)/eco.odb flow/lane/final.tcl flow/common/finish.tcl flow/common/scan_port_cleanup.tcl -- \
+	  $(LANE_OPENROAD) -log $(LANE_LOGS)/final.log flow/lane/final.tcl
+
+# GDS, with the kit's cells merged in
+KIT := $(FLOW_HOME)/platforms/asap7
+KIT_LEF := $(KIT)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+KIT_GDS := $(foreach vt,L R SL,$(KIT)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+STREAM := $(PYTHON_EXE) flow/common/stream.py --technology $(KIT)/KLayout/asap7.lyt
+
+.PHONY: lane-gds
+lane-gds: lane-final
+	@$(LANE_STAMP) --stamp $(LANE_FINAL)/gds.stamp --output $(LANE_FINAL)/mdp_lane.gds \
+	  $(LANE_FINAL)/mdp_lane.def flow/common/stream.py -- \
+	  $(STREAM) --design mdp_lane --def $(LANE_FINAL)/mdp_lane.def --lef $(KIT_LEF) --gds $(KIT_GDS) \
+	    --output $(LANE_FINAL)/mdp_lane.gds
+
+# Final views for the top: LEF, and Liberty at each corner in a session of its own
+.PHONY: lane-views
+lane-views: lane-final
+	@for corner in $(LANE_CORNERS); do \
+	  LANE_CORNER=$$corner $(LANE_STAMP) --stamp $(LANE_FINAL)/views_$$corner.stamp \
+	    --output $(LANE_FINAL)/mdp_lane_$$corner.lib --output $(LANE_FINAL)/mdp_lane.lef \
+	    --setting $$corner $(LANE_FINAL)/mdp_lane.odb $(LANE_FINAL)/mdp_lane_$$corner.spef \
+	    flow/lane/views.tcl flow/lane/func.sdc flow/common/read_constraints.tcl flow/common/kit.tcl -- \
+	    $(LANE_OPENROAD) -log $(LANE_LOGS)/views_$$corner.log flow/lane/views.tcl || exit 1; \
+	done
+
+# The stream-out must stop on each bad input: a via that no LEF defines, a
+# cell with no GDS where none may be empty, and a via that a block's GDS draws
+# otherwise under the same name.
+STREAM_TEST := build/tests/stream
+
+.PHONY: stream-test
+stream-test:
+	@mkdir -p $(STREAM_TEST)
+	@for pair in stream_unknown_via:VIA23_UNDEFINED stream_cell_without_gds:fakeram_256x64; do \
+	  name=$${pair%%:*}; \
+	  rm -f $(STREAM_TEST)/$$name.gds; \
+	  if $(STREAM) --design stream_case --def tests/cases/$$name.def \
+	      --lef $(KIT_LEF) $(KIT)/lef/fakeram_256x64.lef --gds $(KIT_GDS) \
+	      --output $(STREAM_TEST)/$$name.gds > $(STREAM_TEST)/$$name.log 2>&1; then \
+	    echo "stream-test: $$name was streamed without an error"; exit 1; \
+	  fi; \
+	  grep "^stream: FAIL.*$${pair#*:}" $(STREAM_TEST)/$$name.log || { cat $(STREAM_TEST)/$$name.log; exit 1; }; \
+	  [ ! -e $(STREAM_TEST)/$$name.gds ] || { echo "stream-test: $$name left a GDS"; exit 1; }; \
+	done
+	@$(STREAM) --design stream_block --def tests/cases/stream_block.def --lef $(KIT_LEF) --gds $(KIT_GDS) \
+	  --output $(STREAM_TEST)/stream_block.gds > $(STREAM_TEST)/stream_block.log 2>&1 \
+	  || { cat $(STREAM_TEST)/stream_block.log; exit 1; }
+	@rm -f $(STREAM_TEST)/stream_via_clash.gds
+	@if $(STREAM) --design stream_case --def tests/cases/stream_via_clash.def --lef $(KIT_LEF) \
+	    --gds $(KIT_GDS) $(STREAM_TEST)/stream_block.gds --output $(STREAM_TEST)/stream_via_clash.gds \
+	    > $(STREAM_TEST)/stream_via_clash.log 2>&1; then \
+	  echo "stream-test: stream_via_clash was streamed without an error"; exit 1; \
+	fi
+	@grep "^stream: FAIL VIA_VIA23_CLASH .* differs" $(STREAM_TEST)/stream_via_clash.log \
+	  || { cat $(STREAM_TEST)/stream_via_clash.log; exit 1; }
+	@echo "stream-test: all three bad inputs stopped the stream-out"

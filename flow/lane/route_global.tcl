@@ -1,4 +1,4 @@
-# Lane global and detailed routing
+# Lane global route, with repair on its parasitics
 
 set corners {SS FF}
 source flow/common/kit.tcl
@@ -25,31 +25,29 @@ set overflow -1
 regexp -line {^Total\s.*\s(\d+)\s*$} $route_messages -> overflow
 puts "lane: global route overflow $overflow"
 if {$routed} {
-  write_db build/lane/global_route.odb
+  write_db build/lane/global_route_failed.odb
   error "lane: global route overflows, so detailed routing is not started: $route_error"
 }
 
 # Repair on global-route parasitics
 # Wires on the real layers cost the worst paths about 60 ps against the
-# placement estimate, so setup and hold are repaired again here.
+# placement estimate, so setup and hold are repaired again here, and setup
+# once more after the incremental reroute has moved the repaired cells' wires.
 estimate_parasitics -global_routing
 repair_design
-repair_timing -setup
+repair_timing -setup -setup_margin 5
 repair_timing -hold -hold_margin 5
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file build/lane/reports/congestion_repair.rpt
-check_placement
-global_connect
 
 estimate_parasitics -global_routing
-foreach corner $corners {
-  report_checks -path_delay max -scenes $corner -format end -group_path_count 1
-  report_checks -path_delay min -scenes $corner -format end -group_path_count 1
-}
-report_tns -max
-report_tns -min
-write_db build/lane/global_route.odb
+repair_timing -setup -setup_margin 5
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file build/lane/reports/congestion_repair2.rpt
+check_placement
+global_connect
 
 # Antennas
 # ASAP7's technology LEF has no antenna rules, so no net is expected to
@@ -58,8 +56,24 @@ if {[check_antennas]} {
   repair_antennas -iterations 5 -ratio_margin 30
 }
 
-# Detailed route
-detailed_route -output_drc build/lane/reports/route_drc.rpt -save_guide_updates -verbose 1
-puts "lane: [detailed_route_num_drvs] violations after detailed route"
+# Fill
+# Every row is filled before detailed routing, since decap cells placed after it can break
+# spacing to the wires.
+set fill_cells {}
+foreach vt {L R SL} {
+  foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend fill_cells ${cell}_ASAP7_75t_$vt
+  }
+}
+filler_placement $fill_cells
+check_placement
+global_connect
 
-write_db build/lane/routed.odb
+estimate_parasitics -global_routing
+set report_file build/lane/reports/global_route.rpt
+source flow/common/timing_report.tcl
+foreach corner $corners {
+  report_checks -path_delay max -scenes $corner -format end -group_path_count 1
+  report_checks -path_delay min -scenes $corner -format end -group_path_count 1
+}
+write_db build/lane/global_route.odb
