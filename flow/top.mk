@@ -79,3 +79,70 @@ top-ci: top-place
 	  $(TOP_OPENROAD) -log $(TOP_LOGS)/ci_shift.log flow/common/ci_checks.tcl
 	CHECK_DB=$(TOP_BUILD)/placed.odb CHECK_TARGETS=flow/top/targets.tcl \
 	  $(TOP_OPENROAD) -log $(TOP_LOGS)/check_floorplan.log scripts/check_floorplan.tcl
+
+# From the clock trees on, the lanes are timed by the abstract of their own trees, whose clock
+# pins load the tree's root and not every flop.
+TOP_CTS_LANE_LIB := build/lane/abstract_cts/mdp_lane_SS.lib
+TOP_CTS_OPENROAD := env TOP_LANE_LIB=$(TOP_CTS_LANE_LIB) $(TOP_OPENROAD)
+TOP_CTS_COMMON := $(filter-out $(TOP_LANE_LIB),$(TOP_COMMON)) $(TOP_CTS_LANE_LIB)
+
+# Clock trees, balanced against the lanes' tree insertion, then repair at both corners
+.PHONY: top-cts-trees
+top-cts-trees: top-place lane-abstract-cts
+	@$(TOP_STAMP) --stamp $(TOP_BUILD)/cts_trees.stamp --output $(TOP_BUILD)/cts_trees.odb \
+	  $(TOP_BUILD)/placed.odb flow/top/cts.tcl flow/top/func.sdc \
+	  $(TOP_CTS_COMMON) -- \
+	  $(TOP_CTS_OPENROAD) -log $(TOP_LOGS)/cts_trees.log flow/top/cts.tcl
+
+.PHONY: top-cts-balance
+top-cts-balance: top-cts-trees lane-cts
+	@$(TOP_STAMP) --stamp $(TOP_BUILD)/cts_balanced.stamp --output $(TOP_BUILD)/cts_balanced.odb \
+	  $(TOP_BUILD)/cts_trees.odb build/lane/reports/cts_summary.rpt flow/top/cts_balance.tcl flow/top/func.sdc \
+	  $(TOP_CTS_COMMON) -- \
+	  $(TOP_CTS_OPENROAD) -log $(TOP_LOGS)/cts_balance.log flow/top/cts_balance.tcl
+
+.PHONY: top-cts
+top-cts: top-cts-balance
+	@$(TOP_STAMP) --stamp $(TOP_BUILD)/cts.stamp --output $(TOP_BUILD)/cts.odb \
+	  $(TOP_BUILD)/cts_balanced.odb flow/top/cts_repair.tcl flow/top/func.sdc flow/common/timing_report.tcl \
+	  $(TOP_CTS_COMMON) -- \
+	  $(TOP_CTS_OPENROAD) -log $(TOP_LOGS)/cts.log flow/top/cts_repair.tcl
+
+# Routing
+.PHONY: top-groute
+top-groute: top-cts
+	@$(TOP_STAMP) --stamp $(TOP_BUILD)/global_route.stamp --output $(TOP_BUILD)/global_route.odb \
+	  $(TOP_BUILD)/cts.odb flow/top/route_global.tcl flow/top/func.sdc flow/common/timing_report.tcl \
+	  $(TOP_CTS_COMMON) -- \
+	  $(TOP_CTS_OPENROAD) -log $(TOP_LOGS)/global_route.log flow/top/route_global.tcl
+
+# Detailed route runs on eight threads
+.PHONY: top-route
+top-route: top-groute
+	@$(TOP_STAMP) --stamp $(TOP_BUILD)/routed.stamp --output $(TOP_BUILD)/routed.odb \
+	  $(TOP_BUILD)/global_route.odb flow/top/route_detail.tcl $(TOP_CTS_COMMON) -- \
+	  openroad -exit -no_init -threads 8 -log $(TOP_LOGS)/route.log flow/top/route_detail.tcl
+
+# Fill and hand-off files of the routed top: database, DEF, netlist, SPEF at each corner
+TOP_FINAL := $(TOP_BUILD)/final
+TOP_CORNERS := SS TT FF
+TOP_FINAL_FILES := $(addprefix $(TOP_FINAL)/lakeshore_mdp,.odb .def .v $(TOP_CORNERS:%=_%.spef))
+
+.PHONY: top-final
+top-final: top-route
+	@$(TOP_STAMP) --stamp $(TOP_FINAL)/final.stamp $(TOP_FINAL_FILES:%=--output %) \
+	  $(TOP_BUILD)/routed.odb flow/top/final.tcl flow/common/finish.tcl -- \
+	  $(TOP_CTS_OPENROAD) -log $(TOP_LOGS)/final.log flow/top/final.tcl
+
+# GDS with the kit's cells and the lanes' GDS merged in
+# The kit ships no GDS for either SRAM, so both stay empty cells of their LEF
+# size, the only cells allowed to be empty.
+TOP_MACRO_LEF := $(KIT)/lef/fakeram_256x64.lef $(KIT)/lef/fakeregfile_128x64.lef $(TOP_LANE_LEF)
+
+.PHONY: top-gds
+top-gds: top-final lane-gds
+	@$(TOP_STAMP) --stamp $(TOP_FINAL)/gds.stamp --output $(TOP_FINAL)/lakeshore_mdp.gds \
+	  $(TOP_FINAL)/lakeshore_mdp.def $(LANE_FINAL)/mdp_lane.gds flow/common/stream.py -- \
+	  $(STREAM) --design lakeshore_mdp --def $(TOP_FINAL)/lakeshore_mdp.def \
+	    --lef $(KIT_LEF) $(TOP_MACRO_LEF) --gds $(KIT_GDS) $(LANE_FINAL)/mdp_lane.gds \
+	    --allow-empty 'fake.*' --output $(TOP_FINAL)/lakeshore_mdp.gds
