@@ -131,7 +131,7 @@ TOP_FINAL_FILES := $(addprefix $(TOP_FINAL)/lakeshore_mdp,.odb .def .v $(TOP_COR
 .PHONY: top-final
 top-final: top-route
 	@$(TOP_STAMP) --stamp $(TOP_FINAL)/final.stamp $(TOP_FINAL_FILES:%=--output %) \
-	  $(TOP_BUILD)/routed.odb flow/top/final.tcl flow/common/finish.tcl -- \
+	  $(TOP_BUILD)/routed.odb flow/top/final.tcl flow/common/finish.tcl flow/common/scan_port_cleanup.tcl -- \
 	  $(TOP_CTS_OPENROAD) -log $(TOP_LOGS)/final.log flow/top/final.tcl
 
 # GDS with the kit's cells and the lanes' GDS merged in
