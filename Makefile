@@ -3,11 +3,13 @@
 SHELL := /bin/bash
 export TMPDIR ?= /tmp
 
-.PHONY: all ci bench function top-function lane-function early lane top clean pictures
+.PHONY: all ci bench function top-function lane-function early lane top clean pictures signoff selftests
 all: lane top
 
 include flow/lane.mk
 include flow/top.mk
+include flow/checks.mk
+include flow/simchecks.mk
 
 # Top-level testbench, every run
 bench:
@@ -27,8 +29,21 @@ early: lane-ci lane-abstract top-synth
 	signoff run signoff/mdp_lane.toml --early build/lane/global.odb --out build/signoff/lane_early
 	signoff run signoff/lakeshore_mdp.toml -D lane_views=build/lane/abstract --early build/top/synth.v --out build/signoff/top_early
 
-lane: lane-place lane-abstract
-top: top-place
+lane: lane-gds lane-views
+top: top-gds
+
+# Sign-off: the command at both levels, the lane first since the top reads its run, then the
+# project's own checks. Every step runs, and any failure fails the target at the end.
+signoff: lane top
+	@failed=0; \
+	signoff run signoff/mdp_lane.toml --out build/signoff/mdp_lane || failed=1; \
+	signoff run signoff/lakeshore_mdp.toml --out build/signoff/lakeshore_mdp || failed=1; \
+	$(MAKE) --no-print-directory checks || failed=1; \
+	$(MAKE) --no-print-directory simchecks || failed=1; \
+	exit $$failed
+
+# The own checks, each on its bad inputs
+selftests: checks-selftest simchecks-selftest stream-test
 
 # Layout pictures of the placed levels, for the README and run records
 pictures: lane-place top-place
@@ -41,7 +56,7 @@ pictures: lane-place top-place
 # CI: the function checks of both levels beside the flow, which runs the lane through global
 # placement with its checks, and the early runs of both levels
 ci:
-	$(MAKE) -j 3 --output-sync=target top-function lane-function early
+	$(MAKE) -j 3 --output-sync=target top-function lane-function early selftests
 
 clean:
 	rm -rf build/*

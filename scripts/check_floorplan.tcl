@@ -69,22 +69,14 @@ foreach {edge from to order patterns} $pin_groups {
 
 # Die and utilization
 set die [$block getDieArea]
-set core [$block getCoreArea]
 foreach {key size} [list die_width [microns [$die dx]] die_height [microns [$die dy]]] {
   lassign $target($key) least most
   if {$size < $least - 0.001 || $size > $most + 0.001} {
     fail [format "%s %.3f um, target %s to %s" $key $size $least $most]
   }
 }
-set used 0.0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master getType] in {CORE_SPACER CORE_ANTENNACELL} || [string match FILLER* [$master getName]] || [string match DECAP* [$master getName]]} {
-    continue
-  }
-  set used [expr {$used + [microns [$master getWidth]] * [microns [$master getHeight]]}]
-}
-set utilization [expr {$used / ([microns [$core dx]] * [microns [$core dy]])}]
+source [file join [file dirname [info script]] core_utilization.tcl]
+set utilization [core_utilization $block]
 lassign $target(utilization) least most
 if {$utilization < $least || $utilization > $most} {
   fail [format "utilization %.3f, target %s to %s" $utilization $least $most]

@@ -16,3 +16,8 @@ set target(scan_chains) 4
 set target(scan_first_port) 0
 set target(scan_excluded) {}
 set target(synchronizer_first_stages) {}
+
+# Final layout, held by check_physical: SLVT share of the cells, and the cell
+# estimate, of which the count may reach twice
+set target(slvt_share) 0.28
+set target(cell_estimate) 25000

@@ -16,3 +16,9 @@ set target(scan_chains) 4
 set target(scan_first_port) 32
 set target(scan_excluded) {u_clock_gen.* u_divider_* u_reset_*}
 set target(synchronizer_first_stages) {u_reset_*stage_first*}
+
+# Final layout, held by check_physical: SLVT share of the top's own cells, the
+# cell estimate, of which the count may reach twice, and the channels between lanes
+set target(slvt_share) 0.28
+set target(cell_estimate) 15000
+set target(channel_width) 12.0
