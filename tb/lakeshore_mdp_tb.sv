@@ -649,7 +649,10 @@ module lakeshore_mdp_tb;
 
   // Power-up
 
+  // The resets start released and fall a little after time zero, so that the asynchronous
+  // resets see a falling edge whatever value the simulator starts them from.
   task automatic power_up();
+    #(period_ns / 8.0);
     rst_n = 1'b0;
     rst_core_n = 1'b0;
     rst_cfg_n = 1'b0;
@@ -2093,9 +2096,9 @@ module lakeshore_mdp_tb;
     scan_mode = 1'b0;
     scan_en = 1'b0;
     scan_in = '0;
-    rst_n = 1'b0;
-    rst_core_n = 1'b0;
-    rst_cfg_n = 1'b0;
+    rst_n = 1'b1;
+    rst_core_n = 1'b1;
+    rst_cfg_n = 1'b1;
     records_seen = 0;
     beats_seen = 0;
     check_phase = 1'b1;
