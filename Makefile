@@ -2,6 +2,7 @@
 
 SHELL := /bin/bash
 export TMPDIR ?= /tmp
+PYTHON_EXE ?= python3
 
 .PHONY: all ci bench function top-function lane-function early lane top clean pictures signoff selftests
 all: lane top

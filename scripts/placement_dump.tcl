@@ -15,7 +15,7 @@ foreach inst [$block getInsts] {
   set name [$inst getName]
 
   # Group by the first level of hierarchy, physical cells apart
-  if {[string match TAPCELL* [$master getName]] || [string match FILLER* [$master getName]]} {
+  if {[regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
     set group tap
   } elseif {[$master isBlock]} {
     set group macro

@@ -38,6 +38,19 @@ output_ns = [0.0, 3.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
 
+# Resets are asynchronous at the port and synchronised in each domain
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "power-on reset: it asserts every synchroniser at once and is released through each one's two stages"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_core_n", "rst_cfg_n"]
+modes = ["func"]
+reason = "datapath and configuration reset requests, taken through two stages in each domain"
+
 # Scan flops are swapped in and stitched after synthesis
 [[inserted]]
 hold = { scan_en = 0 }
