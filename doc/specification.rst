@@ -787,6 +787,23 @@ A divided clock reaches its lane pin through the clk_core tree to its divider (i
 the lane), the divider register and the bypass mux. The clk_core branch to the same lane is built to
 the same 280 ps, so the three pins match.
 
+The top's trees are built in three branches after the core clock's bypass mux, which drives one
+small buffer beside it. The lane branch is an H-tree laid by hand in the north band: the lanes stand
+at one pitch, so a binary tree over them gives every lane the same wire, and each leaf clocks one
+lane's clk_core pin and the four registers of its divider. The register branch (the top's own
+registers and the FIFO SRAMs) and the clk_h branch get trees from the tree builder. A balancing
+stage, run with the slow corner alone because a generated clock's latency mixes the corners when
+several are loaded, then delays each lane's early clock pins to its latest one and the register and
+clk_h roots to the lane flops' arrival. SRAM clock pins are taken off before the trees are built
+and joined to the nearest leaf of their own tree afterwards, because the tree builder otherwise
+clocks macros on a tree of their own, well ahead of the registers.
+
+In the first built tree (run 8) the lane pins came out at 479 to 517 ps rather than 280 ps. The
+lane branch alone reaches the divider registers at about 400 ps across the 620 um row, and the
+divider's clock-to-output and mux add about 130 ps at SS, which the clk_core pin must match. With
+the lanes' own 205 ps this puts the lane flops near 710 ps, over the 595 ps and 714 ps budgets of
+the table above.
+
 The crossings and the time each has are:
 
 .. list-table::

@@ -7,22 +7,30 @@ lane partitions. A lane extracts four fields with a template from a table held i
 a 224-bit record to the order-book builder under credits. It is built in ASAP7 with
 OpenROAD-flow-scripts synthesis and our own OpenROAD stages.
 
+![The routed lane partition: M2 red, M3 green, M4 blue, M5 orange, M6 purple](doc/pictures/lane_routed.png)
+
+The lane partition after routing and its ECO (run 7), drawn from its GDS: 65.29 x 100 um, 24,840
+cells, no routing violation.
+
 ![Top level after placement: eight lanes in one row, template SRAM pairs above them, FIFO SRAMs, framer and write bus in the south band](doc/pictures/top_placed.png)
 
-Top level after detailed placement (run 5). Lanes and SRAMs are dark grey, the framer brown, the FIFO
-blue, the crossbar red, the write bus grey, the AXI slave orange and the stores olive; unnamed logic
-is light grey.
+The top level after detailed placement (run 5, before the die was widened to 3:1). Lanes and SRAMs
+are dark grey, the framer brown, the FIFO blue, the crossbar red, the write bus grey, the AXI slave
+orange and the stores olive; unnamed logic is light grey.
 
-**Status: not signed off.** Both levels are placed at the real clock with every clock met at SS with
-ideal clocks. The lane has its clock trees and a clean global route; its detailed route, the top's
-tree, routing, GDS and the full sign-off have not been run yet, so no `signoff run` of either level
-has given SIGNOFF PASS. RTL is not frozen.
+**Status: not signed off.** The lane is routed to GDS, and its first full `signoff run` passed 21
+checks and failed six; the fixes for all six are in and its second run is recorded below. The top
+has its clock trees and a global route with no overflow, but misses setup on every clock by up to
+450 ps for reasons that need RTL changes (see Open items), and it has not been routed in detail or
+signed off. No run of either level has given SIGNOFF PASS. RTL is not frozen, because the top's
+timing asks for two more RTL changes.
 
 ## Targets and results
 
-Figures are from commit 335340d (the testbench runs of `make bench` and the placement runs 4 and 5)
-and d6ba37e (the lane's clock trees, run 6), all recorded in `runs/`. Slack is at SS (0.63 V, 100 C) with 5% OCV and the specification's uncertainty,
-with ideal clocks and placement parasitics.
+Figures come from the runs in `runs/` and name their run. The lane's sign-off figures are from its
+first full `signoff run` at commit 9c73d49 on the layout of run 7 (before its second ECO). Slack is
+at SS (0.63 V, 100 C) with 5% OCV and the specification's uncertainty, on extracted parasitics where
+the row says so.
 
 | target | specification | measured | from |
 |---|---|---|---|
@@ -30,50 +38,65 @@ with ideal clocks and placement parasitics.
 | messages per 1,000 cycles, peak | at least 2,000 | 2,000 | bench, workload |
 | beats per 1,000 cycles, headers of 0 to 15 bytes | at least 1,000 | 1,000 (lowest) | bench, peak |
 | last beat to record port | at most 24 cycles | 17 cycles | bench, latency |
-| lane placed WNS, clk_core / lane_h / lane_q | 0 or more | +3.0 / +28.3 / +6.2 ps | run 4 |
-| top placed WNS, clk_core / clk_h | 0 or more | +4.1 / +109.6 ps | run 5 |
-| top placed WNS, lane_h_N / lane_q_N (worst) | 0 or more | +248.1 / +169.1 ps | run 5 |
-| lane cells | estimate 25,000; limit 50,000, synthesis may hold 1.5 times | 26,134 synthesised, 24,075 placed | run 4 |
-| top's own cells | estimate 15,000; limit 30,000, synthesis may hold 1.5 times | 27,414 synthesised, 33,384 placed | run 5 |
-| FIELDS_PER_CYCLE | 3 to 5, nearest 25,000 cells | 3 (4 gave 28,476 cells) | run 1, run 4 |
-| lane utilization | 52% | 50.8% | run 4 |
+| lane setup, extracted | 0 or more | -4.6 ps (1 endpoint of 5,174) | lane sign-off, run 7 |
+| lane hold, extracted, SS and FF, both modes | 0 or more | -1.0 ps (1 endpoint, shift at FF) | lane sign-off, run 7 |
+| lane slew | at most 320 ps | 72 pins over at SS, worst 374 ps | lane sign-off, run 7 |
+| lane routing, DRC, LVS, IR drop, power | clean, drop 1% | clean; 5.37 mW | lane sign-off, run 7 |
+| top setup after its trees | 0 or more | -452.5 ps (clk_h), -445.5 ps (lane_q_7), -167.6 ps (clk_core) | run 8 |
+| lane cells | estimate 25,000; limit 50,000, synthesis may hold 1.5 times | 26,134 synthesised, 24,840 routed | runs 4, 7 |
+| top's own cells | estimate 15,000; limit 30,000, synthesis may hold 1.5 times | 27,479 synthesised, 43,050 after its trees | run 8 |
+| FIELDS_PER_CYCLE | 3 to 5, nearest 25,000 cells | 3 (4 gave 28,476 cells) | runs 1, 4 |
+| lane utilization | 52% | 53% routed (50.8% placed) | runs 4, 7 |
 | lane size | about 72 x 100 um, from cell area at 52% | 65.29 x 100 um | run 4 |
-| top outline | about 3:1 | 632.45 x 227.07 um (2.79:1) | run 5 |
-| channels between lanes | at most 12 um | 12 um | run 5 |
-| SLVT share | at most 28% | lane 8.7%, top 4.3% | runs 4, 5 |
-| routing layers | lane M2 to M6, top M2 to M7 | lane global route on M2 to M6 with no overflow; detailed route not finished | run 6 |
-| ingest, record and AXI port budgets | 320, 1,600, 880 ps | in the constraints, met at placement | run 5 |
-| lane clock trees | within 30 ps, at most 300 ps | means 197.5 to 211.8 ps, largest 219.8 ps (placement parasitics) | run 6 |
-| skew, insertion delay, crossing match across levels | 100 ps, 595/714 ps, 50 ps | not measured yet (no top tree) | |
-| hold at SS and FF | 0 or more | lane +17.6 / +4.3 ps after its tree (placement parasitics); top not run | run 6 |
-| static IR drop | 1% lane, 2% top | not run | |
-| mutants caught | 85% of 30, 70% of 20 control | top 27 of 30 and 20 of 20; lane 26 of 30 and 18 of 20 | `make ci` at 25fda1f |
-| line and branch coverage | 90% (from RTL freeze) | 99.5% of lines, 99.7% of branches | `signoff run --only coverage` at 3a95b28 |
+| top outline | about 3:1 | 681.26 x 227.07 um (3.00:1) | run 8 |
+| channels between lanes | at most 12 um | 11.994 um, one of 12.042 um | run 8 |
+| SLVT share | at most 28% | lane 9.0%, top 4.9% | runs 7, 8 |
+| routing layers | lane M2 to M6, top M2 to M7 | lane routed on M2 to M6; top global route on M2 to M7, no overflow | runs 7, 8 |
+| lane clock trees | within 30 ps, at most 300 ps | means 197.5 to 211.8 ps, largest 219.8 ps | run 6 |
+| clocks at each lane's pins | about 280 ps, within 10 ps | 479 to 517 ps, within 18 to 23 ps | run 8 |
+| insertion at lane flops | 595 ps (clk_core), 714 ps (divided) | about 700 to 720 ps (pins plus the lane's trees) | run 8 |
+| mutants caught | 85% of 30, 70% of 20 control | top 27 of 30 and 20 of 20; lane 26 of 30 and 18 of 20 | `make ci` |
+| line and branch coverage | 90% | top 100% of 791 lines and 298 branches; lane passes | `make ci` |
+| scan chains | through every flop but dividers and synchronisers | lane 646 to 647 flops a chain, all four shift through the routed netlist | `make simcheck-scan-lane` |
 
 ## Open items
 
-Every miss stands in `signoff/pending`, with its figure. The main open work is the second pass of
-both levels: scan-aware clock trees to the insertion budget, hold repair, routing, GDS, the lane's
-final views, and a full `signoff run` of both levels in both modes, together with the project's own
-scripts for flat timing, insertion and crossing match, divider phase, scan shift, four-state reset,
-SLVT share, utilization and channel width.
+Every miss stands in `signoff/pending`, with its figure. In short:
+
+- The top's datapath reset leaves one register for the reset pins of all eight lanes (24 pins over
+  620 um) and misses their 200 ps share by up to 450 ps. It needs a reset register beside each
+  lane's divider, an RTL change.
+- The template stores' clk_core lookup queues feed the AXI slave's clk_h registers over 25 cells and
+  miss by up to 450 ps. That crossing needs a register stage, also an RTL change.
+- The top's clock reaches the lane pins at about 500 ps, not 280 ps, so the lane flops are about
+  110 ps over the 595 ps budget. The template SRAMs are clocked up to 670 ps after their drivers,
+  which hold repair can't absorb.
+- The top has not been routed in detail, streamed or signed off, and the own checks that need both
+  levels (flat timing, insertion and crossing match, the top's scan and divider runs on its final
+  netlist) have not run on final views.
+- RTL freeze waits for the two RTL changes above.
 
 ## Using it
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command, run by `.ci/run`: `signoff run --only lock,design,bench,mutants` on both levels, the lane through global placement with the CI checks and the floorplan check, and `signoff run --early` on the placed lane and the synthesised top |
+| `make ci` | the test command, run by `.ci/run`: `signoff run --only lock,design,bench,coverage,mutants` on both levels, the lane through global placement with the CI checks and the floorplan check, `signoff run --early` on the placed lane and the synthesised top, and `make selftests` |
 | `make bench` | builds the testbench with Verilator and runs all twelve runs |
-| `make lane` | lane synthesis, floorplan, power grid, placement and its abstract under `build/lane/` |
-| `make top` | top synthesis, floorplan, power grid and placement under `build/top/`, on the lane's abstract |
+| `make lane` | the lane from synthesis to routing, ECO, final database, GDS and timing views under `build/lane/` |
+| `make top` | the top from synthesis through its trees, routing, final database and GDS under `build/top/` |
+| `make signoff` | both levels, then `signoff run` on the lane and on the top, then `make checks` and `make simchecks` |
+| `make checks` | the own checks on the final views: flat timing, insertion and crossing match, SLVT share, utilization, channels and cell counts |
+| `make simchecks` | the own simulations: divider phase, scan shift through every chain, four-state reset |
+| `make selftests` | each own check on its bad input under `tests/cases/`, where it must fail |
 | `make pictures` | the placement pictures from both levels' databases |
 
-Stages rerun only when their inputs' content changes. The flows pin OpenROAD to 4 threads, so
-runs repeat exactly.
+Stages rerun only when their inputs' content changes. The flows pin OpenROAD to 4 threads (8 for
+detailed routing), so runs repeat exactly.
 
 Tools that the project needs, all installed on the build machine: the sign-off command `signoff`,
-OpenROAD, OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with `read_slang`, Verilator, and KLayout's
-Python module (`$PYTHON_EXE`). Only the ASAP7 kit is used, from its installed place.
+OpenROAD and OpenSTA, OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with `read_slang`, Verilator,
+Icarus Verilog, and KLayout's Python module (`$PYTHON_EXE`). Only the ASAP7 kit is used, from its
+installed place.
 
 ## Contents
 
@@ -82,8 +105,9 @@ Python module (`$PYTHON_EXE`). Only the ASAP7 kit is used, from its installed pl
 | `rtl/` | the design, one module per file; `rtl/macro_models/` holds our own models of the two SRAMs and the divider register cell |
 | `model/` | the reference model that the testbench uses |
 | `tb/` | the top-level testbench |
+| `tests/` | the own simulation checks, and the bad inputs of every own check in `tests/cases/` |
 | `doc/` | the specification (with floorplan and clocking), the interface, the design review, pictures |
 | `flow/` | constraints by mode and the flow scripts of both levels |
 | `signoff/` | sign-off configurations, the specification's limits, the pending list |
-| `scripts/` | the floorplan check and the picture scripts |
+| `scripts/` | the own checks, the floorplan check and the picture scripts |
 | `runs/` | the table of runs and a record of each run that decided something |
