@@ -68,5 +68,25 @@ clock tree is built. Records of the runs that decided something are beside this 
      - 0
      - 21,085 after pass 1
      - 3,228
+   * - 7
+     - lane, routing
+     - a668d98, 9c73d49
+     - detailed route (0 violations), ECO, GDS, first full sign-off run
+     - -4.6 (sign-off, after one ECO)
+     - -4.6
+     - -1.0 (shift, FF)
+     - 0
+     - 0
+     - 3,232
+   * - 8
+     - top, clock trees
+     - b6c4f23
+     - global route, no overflow
+     - -452.5 (clk_h, after the trees)
+     - not recorded
+     - -410.9 at GR, 20 ps margin (SRAM enables)
+     - 0
+     - not run
+     - 63,997 (with SRAMs)
 
 Run 3 is a testbench run (peak throughput); its record is beside this file.
