@@ -31,9 +31,13 @@ array set before {}
 foreach inst [$block getInsts] {
   set before([$inst getName]) [[$inst getMaster] getName]
 }
+# Sign-off's own extraction read setup 5 ps and hold 1 ps worse than this session's, and the
+# routed wires left 72 pins over the SDC's 320 ps slew limit, so slew is repaired too and both
+# checks keep a margin.
 global_route -start_incremental
-repair_timing -setup -setup_margin 2
-repair_timing -hold -hold_margin 2
+repair_design -slew_margin 10
+repair_timing -setup -setup_margin 10
+repair_timing -hold -hold_margin 10
 set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]

@@ -32,23 +32,21 @@ if {$routed} {
   error "top: global route overflows, so detailed routing is not started: $route_error"
 }
 
-# Repair on global-route parasitics
-# Wires on the real layers cost the worst paths about 60 ps against the
-# placement estimate, so setup and hold are repaired again here, and setup
-# once more after the incremental reroute has moved the repaired cells' wires.
+# Repair
+# Only slew, capacitance and hold are repaired here. The top's setup misses after its trees are
+# the datapath reset's fan-out to 24 lane pins and the long store-to-AXI crossings, which sizing
+# can't mend. Repair on global-route parasitics reroutes the whole top after every move, so
+# neither setup nor hold repair finished a pass in 20 minutes; hold is repaired on placement
+# parasitics instead, with a margin for the longer routed wires.
 estimate_parasitics -global_routing
 repair_design
-repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 5
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $::env(TOP_BUILD)/reports/congestion_repair.rpt
+estimate_parasitics -placement
+repair_timing -hold -hold_margin 10
 
-estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 5
-global_route -start_incremental
+# The repaired cells are legalised and the top routed globally again from scratch: incremental
+# global routing crashed in the legaliser's callback after the switch to placement parasitics.
 detailed_placement
-global_route -end_incremental -congestion_report_file $::env(TOP_BUILD)/reports/congestion_repair2.rpt
+global_route -congestion_report_file $::env(TOP_BUILD)/reports/congestion_repair.rpt
 check_placement
 global_connect
 
