@@ -123,23 +123,30 @@ lane-route: lane-groute
 LANE_FINAL := $(LANE_BUILD)/final
 LANE_FINAL_FILES := $(addprefix $(LANE_FINAL)/mdp_lane,.odb .def .v $(LANE_CORNERS:%=_%.spef))
 
-# ECO on the routed database, on parasitics extracted in a session of their own
+# ECO rounds on the routed database, each on parasitics extracted in a session of its own from
+# the round before. Round 1 left 13 setup misses and 43 slew misses on sign-off's extraction,
+# because the nets it rerouted had kept their parasitics from before the round, so a second
+# round follows.
+LANE_ECO_ROUNDS := 1 2
+LANE_ECO_INPUT = $(if $(filter 1,$1),$(LANE_BUILD)/routed.odb,$(LANE_BUILD)/eco$(shell expr $1 - 1).odb)
+
 .PHONY: lane-eco
 lane-eco: lane-route
 	@mkdir -p $(LANE_BUILD)/eco
-	@EXTRACT_DB=$(LANE_BUILD)/routed.odb EXTRACT_SPEF=$(LANE_BUILD)/eco/routed.spef \
-	  $(LANE_STAMP) --stamp $(LANE_BUILD)/eco/extract.stamp --output $(LANE_BUILD)/eco/routed.spef \
-	  $(LANE_BUILD)/routed.odb flow/common/extract.tcl -- \
-	  $(LANE_OPENROAD) -log $(LANE_LOGS)/extract.log flow/common/extract.tcl
-	@$(LANE_STAMP) --stamp $(LANE_BUILD)/eco.stamp --output $(LANE_BUILD)/eco.odb \
-	  $(LANE_BUILD)/routed.odb $(LANE_BUILD)/eco/routed.spef flow/lane/eco.tcl flow/lane/func.sdc \
-	  flow/common/read_constraints.tcl flow/common/timing_report.tcl $(LANE_COMMON) -- \
-	  openroad -exit -no_init -threads 8 -log $(LANE_LOGS)/eco.log flow/lane/eco.tcl
+	@$(foreach round,$(LANE_ECO_ROUNDS), \
+	  EXTRACT_DB=$(call LANE_ECO_INPUT,$(round)) EXTRACT_SPEF=$(LANE_BUILD)/eco/round$(round).spef \
+	  $(LANE_STAMP) --stamp $(LANE_BUILD)/eco/extract$(round).stamp --output $(LANE_BUILD)/eco/round$(round).spef \
+	  $(call LANE_ECO_INPUT,$(round)) flow/common/extract.tcl -- \
+	  $(LANE_OPENROAD) -log $(LANE_LOGS)/extract$(round).log flow/common/extract.tcl && \
+	  ECO_ROUND=$(round) $(LANE_STAMP) --stamp $(LANE_BUILD)/eco$(round).stamp --output $(LANE_BUILD)/eco$(round).odb \
+	  --setting $(round) $(call LANE_ECO_INPUT,$(round)) $(LANE_BUILD)/eco/round$(round).spef flow/lane/eco.tcl \
+	  flow/lane/func.sdc flow/common/read_constraints.tcl flow/common/timing_report.tcl $(LANE_COMMON) -- \
+	  openroad -exit -no_init -threads 8 -log $(LANE_LOGS)/eco$(round).log flow/lane/eco.tcl && ) true
 
 .PHONY: lane-final
 lane-final: lane-eco
 	@$(LANE_STAMP) --stamp $(LANE_FINAL)/final.stamp $(LANE_FINAL_FILES:%=--output %) \
-	  $(LANE_BUILD)/eco.odb flow/lane/final.tcl flow/common/finish.tcl flow/common/scan_port_cleanup.tcl -- \
+	  $(LANE_BUILD)/eco$(lastword $(LANE_ECO_ROUNDS)).odb flow/lane/final.tcl flow/common/finish.tcl flow/common/scan_port_cleanup.tcl -- \
 	  $(LANE_OPENROAD) -log $(LANE_LOGS)/final.log flow/lane/final.tcl
 
 # GDS, with the kit's cells merged in

@@ -46,5 +46,55 @@ patches), resized 13 cells (9 of them to a faster threshold voltage) and found n
      - 
      - met
 
-The ECO rerouted the 53 nets of the changed cells. Its figures after that route, the final
-stage, the GDS, the views and the sign-off run are below.
+The ECO rerouted the 53 nets of the changed cells to zero violations. The final stage removed the
+four scan_out port buffers that the stitch had left on the RTL's constant, filled the last gaps and
+wrote the database, netlist, SPEF, GDS (165 cells, 34 s) and the views at SS, TT and FF.
+
+Sign-off
+--------
+
+The first full ``signoff run`` (commit 9c73d49) passed 21 checks. It failed six:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - finding
+     - fix
+   * - structure
+     - 80 unread inputs, bits 31:12 of each template descriptor
+     - listed under ``[[allow]]``: the interface reserves them and the store carries them whole
+   * - crossings
+     - 30,363 crossings among clk_core, lane_h and lane_q
+     - listed as related clocks: one clock and its /2 and /4, timed together
+   * - gatesim
+     - rec_valid and the AXI readies high under rst_n from one random start of three
+     - the testbench drove rst_n low at time zero, so the asynchronous resets saw no edge when the
+       simulator started it at zero; it now starts released and falls an eighth of a period later
+   * - slack
+     - setup -4.6 ps (1 endpoint), hold -1.0 ps (scan_in to SI, shift, FF)
+     - a second ECO with margins
+   * - electrical
+     - 72 pins over the 320 ps slew limit, worst 374 ps
+     - slew repair in the ECO
+   * - record
+     - no row in runs/signoff.csv
+     - run with ``--record``
+
+The second ECO round repaired slew with a 10 ps margin, and setup and hold with 10 ps each (173
+cells, 139 of them hold buffers, 378 nets rerouted, 0 violations). The second full run (commit
+e01ffa8 with the allow list, related clocks and testbench fix) passed 24 checks, gatesim 24 of 24
+among them, and failed two::
+
+  FAIL  electrical   slew/func/SS: 43 pins over; worst _45659_/B2 0.5525 ns (at most 0.32)
+  FAIL  slack        setup/func/SS: -0.050887 ns; 13 of 5174 endpoints miss, by 0.289 ns in all
+
+The round had repaired on the SPEF of the layout before it, so the 378 nets that it rerouted kept
+their old parasitics and came out longer. A SPEF extracted from the round's own result gave exactly
+sign-off's -50.9 ps, and a third round on it (round 2 of the ECO stage, which now extracts from the
+round before) resized 14 cells and added 4 buffers for slew, bringing setup to +11.3 ps on that
+SPEF before rerouting its 42 nets.
+
+Figures of the second run: 25,527 synthesised cells, 3,244 um2 of cells in 6,170 um2 of core,
+248,871 um of wire, 5.38 mW on the workload, static drop within 1%, DRC clean on the flow's deck
+(stock markers aside), LVS traced clean, mutants 26 of 30 and 18 of 20 control.

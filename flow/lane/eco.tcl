@@ -1,12 +1,15 @@
-# Lane ECO on the routed database: the last setup and hold misses, on extracted parasitics
+# Lane ECO round $ECO_ROUND on the routed database: the last setup, hold and slew misses, on
+# parasitics extracted from the round before
 
 set corners {SS FF}
 source flow/common/kit.tcl
 source flow/lane/settings.tcl
-read_db build/lane/routed.odb
+set round $::env(ECO_ROUND)
+set input [expr {$round == 1 ? "build/lane/routed.odb" : "build/lane/eco[expr {$round - 1}].odb"}]
+read_db $input
 source flow/common/estimates.tcl
 foreach corner $corners {
-  read_spef -corner $corner build/lane/eco/routed.spef
+  read_spef -corner $corner build/lane/eco/round$round.spef
 }
 
 set sdc_file flow/lane/func.sdc
@@ -19,7 +22,7 @@ set_routing_layers -signal [join $routing_layers -] -clock [join $clock_routing_
 set_global_routing_layer_adjustment [join $routing_layers -] 0.25
 
 file mkdir build/lane/reports
-set report_file build/lane/reports/routed.rpt
+set report_file build/lane/reports/eco_round$round.rpt
 source flow/common/timing_report.tcl
 
 # Repair
@@ -71,7 +74,7 @@ foreach net $nets {
 }
 puts "eco: [llength $changed] cells new or resized, [llength $nets] nets routed again"
 global_route -end_incremental
-detailed_route -output_drc build/lane/reports/eco_drc.rpt -verbose 1
+detailed_route -output_drc build/lane/reports/eco_round${round}_drc.rpt -verbose 1
 puts "lane: [detailed_route_num_drvs] violations after the ECO's detailed route"
 
 set fill_cells {}
@@ -82,4 +85,4 @@ foreach vt {L R SL} {
 }
 filler_placement $fill_cells
 global_connect
-write_db build/lane/eco.odb
+write_db build/lane/eco$round.odb
