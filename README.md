@@ -18,17 +18,19 @@ The top level after detailed placement (run 5, before the die was widened to 3:1
 are dark grey, the framer brown, the FIFO blue, the crossbar red, the write bus grey, the AXI slave
 orange and the stores olive; unnamed logic is light grey.
 
-**Status: not signed off.** The lane is routed to GDS, and its first full `signoff run` passed 21
-checks and failed six; the fixes for all six are in and its second run is recorded below. The top
-has its clock trees and a global route with no overflow, but misses setup on every clock by up to
-450 ps for reasons that need RTL changes (see Open items), and it has not been routed in detail or
-signed off. No run of either level has given SIGNOFF PASS. RTL is not frozen, because the top's
-timing asks for two more RTL changes.
+**Status: not signed off.** The lane is routed to GDS. Its second full `signoff run` passed 24
+checks and failed setup (-50.9 ps on 13 endpoints) and slew (43 pins over 320 ps); a second ECO
+round on that layout's own parasitics is the fix under way. The top has its clock trees and a
+global route with no overflow, but misses setup on every clock by up to 450 ps for reasons that
+need RTL changes (see Open items), and it has not been routed in detail or signed off. No run of
+either level has given SIGNOFF PASS. RTL is not frozen, because the top's timing asks for two more
+RTL changes.
 
 ## Targets and results
 
 Figures come from the runs in `runs/` and name their run. The lane's sign-off figures are from its
-first full `signoff run` at commit 9c73d49 on the layout of run 7 (before its second ECO). Slack is
+second full `signoff run`, at commit e01ffa8 on the layout of run 7 after one ECO stage, and are in
+`runs/signoff.csv`. Slack is
 at SS (0.63 V, 100 C) with 5% OCV and the specification's uncertainty, on extracted parasitics where
 the row says so.
 
@@ -38,12 +40,13 @@ the row says so.
 | messages per 1,000 cycles, peak | at least 2,000 | 2,000 | bench, workload |
 | beats per 1,000 cycles, headers of 0 to 15 bytes | at least 1,000 | 1,000 (lowest) | bench, peak |
 | last beat to record port | at most 24 cycles | 17 cycles | bench, latency |
-| lane setup, extracted | 0 or more | -4.6 ps (1 endpoint of 5,174) | lane sign-off, run 7 |
-| lane hold, extracted, SS and FF, both modes | 0 or more | -1.0 ps (1 endpoint, shift at FF) | lane sign-off, run 7 |
-| lane slew | at most 320 ps | 72 pins over at SS, worst 374 ps | lane sign-off, run 7 |
-| lane routing, DRC, LVS, IR drop, power | clean, drop 1% | clean; 5.37 mW | lane sign-off, run 7 |
+| lane setup, extracted | 0 or more | -50.9 ps (13 endpoints of 5,174) | lane sign-off, run 7 |
+| lane hold, extracted, SS and FF, both modes | 0 or more | +3.4 ps | lane sign-off, run 7 |
+| lane slew | at most 320 ps | 43 pins over at SS, worst 553 ps | lane sign-off, run 7 |
+| lane routing, DRC, LVS, IR drop, gate-level runs | clean, drop 1% | all pass | lane sign-off, run 7 |
+| lane power on the workload | | 5.38 mW | lane sign-off, run 7 |
 | top setup after its trees | 0 or more | -452.5 ps (clk_h), -445.5 ps (lane_q_7), -167.6 ps (clk_core) | run 8 |
-| lane cells | estimate 25,000; limit 50,000, synthesis may hold 1.5 times | 26,134 synthesised, 24,840 routed | runs 4, 7 |
+| lane cells | estimate 25,000; limit 50,000, synthesis may hold 1.5 times | 26,134 synthesised (25,527 as sign-off counts), 24,996 routed | runs 4, 7 |
 | top's own cells | estimate 15,000; limit 30,000, synthesis may hold 1.5 times | 27,479 synthesised, 43,050 after its trees | run 8 |
 | FIELDS_PER_CYCLE | 3 to 5, nearest 25,000 cells | 3 (4 gave 28,476 cells) | runs 1, 4 |
 | lane utilization | 52% | 53% routed (50.8% placed) | runs 4, 7 |
