@@ -1,5 +1,5 @@
-Run 8: top clock trees, repair and global route
-===============================================
+Run 8: top clock trees, repair and routing
+==========================================
 
 Top at commit b6c4f23 (clock trees and repair) and the commits after it for global route, on the
 widened floorplan of commit 7b397e6 (681.26 x 227.07 um), with the lanes timed by the abstract of
@@ -81,4 +81,17 @@ at the template SRAMs' chip-enable pins, whose clocks arrive up to 670 ps after 
 drive them; incremental global routing then crashed in the legaliser, so the stage now routes
 globally again from scratch after repair.
 
-Not run here: detailed route, extraction, GDS, sign-off of the top.
+
+Detailed route and hand-off
+---------------------------
+
+From that global route, detailed route on 8 threads reached zero violations in nine passes, 128
+minutes with pin access (24 GB at its peak)::
+
+  pass           0      1      2     3    4   5   6   7   8
+  violations  16,872  2,549  1,930  129   11   3   2   2   0
+
+The final stage removed the four scan_out port buffers of chains 32 to 35 and filled the rows
+(44,071 cells, 16,474 taps). The GDS holds the eight lanes' GDS and 226 cells in all, 148 MB; the
+kit ships no GDS for fakeram_256x64 or fakeregfile_128x64, so the SRAMs stay empty cells there.
+Total wire 1,160,581 um.
