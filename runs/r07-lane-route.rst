@@ -98,3 +98,14 @@ SPEF before rerouting its 42 nets.
 Figures of the second run: 25,527 synthesised cells, 3,244 um2 of cells in 6,170 um2 of core,
 248,871 um of wire, 5.38 mW on the workload, static drop within 1%, DRC clean on the flow's deck
 (stock markers aside), LVS traced clean, mutants 26 of 30 and 18 of 20 control.
+
+The third full run (commit 668a327, on the second ECO round's layout, 25,001 cells) passed 25
+checks. Setup is +9.9 ps and hold +3.5 ps at every corner and mode, and only slew still fails::
+
+  FAIL  electrical   slew/func/SS: 26 pins over; worst _40935_/B2 0.3629 ns (at most 0.32)
+                     slew/func/TT and FF: 10 and 8 pins over; worst _44164_/A1 0.3401 ns
+
+The pins are far loads of the extractors' select nets, such as ``net1837``, whose BUFx6f drives 21
+AO32 and AO221 inputs across the extract region. The ECO's slew repair reads the driver within
+the limit, so it never acts on them (the same pin stood at 341 ps in the first run). The next round
+needs those nets split by load position rather than a tighter margin.

@@ -38,7 +38,27 @@ output_ns = [0.0, 3.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
 
+# AXI4-Lite answers OKAY or SLVERR only, and every register is a 32-bit word
+[[allow]]
+what = "constant_output"
+names = ["axi_bresp[0]", "axi_rresp[0]"]
+reason = "the slave answers OKAY (00) or SLVERR (10) only (lakeshore-mdp interface, AXI4-Lite)"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_araddr[0]", "axi_araddr[1]"]
+reason = "every register is a 32-bit word, so the byte address bits are not decoded (lakeshore-mdp interface, AXI4-Lite)"
+
 # Resets are asynchronous at the port and synchronised in each domain
+# The aligned datapath reset is set at once by rst_n and released only through its D input,
+# which comes from the datapath reset's synchroniser and is still asserted when rst_n rises.
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_reset_align.held"]
+modes = ["func"]
+reason = "asserted at once by rst_n and released synchronously: its D input is the clk_core synchroniser's output, which rst_n also holds asserted, so the release of the set never races a change of D"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
