@@ -7,29 +7,27 @@ lane partitions. A lane extracts four fields with a template from a table held i
 a 224-bit record to the order-book builder under credits. It is built in ASAP7 with
 OpenROAD-flow-scripts synthesis and our own OpenROAD stages.
 
+![The routed top: eight lanes in one row, the template SRAM pairs above them, the FIFO SRAMs at the south-west; M2 red, M3 green, M4 blue, M5 orange, M6 purple, M7 brown](doc/pictures/top_routed.png)
+
+The top level after routing (run 8), drawn from its GDS with the lanes' layouts: 681.26 x
+227.07 um, 44,071 cells of its own, no routing violation. The SRAMs are empty cells, since the
+kit ships no layout for them.
+
 ![The routed lane partition: M2 red, M3 green, M4 blue, M5 orange, M6 purple](doc/pictures/lane_routed.png)
 
-The lane partition after routing and its ECO (run 7), drawn from its GDS: 65.29 x 100 um, 24,840
-cells, no routing violation.
+The lane partition after routing and two ECO rounds (run 7): 65.29 x 100 um, 25,001 cells.
 
-![Top level after placement: eight lanes in one row, template SRAM pairs above them, FIFO SRAMs, framer and write bus in the south band](doc/pictures/top_placed.png)
-
-The top level after detailed placement (run 5, before the die was widened to 3:1). Lanes and SRAMs
-are dark grey, the framer brown, the FIFO blue, the crossbar red, the write bus grey, the AXI slave
-orange and the stores olive; unnamed logic is light grey.
-
-**Status: not signed off.** The lane is routed to GDS. Its second full `signoff run` passed 24
-checks and failed setup (-50.9 ps on 13 endpoints) and slew (43 pins over 320 ps); a second ECO
-round on that layout's own parasitics is the fix under way. The top has its clock trees and a
-global route with no overflow, but misses setup on every clock by up to 450 ps for reasons that
-need RTL changes (see Open items), and it has not been routed in detail or signed off. No run of
-either level has given SIGNOFF PASS. RTL is not frozen, because the top's timing asks for two more
-RTL changes.
+**Status: not signed off.** Both levels are routed to GDS with no routing violation. The lane's
+third full `signoff run` passed 25 checks and fails only slew (26 pins over 320 ps at SS, worst
+363 ps), with setup +9.9 ps and hold +3.5 ps on sign-off's extraction. The top's first full run
+is recorded in `runs/`; its setup misses by up to 450 ps on every clock for reasons that need RTL
+changes (see Open items). No run of either level has given SIGNOFF PASS. RTL is not frozen,
+because the top's timing asks for two more RTL changes.
 
 ## Targets and results
 
 Figures come from the runs in `runs/` and name their run. The lane's sign-off figures are from its
-second full `signoff run`, at commit e01ffa8 on the layout of run 7 after one ECO stage, and are in
+third full `signoff run`, at commit 668a327 on the layout of run 7 after two ECO rounds, and are in
 `runs/signoff.csv`. Slack is
 at SS (0.63 V, 100 C) with 5% OCV and the specification's uncertainty, on extracted parasitics where
 the row says so.
@@ -40,21 +38,21 @@ the row says so.
 | messages per 1,000 cycles, peak | at least 2,000 | 2,000 | bench, workload |
 | beats per 1,000 cycles, headers of 0 to 15 bytes | at least 1,000 | 1,000 (lowest) | bench, peak |
 | last beat to record port | at most 24 cycles | 17 cycles | bench, latency |
-| lane setup, extracted | 0 or more | -50.9 ps (13 endpoints of 5,174) | lane sign-off, run 7 |
-| lane hold, extracted, SS and FF, both modes | 0 or more | +3.4 ps | lane sign-off, run 7 |
-| lane slew | at most 320 ps | 43 pins over at SS, worst 553 ps | lane sign-off, run 7 |
+| lane setup, extracted, both modes | 0 or more | +9.9 ps | lane sign-off, run 7 |
+| lane hold, extracted, SS and FF, both modes | 0 or more | +3.5 ps | lane sign-off, run 7 |
+| lane slew | at most 320 ps | 26 pins over at SS, worst 363 ps | lane sign-off, run 7 |
 | lane routing, DRC, LVS, IR drop, gate-level runs | clean, drop 1% | all pass | lane sign-off, run 7 |
 | lane power on the workload | | 5.38 mW | lane sign-off, run 7 |
 | top setup after its trees | 0 or more | -452.5 ps (clk_h), -445.5 ps (lane_q_7), -167.6 ps (clk_core) | run 8 |
-| lane cells | estimate 25,000; limit 50,000, synthesis may hold 1.5 times | 26,134 synthesised (25,527 as sign-off counts), 24,996 routed | runs 4, 7 |
-| top's own cells | estimate 15,000; limit 30,000, synthesis may hold 1.5 times | 27,479 synthesised, 43,050 after its trees | run 8 |
+| lane cells | estimate 25,000; limit 50,000, synthesis may hold 1.5 times | 26,134 synthesised (25,527 as sign-off counts), 25,001 routed | runs 4, 7 |
+| top's own cells | estimate 15,000; limit 30,000, synthesis may hold 1.5 times | 27,479 synthesised, 44,071 routed | run 8 |
 | FIELDS_PER_CYCLE | 3 to 5, nearest 25,000 cells | 3 (4 gave 28,476 cells) | runs 1, 4 |
 | lane utilization | 52% | 53% routed (50.8% placed) | runs 4, 7 |
 | lane size | about 72 x 100 um, from cell area at 52% | 65.29 x 100 um | run 4 |
 | top outline | about 3:1 | 681.26 x 227.07 um (3.00:1) | run 8 |
 | channels between lanes | at most 12 um | 11.994 um, one of 12.042 um | run 8 |
 | SLVT share | at most 28% | lane 9.0%, top 4.9% | runs 7, 8 |
-| routing layers | lane M2 to M6, top M2 to M7 | lane routed on M2 to M6; top global route on M2 to M7, no overflow | runs 7, 8 |
+| routing layers | lane M2 to M6, top M2 to M7 | both routed within them, no violation | runs 7, 8 |
 | lane clock trees | within 30 ps, at most 300 ps | means 197.5 to 211.8 ps, largest 219.8 ps | run 6 |
 | clocks at each lane's pins | about 280 ps, within 10 ps | 479 to 517 ps, within 18 to 23 ps | run 8 |
 | insertion at lane flops | 595 ps (clk_core), 714 ps (divided) | about 700 to 720 ps (pins plus the lane's trees) | run 8 |
@@ -74,9 +72,11 @@ Every miss stands in `signoff/pending`, with its figure. In short:
 - The top's clock reaches the lane pins at about 500 ps, not 280 ps, so the lane flops are about
   110 ps over the 595 ps budget. The template SRAMs are clocked up to 670 ps after their drivers,
   which hold repair can't absorb.
-- The top has not been routed in detail, streamed or signed off, and the own checks that need both
-  levels (flat timing, insertion and crossing match, the top's scan and divider runs on its final
-  netlist) have not run on final views.
+- The lane's slew misses are far loads of a few extractor select nets, which the ECO's slew repair
+  does not see at their drivers; the next ECO round must split those nets by load position.
+- The top's first full sign-off run and the own checks on both levels' final views (flat timing,
+  insertion and crossing match, the top's scan and divider runs) are recorded in `runs/` as far as
+  they had run.
 - RTL freeze waits for the two RTL changes above.
 
 ## Using it
