@@ -4,6 +4,9 @@ source flow/top/views.tcl
 source flow/top/settings.tcl
 read_db $::env(TOP_BUILD)/pdn.odb
 source flow/common/estimates.tcl
+# DFFHQNx3 is kept for the divider registers, whose simulation model changes ahead of the
+# other registers at the same edge.
+set_dont_use DFFHQNx3_ASAP7_75t_L
 set sdc_file flow/top/func.sdc
 source flow/common/read_constraints.tcl
 # Shift paths are timed too, through SI, so that hold repair covers them. scan_en itself only
