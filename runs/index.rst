@@ -88,5 +88,15 @@ clock tree is built. Records of the runs that decided something are beside this 
      - 0
      - not run
      - 63,997 (with SRAMs)
+   * - 9
+     - top, first sign-off run; own checks
+     - 36e6582
+     - detailed route (0 violations), GDS, full sign-off run
+     - -430.9 (clk_h paths, sign-off)
+     - -468,452 (flat, func SS)
+     - -297.8 (FF)
+     - 0
+     - 0
+     - see run 8
 
 Run 3 is a testbench run (peak throughput); its record is beside this file.
