@@ -20,9 +20,10 @@ The lane partition after routing and two ECO rounds (run 7): 65.29 x 100 um, 25,
 **Status: not signed off.** Both levels are routed to GDS with no routing violation. The lane's
 third full `signoff run` passed 25 checks and fails only slew (26 pins over 320 ps at SS, worst
 363 ps), with setup +9.9 ps and hold +3.5 ps on sign-off's extraction. The top's first full run
-is recorded in `runs/`; its setup misses by up to 450 ps on every clock for reasons that need RTL
-changes (see Open items). No run of either level has given SIGNOFF PASS. RTL is not frozen,
-because the top's timing asks for two more RTL changes.
+(run 9) passed 14 checks, routing among them, and failed timing, slew, clocks, grid and IR, LVS,
+the lane LEF check and the gate-level runs; the causes are listed under Open items. No run of
+either level has given SIGNOFF PASS. RTL is not frozen, because the top's timing asks for two
+more RTL changes.
 
 ## Targets and results
 
@@ -43,7 +44,9 @@ the row says so.
 | lane slew | at most 320 ps | 26 pins over at SS, worst 363 ps | lane sign-off, run 7 |
 | lane routing, DRC, LVS, IR drop, gate-level runs | clean, drop 1% | all pass | lane sign-off, run 7 |
 | lane power on the workload | | 5.38 mW | lane sign-off, run 7 |
-| top setup after its trees | 0 or more | -452.5 ps (clk_h), -445.5 ps (lane_q_7), -167.6 ps (clk_core) | run 8 |
+| top setup, extracted | 0 or more | -430.9 ps (646 endpoints, store-to-AXI crossing) | top sign-off, run 9 |
+| top hold, extracted | 0 or more | -297.8 ps at FF (template SRAM inputs) | top sign-off, run 9 |
+| flat timing across both levels, func | 0 or more | setup -430.9 ps (SS), hold -297.8 ps (FF) | `make checks`, run 9 |
 | lane cells | estimate 25,000; limit 50,000, synthesis may hold 1.5 times | 26,134 synthesised (25,527 as sign-off counts), 25,001 routed | runs 4, 7 |
 | top's own cells | estimate 15,000; limit 30,000, synthesis may hold 1.5 times | 27,479 synthesised, 44,071 routed | run 8 |
 | FIELDS_PER_CYCLE | 3 to 5, nearest 25,000 cells | 3 (4 gave 28,476 cells) | runs 1, 4 |
@@ -55,28 +58,35 @@ the row says so.
 | routing layers | lane M2 to M6, top M2 to M7 | both routed within them, no violation | runs 7, 8 |
 | lane clock trees | within 30 ps, at most 300 ps | means 197.5 to 211.8 ps, largest 219.8 ps | run 6 |
 | clocks at each lane's pins | about 280 ps, within 10 ps | 479 to 517 ps, within 18 to 23 ps | run 8 |
-| insertion at lane flops | 595 ps (clk_core), 714 ps (divided) | about 700 to 720 ps (pins plus the lane's trees) | run 8 |
+| insertion at lane flops | 595 ps (clk_core), 714 ps (divided) | clk_core 660 to 753 ps; divided up to 745 ps, over in lanes 4 and 5 | `make checks`, run 9 |
+| skew per clock | at most 100 ps | clk_core 800 ps, clk_h 429 ps, lane_q 186 ps, lane_h 15 ps | `make checks`, run 9 |
+| launch and capture match at lane crossings | at most 50 ps | lane_h to lane_q within 27 ps; top to lane 234 to 260 ps | `make checks`, run 9 |
 | mutants caught | 85% of 30, 70% of 20 control | top 27 of 30 and 20 of 20; lane 26 of 30 and 18 of 20 | `make ci` |
 | line and branch coverage | 90% | top 100% of 791 lines and 298 branches; lane passes | `make ci` |
-| scan chains | through every flop but dividers and synchronisers | lane 646 to 647 flops a chain, all four shift through the routed netlist | `make simcheck-scan-lane` |
+| scan chains | through every flop but dividers and synchronisers | lane 646 to 647 flops a chain, top chains 32 to 35 of 1,250; all 40 shift through the final netlists | `make simchecks`, run 9 |
+| divider phase, four-state reset | in phase after rst_n and scan shift; no unknown control output | pass on the RTL and synthesised netlists; final netlist stops on one flop in the divider registers' cell | `make simchecks`, run 9 |
 
 ## Open items
 
-Every miss stands in `signoff/pending`, with its figure. In short:
+Every miss stands in `signoff/pending`, with its figure. The top's misses come back to a few
+causes, and the next top run is where they are closed:
 
-- The top's datapath reset leaves one register for the reset pins of all eight lanes (24 pins over
-  620 um) and misses their 200 ps share by up to 450 ps. It needs a reset register beside each
-  lane's divider, an RTL change.
-- The template stores' clk_core lookup queues feed the AXI slave's clk_h registers over 25 cells and
-  miss by up to 450 ps. That crossing needs a register stage, also an RTL change.
-- The top's clock reaches the lane pins at about 500 ps, not 280 ps, so the lane flops are about
-  110 ps over the 595 ps budget. The template SRAMs are clocked up to 670 ps after their drivers,
-  which hold repair can't absorb.
-- The lane's slew misses are far loads of a few extractor select nets, which the ECO's slew repair
-  does not see at their drivers; the next ECO round must split those nets by load position.
-- The top's first full sign-off run and the own checks on both levels' final views (flat timing,
-  insertion and crossing match, the top's scan and divider runs) are recorded in `runs/` as far as
-  they had run.
+- Two crossings need RTL changes. The datapath reset leaves one register for the reset pins of all
+  eight lanes (24 pins over 620 um) against their 200 ps share, and the template stores' clk_core
+  lookup queues feed the AXI slave's clk_h registers over 25 cells (-430.9 ps).
+- The top's clock tree reaches the lane pins at about 500 ps, not 280 ps, so the lane flops are
+  65 to 160 ps over the 595 ps budget. The clock generator's registers sit on the early branch
+  (618 ps of port skew), the template SRAMs are clocked up to 670 ps after their drivers (hold
+  -297.8 ps), and skew per clock is far over 100 ps. The top's tree needs a second design.
+- scan_mode is held by case analysis in the flow, so its fan-out to the nine dividers was never
+  buffered (2.35 ns slew).
+- 114 cells in short row segments beside the macros are cut off from VDD, which also stops the IR
+  drop of the top; two top wires short into lanes 2 and 3; and the top was placed with the lane's
+  clock-tree abstract, whose implant obstructions differ from the final LEF.
+- Global placement sized one clock generator flop to the cell that the divider registers reserve,
+  which breaks the gate-level runs; the flow now bars it from global placement on.
+- The lane fails only slew: far loads of a few extractor select nets, which the ECO's slew repair
+  does not see at their drivers.
 - RTL freeze waits for the two RTL changes above.
 
 ## Using it
