@@ -15,8 +15,8 @@ Sign-off of the top
    * - check
      - result
    * - pass
-     - lock, size, design, placement, equiv, parasitics, corners, coverage, bench, power,
-       exceptions, constrained, sdc, routing
+     - lock, size, design, placement, equiv, rtl, parasitics, corners, coverage, bench, mutants,
+       power, exceptions, constrained, sdc, routing
    * - structure
      - axi_bresp[0] and axi_rresp[0] constant and the byte address bits unread; both are in the
        interface and are listed for the next run
@@ -50,6 +50,8 @@ Sign-off of the top
        neighbours; global placement had sized it up before the bar on that cell applied
    * - levels
      - the lane's run is not PASS
+   * - drc
+     - still running when this record was written
 
 Own checks
 ----------
