@@ -16,7 +16,7 @@ Sign-off of the top
      - result
    * - pass
      - lock, size, design, placement, equiv, rtl, parasitics, corners, coverage, bench, mutants,
-       power, exceptions, constrained, sdc, routing
+       power, exceptions, constrained, sdc, routing, drc (84 minutes), goals
    * - structure
      - axi_bresp[0] and axi_rresp[0] constant and the byte address bits unread; both are in the
        interface and are listed for the next run
@@ -50,8 +50,8 @@ Sign-off of the top
        neighbours; global placement had sized it up before the bar on that cell applied
    * - levels
      - the lane's run is not PASS
-   * - drc
-     - still running when this record was written
+   * - record
+     - the top has no row in runs/signoff.csv yet; this run was not made with ``--record``
 
 Own checks
 ----------

@@ -20,9 +20,8 @@ The lane partition after routing and two ECO rounds (run 7): 65.29 x 100 um, 25,
 **Status: not signed off.** Both levels are routed to GDS with no routing violation. The lane's
 third full `signoff run` passed 25 checks and fails only slew (26 pins over 320 ps at SS, worst
 363 ps), with setup +9.9 ps and hold +3.5 ps on sign-off's extraction. The top's first full run
-(run 9) passed 16 checks, routing, equivalence and mutants among them, and failed timing, slew, clocks, grid and IR, LVS,
-the lane LEF check and the gate-level runs; its DRC had not finished when this was written. The
-causes are listed under Open items. No run of
+(run 9) passed 18 checks, routing, DRC, equivalence and mutants among them, and failed timing, slew, clocks, grid and IR, LVS,
+the lane LEF check and the gate-level runs. The causes are listed under Open items. No run of
 either level has given SIGNOFF PASS. RTL is not frozen, because the top's timing asks for two
 more RTL changes.
 
