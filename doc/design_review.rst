@@ -5,7 +5,8 @@ The plan was reviewed against "lakeshore-mdp requirements" before design work, b
 cases through it and recomputing its budgets. A second review of the interfaces between the units
 found four more cases (S1 to S4), and a third review of the plan as changed by them found six (T1 to
 T6). A fourth review, of the datapath reset as aligned to the common edge, found five (U1 to U5).
-All four worked by reading, and no flow or simulation was run for them. Every fix below is part of
+A fifth, of one datapath reset register per lane, worked thirteen cases (V1 to V13) and is the
+last table. All five worked by reading, and no flow or simulation was run for them. Every fix below is part of
 "lakeshore-mdp specification" and "lakeshore-mdp interface".
 
 Runs of the top-level testbench are named ``test=NAME``. Runs and scripts marked (planned) do not
@@ -271,3 +272,83 @@ lookup per template copy and clk_h cycle, the cost of template writes at peak, t
 (3,640 um2, 50.6% of 72 x 100 um), the lane's south edge (390 pins in 56 um) and the top's (1,949 pins
 in 655 um), the busiest south cut (about 62% of its tracks), the clock budgets (580 ps insertion,
 40 ps crossing match in a lane, 70 ps skew) and the IR drop split (6.3 and 12.6 mV).
+
+Datapath reset register per lane
+--------------------------------
+
+After the top's first clock trees and routing (run 8), the one datapath reset register missed
+setup by 230 to 450 ps at SS into the reset pins of all eight lanes. It drove 24 pins over about
+620 um, and the buffer tree from it took about 380 ps of the 800 ps period. The plan was changed so
+that each lane has a copy of the register beside its divider, driving only its own three reset pins,
+while the central register keeps the top's own datapath. The copies share D, enable, clock and the
+asynchronous set. This review was given the requirements, the first plan and the change alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 34 20
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - V1
+     - With an ideal tree the single register's path adds up to about 600 ps against 776 ps, so the
+       miss also came from the launch clock. The register was clocked about 400 ps after the lane
+       pins that capture it.
+     - serious
+     - Both are fixed. The copies remove about 350 ps of wire, and the second tree design brings
+       the lane pins and the register tree to the arrivals that the plan gives (run 10).
+     - flat timing, insertion-delay script
+   * - V2
+     - If the request reached the copies asynchronously, a copy near the centre could take it an
+       edge before the far ones, and the lanes would enter reset four cycles after the top.
+     - none
+     - ``rst_core_n`` passes two clk_core flops before it becomes the request, so the request is a
+       register output on assertion and release. Only ``rst_n`` sets the copies directly, and it
+       sets all of them at once with D asserted.
+     - ``test=reset_core``, reset crossing in sign-off
+   * - V3
+     - ``step`` comes from the clock generator, clocked near the root, and the copies capture it
+       about 400 ps later on the register tree, so hold misses by about 270 ps at SS.
+     - moderate
+     - The register that makes ``step``, and the one behind ``clk_phase``, are clocked on the
+       register tree with the copies. The phase registers that feed the dividers stay early.
+     - flat timing
+   * - V4
+     - Hold from a copy to its lane pins at FF, with the wire now about 30 ps.
+     - minor
+     - Hold repair at both corners after the trees, as for every other path.
+     - sign-off slack at FF
+   * - V5
+     - A keep on the nets alone could leave one register driving all nine nets.
+     - minor
+     - The keep is on the registers, and the nine ``held`` flops are counted by name in the
+       synthesised netlist.
+     - synthesised netlist
+   * - V6
+     - A pulse on ``rst_core_n`` under one cycle can miss the step edge, and a runt on ``rst_n`` can
+       set some copies and not others.
+     - minor
+     - Each reset pin must be held low for at least 16 clk_core cycles, as the specification
+       already states.
+     - none, a port rule
+   * - V7
+     - Each copy launches into lane_h and lane_q, a ratio crossing under the 50 ps match.
+     - minor
+     - The copies are top crossing registers at the lane-flop arrival, and the crossing match is
+       measured per lane at SS.
+     - crossing-match script
+   * - V8 to V13
+     - Release of each reset alone and together at p = 0 to 3, a late synchroniser, a divider
+       released after ``rst_n``, scan entry, shift, capture and exit, crossings and equivalence,
+       and placement.
+     - none
+     - Every copy loads the same request at the same step. One synchroniser feeds all of them.
+       Scan holds the phase counter at p = 3, so ``step`` stays low and the outputs are gated by
+       ``scan_mode``. The copies stand above their lanes' reset pins.
+     - ``test=reset_core``, ``test=reset_n``, divider phase simulation
+
+The review also noted that the lanes cannot tell ``rst_n`` from ``rst_core_n`` on their three reset
+pins. That is by design: the credit counters have their own ``reset_credit`` pin, driven from
+``rst_n`` alone.

@@ -142,11 +142,11 @@ Everything before the lanes runs on clk_core, one beat per cycle.
    * - ``mdp_clock_gen``, ``mdp_lane_divider`` x8
      - clk_core
      - phase counter, clk_h, ``clk_phase``, one divider per lane, scan bypass muxes
-   * - ``mdp_reset_sync``, ``mdp_reset_delay``, ``mdp_reset_align``
+   * - ``mdp_reset_sync``, ``mdp_reset_delay``, ``mdp_reset_align`` x9
      - clk_core, clk_h, lane_q
      - synchronizers (``rst_n`` on clk_core, clk_h and each lane_q, ``rst_cfg_n`` on clk_h,
        ``rst_core_n`` on clk_core), the datapath reset's hold after ``rst_n`` and its alignment to
-       p = 3
+       p = 3, in one register for the top's own logic and one beside each lane's divider
    * - ``mdp_lane`` x8
      - clk_core, lane_h, lane_q
      - double buffer (clk_core), two template registers and extraction (lane_h), record queue and
@@ -439,8 +439,8 @@ Modes
 
 Capture uses the functional clocks (``func`` with ``scan_en`` low). There are 36 scan chains, four per
 lane (chains 4N to 4N+3) and four for the top's own flops (32 to 35). Divider, phase and
-synchronizer flops, and the hold and alignment registers of the datapath reset, are kept out of the
-chains.
+synchronizer flops, and the datapath reset's hold registers and all nine of its aligned registers,
+are kept out of the chains.
 
 While ``scan_mode`` is high, the phase counter and every divider are held at p = 3, so every divided
 clock is low behind its bypass mux, and the reset synchronizers and the datapath reset hold their
@@ -486,6 +486,31 @@ synchronizer's output only at the edge that starts p = 3, so it changes at the f
 the synchronizer's output has changed. The logic of every domain samples it at the next clk_core
 edge, which is a common rising edge of all divided clocks. The wire from that register to every
 datapath flop of the block therefore has one clk_core period (see Clocking).
+
+The aligned register is built nine times, with the same inputs:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - instance
+     - placed
+     - drives
+   * - ``u_reset_align``
+     - centre of the north band, beside the clock generator
+     - the top's own datapath (ingest, FIFO, framer, crossbar, write bus, the stores' lookup queues)
+   * - ``u_reset_align_lane_0`` to ``u_reset_align_lane_7``
+     - beside lane N's divider, above its reset pins
+     - ``reset_core``, ``reset_h`` and ``reset_q`` of lane N only
+
+The copies share D, enable, clock and asynchronous set, so all nine change at the same clk_core edge
+and everything in this section holds for each of them. A single register could not serve the 24
+lane pins spread over 620 um of the north band. After the top's clock trees were built it missed
+setup into the lanes' reset pins by up to 445 ps at the slow corner (run 8). The request (the
+synchronizer's output together with the hold after ``rst_n``) and the phase enable are instead
+distributed from the centre to the lane copies, at most about 310 um, and each of those wires has a
+whole clk_core period. Synthesis merges equal registers, so the register carries a keep attribute
+that holds the copies apart.
 
 When ``rst_core_n`` falls:
 
@@ -675,8 +700,9 @@ The top is about 684 x 224 um (3:1), in three bands from south to north.
    * - north
      - 56 um
      - clock and reset pins with the clock generator and the AXI slave at the centre, each lane
-       divider above its lane's clock pins, a template pair above each lane pair, and the
-       configuration and counter bus running west from the AXI slave
+       divider and the lane's copy of the datapath reset above its clock and reset pins, a template
+       pair above each lane pair, and the configuration and counter bus running west from the AXI
+       slave
 
 The macros have all their pins on their west edge (M4), so each is placed in R0 or MY to face its
 logic. Each template pair sits above the channel between lanes 2c and 2c+1, the left macro in MY and
@@ -846,12 +872,16 @@ The crossings and the time each has are:
      - clk_h to clk_core, clk_core to clk_h
      - 0.8 ns
      - registered on both sides, about 550 um west along the north band and down the west end
-   * - datapath reset register to every datapath flop
+   * - datapath reset registers to every datapath flop
      - clk_core to clk_core, clk_h, lane_h, lane_q
      - 0.8 ns
-     - launched at the edge that starts p = 3, a buffer tree from the centre of the north band, about
-       300 um to the reset pins of lanes 0 and 7, then up to 140 um inside the lane, and about 510 um
-       to the ingest at the west end of the south band
+     - launched at the edge that starts p = 3. Each lane's copy sits just above its reset pins, then
+       up to 140 um inside the lane. The centre copy's buffer tree runs about 510 um to the ingest
+       at the west end of the south band
+   * - datapath reset request and phase enable to the lane copies
+     - clk_core to clk_core
+     - 0.8 ns
+     - at most about 310 um along the north band from the centre
    * - ``cnt_select`` to lane, ``cnt_data`` to ``mdp_axi``
      - clk_h to lane_h, lane_h to clk_h
      - 1.6 ns
@@ -859,9 +889,10 @@ The crossings and the time each has are:
 
 We take a buffered M6 or M7 wire in ASAP7 at the slow corner as about 35 ps per 100 um (estimate from
 the layer resistance and capacitance). Every other long path above is a single wire between two
-registers, so it fits its period with more than half left. The datapath reset is a buffer tree into
-every datapath flop, and its tightest endpoints are the lane_q flops at the far corners of lanes 0
-and 7, which carry lane_q's larger uncertainty. It has about 200 ps of margin (estimates):
+registers, so it fits its period with more than half left. The datapath reset is a buffer tree from
+each copy into every datapath flop that it serves. Its tightest endpoints are the lane_q flops at
+the far corners of a lane, which carry lane_q's larger uncertainty, and they have about 200 ps of
+margin (estimates):
 
 .. list-table::
    :header-rows: 1
@@ -873,8 +904,8 @@ and 7, which carry lane_q's larger uncertainty. It has about 200 ps of margin (e
      - 800
    * - lane_q setup uncertainty (3% of 3.2 ns)
      - 96
-   * - reset register to the lane's ``reset_core``, ``reset_h`` and ``reset_q`` pins (clock to output
-       and about 300 um of buffered wire), the lane's input budget
+   * - the lane's reset register to its ``reset_core``, ``reset_h`` and ``reset_q`` pins (clock to
+       output and the short wire down from the north band), the lane's input budget
      - 200
    * - the lane's reset tree to its farthest flop (about 140 um and four buffer levels)
      - 270
@@ -883,7 +914,7 @@ and 7, which carry lane_q's larger uncertainty. It has about 200 ps of margin (e
    * - margin
      - about 200
 
-The south band's flops are farther from the register, but they are clk_core flops with 24 ps of
+The south band's flops are farther from the centre copy, but they are clk_core flops with 24 ps of
 uncertainty and no lane tree, so they have more room.
 
 Power

@@ -64,7 +64,9 @@ module lakeshore_mdp (
   logic       core_request;
   logic       core_power_on;
   logic       phase_step;
+  logic       datapath_request;
   logic       datapath_reset;
+  logic [7:0] lane_datapath_reset;
   logic       axi_reset;
   logic       cfg_reset;
   logic       cfg_reset_early;
@@ -187,10 +189,16 @@ module lakeshore_mdp (
     .reset_early (core_request)
   );
 
+  // The aligned register drives the top's own datapath, and each lane has a copy beside its
+  // divider that drives only its three reset pins. One register for all 24 pins across the row
+  // missed setup once the clock trees were built. The copies share D, enable, clock and set, so all
+  // nine change at the same edge.
+  assign datapath_request = core_power_on | core_request;
+
   mdp_reset_align u_reset_align (
     .clk        (core_clock),
     .power_on_n (rst_n),
-    .request    (core_power_on | core_request),
+    .request    (datapath_request),
     .step       (phase_step),
     .scan_mode  (scan_mode),
     .reset      (datapath_reset)
@@ -464,13 +472,22 @@ module lakeshore_mdp (
     .reset_early ()
   );
 
+  mdp_reset_align u_reset_align_lane_0 (
+    .clk        (core_clock),
+    .power_on_n (rst_n),
+    .request    (datapath_request),
+    .step       (phase_step),
+    .scan_mode  (scan_mode),
+    .reset      (lane_datapath_reset[0])
+  );
+
   mdp_lane u_lane_0 (
     .clk_core       (core_clock),
     .lane_h         (lane_h[0]),
     .lane_q         (lane_q[0]),
-    .reset_core     (datapath_reset),
-    .reset_h        (datapath_reset),
-    .reset_q        (datapath_reset),
+    .reset_core     (lane_datapath_reset[0]),
+    .reset_h        (lane_datapath_reset[0]),
+    .reset_q        (lane_datapath_reset[0]),
     .reset_credit   (credit_reset[0]),
     .wr_valid       (wr_valid[0]),
     .wr_slot        (wr_slot[0]),
@@ -521,13 +538,22 @@ module lakeshore_mdp (
     .reset_early ()
   );
 
+  mdp_reset_align u_reset_align_lane_1 (
+    .clk        (core_clock),
+    .power_on_n (rst_n),
+    .request    (datapath_request),
+    .step       (phase_step),
+    .scan_mode  (scan_mode),
+    .reset      (lane_datapath_reset[1])
+  );
+
   mdp_lane u_lane_1 (
     .clk_core       (core_clock),
     .lane_h         (lane_h[1]),
     .lane_q         (lane_q[1]),
-    .reset_core     (datapath_reset),
-    .reset_h        (datapath_reset),
-    .reset_q        (datapath_reset),
+    .reset_core     (lane_datapath_reset[1]),
+    .reset_h        (lane_datapath_reset[1]),
+    .reset_q        (lane_datapath_reset[1]),
     .reset_credit   (credit_reset[1]),
     .wr_valid       (wr_valid[1]),
     .wr_slot        (wr_slot[1]),
@@ -578,13 +604,22 @@ module lakeshore_mdp (
     .reset_early ()
   );
 
+  mdp_reset_align u_reset_align_lane_2 (
+    .clk        (core_clock),
+    .power_on_n (rst_n),
+    .request    (datapath_request),
+    .step       (phase_step),
+    .scan_mode  (scan_mode),
+    .reset      (lane_datapath_reset[2])
+  );
+
   mdp_lane u_lane_2 (
     .clk_core       (core_clock),
     .lane_h         (lane_h[2]),
     .lane_q         (lane_q[2]),
-    .reset_core     (datapath_reset),
-    .reset_h        (datapath_reset),
-    .reset_q        (datapath_reset),
+    .reset_core     (lane_datapath_reset[2]),
+    .reset_h        (lane_datapath_reset[2]),
+    .reset_q        (lane_datapath_reset[2]),
     .reset_credit   (credit_reset[2]),
     .wr_valid       (wr_valid[2]),
     .wr_slot        (wr_slot[2]),
@@ -635,13 +670,22 @@ module lakeshore_mdp (
     .reset_early ()
   );
 
+  mdp_reset_align u_reset_align_lane_3 (
+    .clk        (core_clock),
+    .power_on_n (rst_n),
+    .request    (datapath_request),
+    .step       (phase_step),
+    .scan_mode  (scan_mode),
+    .reset      (lane_datapath_reset[3])
+  );
+
   mdp_lane u_lane_3 (
     .clk_core       (core_clock),
     .lane_h         (lane_h[3]),
     .lane_q         (lane_q[3]),
-    .reset_core     (datapath_reset),
-    .reset_h        (datapath_reset),
-    .reset_q        (datapath_reset),
+    .reset_core     (lane_datapath_reset[3]),
+    .reset_h        (lane_datapath_reset[3]),
+    .reset_q        (lane_datapath_reset[3]),
     .reset_credit   (credit_reset[3]),
     .wr_valid       (wr_valid[3]),
     .wr_slot        (wr_slot[3]),
@@ -692,13 +736,22 @@ module lakeshore_mdp (
     .reset_early ()
   );
 
+  mdp_reset_align u_reset_align_lane_4 (
+    .clk        (core_clock),
+    .power_on_n (rst_n),
+    .request    (datapath_request),
+    .step       (phase_step),
+    .scan_mode  (scan_mode),
+    .reset      (lane_datapath_reset[4])
+  );
+
   mdp_lane u_lane_4 (
     .clk_core       (core_clock),
     .lane_h         (lane_h[4]),
     .lane_q         (lane_q[4]),
-    .reset_core     (datapath_reset),
-    .reset_h        (datapath_reset),
-    .reset_q        (datapath_reset),
+    .reset_core     (lane_datapath_reset[4]),
+    .reset_h        (lane_datapath_reset[4]),
+    .reset_q        (lane_datapath_reset[4]),
     .reset_credit   (credit_reset[4]),
     .wr_valid       (wr_valid[4]),
     .wr_slot        (wr_slot[4]),
@@ -749,13 +802,22 @@ module lakeshore_mdp (
     .reset_early ()
   );
 
+  mdp_reset_align u_reset_align_lane_5 (
+    .clk        (core_clock),
+    .power_on_n (rst_n),
+    .request    (datapath_request),
+    .step       (phase_step),
+    .scan_mode  (scan_mode),
+    .reset      (lane_datapath_reset[5])
+  );
+
   mdp_lane u_lane_5 (
     .clk_core       (core_clock),
     .lane_h         (lane_h[5]),
     .lane_q         (lane_q[5]),
-    .reset_core     (datapath_reset),
-    .reset_h        (datapath_reset),
-    .reset_q        (datapath_reset),
+    .reset_core     (lane_datapath_reset[5]),
+    .reset_h        (lane_datapath_reset[5]),
+    .reset_q        (lane_datapath_reset[5]),
     .reset_credit   (credit_reset[5]),
     .wr_valid       (wr_valid[5]),
     .wr_slot        (wr_slot[5]),
@@ -806,13 +868,22 @@ module lakeshore_mdp (
     .reset_early ()
   );
 
+  mdp_reset_align u_reset_align_lane_6 (
+    .clk        (core_clock),
+    .power_on_n (rst_n),
+    .request    (datapath_request),
+    .step       (phase_step),
+    .scan_mode  (scan_mode),
+    .reset      (lane_datapath_reset[6])
+  );
+
   mdp_lane u_lane_6 (
     .clk_core       (core_clock),
     .lane_h         (lane_h[6]),
     .lane_q         (lane_q[6]),
-    .reset_core     (datapath_reset),
-    .reset_h        (datapath_reset),
-    .reset_q        (datapath_reset),
+    .reset_core     (lane_datapath_reset[6]),
+    .reset_h        (lane_datapath_reset[6]),
+    .reset_q        (lane_datapath_reset[6]),
     .reset_credit   (credit_reset[6]),
     .wr_valid       (wr_valid[6]),
     .wr_slot        (wr_slot[6]),
@@ -863,13 +934,22 @@ module lakeshore_mdp (
     .reset_early ()
   );
 
+  mdp_reset_align u_reset_align_lane_7 (
+    .clk        (core_clock),
+    .power_on_n (rst_n),
+    .request    (datapath_request),
+    .step       (phase_step),
+    .scan_mode  (scan_mode),
+    .reset      (lane_datapath_reset[7])
+  );
+
   mdp_lane u_lane_7 (
     .clk_core       (core_clock),
     .lane_h         (lane_h[7]),
     .lane_q         (lane_q[7]),
-    .reset_core     (datapath_reset),
-    .reset_h        (datapath_reset),
-    .reset_q        (datapath_reset),
+    .reset_core     (lane_datapath_reset[7]),
+    .reset_h        (lane_datapath_reset[7]),
+    .reset_q        (lane_datapath_reset[7]),
     .reset_credit   (credit_reset[7]),
     .wr_valid       (wr_valid[7]),
     .wr_slot        (wr_slot[7]),

@@ -14,7 +14,9 @@ module mdp_reset_align (
 
   logic held;
 
-  // Request taken in p = 2 only
+  // Request taken in p = 2 only. keep stops synthesis from merging the top's nine copies, which
+  // share every input, back into one register.
+  (* keep *)
   always_ff @(posedge clk or negedge power_on_n) begin
     if (!power_on_n) begin
       held <= 1'b1;

@@ -50,12 +50,15 @@ names = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_araddr[0]", "axi_araddr[1]"]
 reason = "every register is a 32-bit word, so the byte address bits are not decoded (lakeshore-mdp interface, AXI4-Lite)"
 
 # Resets are asynchronous at the port and synchronised in each domain
-# The aligned datapath reset is set at once by rst_n and released only through its D input,
-# which comes from the datapath reset's synchroniser and is still asserted when rst_n rises.
+# The aligned datapath reset and its copies at the lanes are set at once by rst_n and released
+# only through their D input, which comes from the datapath reset's synchroniser and is still
+# asserted when rst_n rises.
 [[crossing]]
 scheme = "other"
 from = ["rst_n"]
-to = ["u_reset_align.held"]
+to = ["u_reset_align.held", "u_reset_align_lane_0.held", "u_reset_align_lane_1.held",
+      "u_reset_align_lane_2.held", "u_reset_align_lane_3.held", "u_reset_align_lane_4.held",
+      "u_reset_align_lane_5.held", "u_reset_align_lane_6.held", "u_reset_align_lane_7.held"]
 modes = ["func"]
 reason = "asserted at once by rst_n and released synchronously: its D input is the clk_core synchroniser's output, which rst_n also holds asserted, so the release of the set never races a change of D"
 
