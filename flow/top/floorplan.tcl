@@ -61,9 +61,14 @@ set lane_y [expr {$core_y + $south_band + 0.27}]
 set north_y [expr {$core_y + $south_band + $lane_band}]
 
 # Lanes, west to east, channels between them
+# place_macro snaps a lane to whole M5 tracks. The pitch is floored to whole tracks as well,
+# because rounding each lane on its own left one channel wider than the channel width.
+set track_pitch 0.048
+set lane_west [expr {round(($core_x + $west_extension + $edge_width) / $track_pitch) * $track_pitch}]
+set lane_pitch [expr {floor(($lane_width + $channel_width) / $track_pitch + 1e-6) * $track_pitch}]
 set lanes [instances_of mdp_lane]
 for {set index 0} {$index < [llength $lanes]} {incr index} {
-  set lane_x($index) [expr {$core_x + $west_extension + $edge_width + $index * ($lane_width + $channel_width)}]
+  set lane_x($index) [expr {$lane_west + $index * $lane_pitch}]
   place_macro -macro_name [[lindex $lanes $index] getName] -location [list $lane_x($index) $lane_y] -orientation R0
 }
 
@@ -180,7 +185,6 @@ foreach inst [$block getInsts] {
 # fits between the core's corners. North: each lane's chains above its lane, the clock and reset
 # pins at the centre with the AXI4-Lite channels on either side.
 source flow/top/pin_order.tcl
-set track_pitch 0.048
 set south_span [expr {$core_width - 2 * $edge_width}]
 set pin_pitch [expr {min(7, floor($south_span / [llength $south_pins] / $track_pitch)) * $track_pitch}]
 proc place_row {pins x y} {
@@ -231,8 +235,9 @@ foreach inst [$block getInsts] {
   }
 }
 set band_area [expr {$core_width * ($south_band + $north_band) + ($core_width - 8 * $lane_width) * $lane_band}]
-puts [format "floorplan: die %.3f x %.3f um (%.2f:1), lanes %.3f x %.3f um, channels %.1f um, west extension %.2f um" \
-  $die_width $die_height [expr {$die_width / $die_height}] $lane_width $lane_height $channel_width $west_extension]
+puts [format "floorplan: die %.3f x %.3f um (%.2f:1), lanes %.3f x %.3f um, channels %.3f um, west extension %.2f um" \
+  $die_width $die_height [expr {$die_width / $die_height}] $lane_width $lane_height [expr {$lane_pitch - $lane_width}] \
+  $west_extension]
 puts [format "floorplan: %d cells of %.1f um2 and %.1f um2 of SRAM in %.1f um2 outside the lanes, utilization %.1f%%" \
   $cell_count $cell_area $macro_area $band_area [expr {100.0 * ($cell_area + $macro_area) / $band_area}]]
 

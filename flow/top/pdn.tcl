@@ -29,8 +29,11 @@ define_pdn_grid -name lanes -macro -cells mdp_lane -voltage_domains CORE -halo {
 add_pdn_connect -grid lanes -layers {M6 M7} -cut_pitch 0.078
 
 # SRAMs: M5 straps across their M4 supply stripes, joined to the M6 straps above
+# Below an SRAM the core grid keeps only half the halo clear. A lane channel's top row ends
+# 18 nm short of the SRAM's halo, and with the full halo the core straps stopped before that
+# row's rail via, which left the rail unfed.
 define_pdn_grid -name srams -macro -cells {fakeram_256x64 fakeregfile_128x64} -voltage_domains CORE \
-  -halo [lrepeat 4 $macro_halo]
+  -halo [list $macro_halo [expr {$macro_halo / 2}] $macro_halo $macro_halo]
 add_pdn_stripe -grid srams -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.0
 add_pdn_connect -grid srams -layers {M4 M5}
 add_pdn_connect -grid srams -layers {M5 M6}
