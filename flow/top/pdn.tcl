@@ -38,6 +38,11 @@ add_pdn_stripe -grid srams -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -off
 add_pdn_connect -grid srams -layers {M4 M5}
 add_pdn_connect -grid srams -layers {M5 M6}
 
-pdngen
+# A via that pdngen drops or can't place leaves a rail unfed, which only sign-off's grid check
+# would show, so the stage stops on either warning.
+tee -variable pdn_messages {pdngen}
+if {[regexp {PDN-0(195|110)} $pdn_messages]} {
+  error "pdn: pdngen dropped or could not place vias (PDN-0195 or PDN-0110)"
+}
 
 write_db $::env(TOP_BUILD)/pdn.odb
