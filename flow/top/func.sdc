@@ -82,14 +82,18 @@ set_output_delay {*}$axi_outside -min 0 [get_ports -filter "direction == output"
 # resets and scan
 # The resets are asynchronous at the port, and scan ports carry nothing in this mode. Both get
 # a tenth of the core clock, so that every port has a delay.
-set quiet_inputs [get_ports {rst_n rst_core_n rst_cfg_n scan_clk scan_mode scan_en scan_in[*]}]
+set quiet_inputs [get_ports {scan_clk scan_mode scan_en scan_in[*]}]
 set_input_delay {*}$core_outside -max 80 $quiet_inputs
 set_input_delay {*}$core_outside -min 0 $quiet_inputs
 set_output_delay {*}$core_outside -max 80 [get_ports {scan_out[*]}]
 set_output_delay {*}$core_outside -min 0 [get_ports {scan_out[*]}]
 # rst_n asserts every domain at once and each reset is released through a synchroniser, so the
-# port only needs to reach its registers within one clk_core period.
+# port only needs to reach its registers within one clk_core period. Their delay counts from the
+# clock edge at the port: taken from the registers' arrival, as for the other ports, it would
+# spend the whole period on the clock tree under -ignore_clock_latency.
 set resets [get_ports {rst_n rst_core_n rst_cfg_n}]
+set_input_delay -clock clk_core -max 80 $resets
+set_input_delay -clock clk_core -min 0 $resets
 set_max_delay 800 -ignore_clock_latency -from $resets
 # Asynchronous inputs, as above: no hold relation to any clock.
 set_false_path -hold -from $resets

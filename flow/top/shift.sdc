@@ -47,9 +47,10 @@ set_output_delay {*}$scan_outside -min 0 $functional_outputs
 
 # resets
 set resets [get_ports {rst_n rst_core_n rst_cfg_n}]
-set_input_delay {*}$scan_outside 0 $resets
+set_input_delay -clock scan_clk 0 $resets
 # The resets are asynchronous at the port and reach only the synchronisers' first stages here,
-# since scan_mode holds every synchronised reset low. They keep the functional bound.
+# since scan_mode holds every synchronised reset low. They keep the functional bound, counted
+# from the clock edge at the port as in functional mode.
 set_max_delay 800 -ignore_clock_latency -from $resets
 # Asynchronous inputs, as above: no hold relation to any clock.
 set_false_path -hold -from $resets
