@@ -294,11 +294,11 @@ asynchronous set. This review was given the requirements, the first plan and the
      - covered by
    * - V1
      - With an ideal tree the single register's path adds up to about 600 ps against 776 ps, so the
-       miss also came from the launch clock. The register was clocked about 400 ps after the lane
-       pins that capture it.
+       miss also came from the launch clock. The register was clocked at about 900 ps, some 270 ps
+       after the lane flops that capture it.
      - serious
      - Both are fixed. The copies remove about 350 ps of wire, and the second tree design brings
-       the lane pins and the register tree to the arrivals that the plan gives (run 10).
+       the register tree to the lane flops' arrival (run 11).
      - flat timing, insertion-delay script
    * - V2
      - If the request reached the copies asynchronously, a copy near the centre could take it an
@@ -312,8 +312,10 @@ asynchronous set. This review was given the requirements, the first plan and the
      - ``step`` comes from the clock generator, clocked near the root, and the copies capture it
        about 400 ps later on the register tree, so hold misses by about 270 ps at SS.
      - moderate
-     - The register that makes ``step``, and the one behind ``clk_phase``, are clocked on the
-       register tree with the copies. The phase registers that feed the dividers stay early.
+     - Hold repair after the trees puts the delay on ``step``'s own net to the copies. Clocking
+       the ``step`` register on the register tree instead was tried (run 11): hold repair then put
+       its buffers on the phase counter's nets, which the dividers' sync register needs for setup,
+       and gave up.
      - flat timing
    * - V4
      - Hold from a copy to its lane pins at FF, with the wire now about 30 ps.

@@ -7,10 +7,12 @@ TOP_STAMP := bash flow/common/stamp.sh
 TOP_OPENROAD := openroad -exit -no_init -threads 4
 TOP_LOGS := $(TOP_BUILD)/logs
 
-# Lane views: the abstract that lane-abstract writes
-TOP_LANE_LEF ?= build/lane/abstract/mdp_lane.lef
-TOP_LANE_LIB ?= build/lane/abstract/mdp_lane_SS.lib
-TOP_LANE_TARGET ?= lane-abstract
+# Lane views: the routed lane's final LEF and Liberty. An abstract of the placed or clocked lane
+# differs from the final LEF in its obstructions and from its timing by up to 40 ps of clock
+# latency, so the top is placed and its trees balanced on the final views.
+TOP_LANE_LEF ?= build/lane/final/mdp_lane.lef
+TOP_LANE_LIB ?= build/lane/final/mdp_lane_SS.lib
+TOP_LANE_TARGET ?= lane-views
 export TOP_BUILD TOP_LANE_LEF TOP_LANE_LIB
 
 # Synthesis
@@ -80,47 +82,63 @@ top-ci: top-place
 	CHECK_DB=$(TOP_BUILD)/placed.odb CHECK_TARGETS=flow/top/targets.tcl \
 	  $(TOP_OPENROAD) -log $(TOP_LOGS)/check_floorplan.log scripts/check_floorplan.tcl
 
-# From the clock trees on, the lanes are timed by the abstract of their own trees, whose clock
-# pins load the tree's root and not every flop.
-TOP_CTS_LANE_LIB := build/lane/abstract_cts/mdp_lane_SS.lib
-TOP_CTS_OPENROAD := env TOP_LANE_LIB=$(TOP_CTS_LANE_LIB) $(TOP_OPENROAD)
-TOP_CTS_COMMON := $(filter-out $(TOP_LANE_LIB),$(TOP_COMMON)) $(TOP_CTS_LANE_LIB)
-
 # Clock trees, balanced against the lanes' tree insertion, then repair at both corners
 .PHONY: top-cts-trees
-top-cts-trees: top-place lane-abstract-cts
+top-cts-trees: top-place
 	@$(TOP_STAMP) --stamp $(TOP_BUILD)/cts_trees.stamp --output $(TOP_BUILD)/cts_trees.odb \
 	  $(TOP_BUILD)/placed.odb flow/top/cts.tcl flow/top/func.sdc \
-	  $(TOP_CTS_COMMON) -- \
-	  $(TOP_CTS_OPENROAD) -log $(TOP_LOGS)/cts_trees.log flow/top/cts.tcl
+	  $(TOP_COMMON) -- \
+	  $(TOP_OPENROAD) -log $(TOP_LOGS)/cts_trees.log flow/top/cts.tcl
+
+# The routed lane's own insertion, which the balancing adds to the lane pins' arrival
+.PHONY: top-lane-insertion
+top-lane-insertion: $(TOP_LANE_TARGET)
+	@mkdir -p $(TOP_LOGS)
+	@$(TOP_STAMP) --stamp $(TOP_BUILD)/lane_insertion.stamp --output $(TOP_BUILD)/lane_insertion.rpt \
+	  build/lane/final/mdp_lane.odb build/lane/final/mdp_lane_SS.spef build/lane/final/views_SS.sdc \
+	  flow/top/lane_insertion.tcl flow/common/kit.tcl flow/common/read_constraints.tcl -- \
+	  $(TOP_OPENROAD) -log $(TOP_LOGS)/lane_insertion.log flow/top/lane_insertion.tcl
 
 .PHONY: top-cts-balance
-top-cts-balance: top-cts-trees lane-cts
+top-cts-balance: top-cts-trees top-lane-insertion
 	@$(TOP_STAMP) --stamp $(TOP_BUILD)/cts_balanced.stamp --output $(TOP_BUILD)/cts_balanced.odb \
-	  $(TOP_BUILD)/cts_trees.odb build/lane/reports/cts_summary.rpt flow/top/cts_balance.tcl flow/top/func.sdc \
-	  $(TOP_CTS_COMMON) -- \
-	  $(TOP_CTS_OPENROAD) -log $(TOP_LOGS)/cts_balance.log flow/top/cts_balance.tcl
+	  $(TOP_BUILD)/cts_trees.odb $(TOP_BUILD)/lane_insertion.rpt flow/top/cts_balance.tcl flow/top/func.sdc \
+	  $(TOP_COMMON) -- \
+	  $(TOP_OPENROAD) -log $(TOP_LOGS)/cts_balance.log flow/top/cts_balance.tcl
 
 .PHONY: top-cts
 top-cts: top-cts-balance
 	@$(TOP_STAMP) --stamp $(TOP_BUILD)/cts.stamp --output $(TOP_BUILD)/cts.odb \
 	  $(TOP_BUILD)/cts_balanced.odb flow/top/cts_repair.tcl flow/top/func.sdc flow/common/timing_report.tcl \
-	  $(TOP_CTS_COMMON) -- \
-	  $(TOP_CTS_OPENROAD) -log $(TOP_LOGS)/cts.log flow/top/cts_repair.tcl
+	  $(TOP_COMMON) -- \
+	  $(TOP_OPENROAD) -log $(TOP_LOGS)/cts.log flow/top/cts_repair.tcl
 
 # Routing
 .PHONY: top-groute
 top-groute: top-cts
 	@$(TOP_STAMP) --stamp $(TOP_BUILD)/global_route.stamp --output $(TOP_BUILD)/global_route.odb \
 	  $(TOP_BUILD)/cts.odb flow/top/route_global.tcl flow/top/func.sdc flow/common/timing_report.tcl \
-	  $(TOP_CTS_COMMON) -- \
-	  $(TOP_CTS_OPENROAD) -log $(TOP_LOGS)/global_route.log flow/top/route_global.tcl
+	  $(TOP_COMMON) -- \
+	  $(TOP_OPENROAD) -log $(TOP_LOGS)/global_route.log flow/top/route_global.tcl
+
+# Slack after global route with one corner loaded at a time
+.PHONY: top-groute-corners
+top-groute-corners: top-groute
+	@for corner in SS FF; do \
+	  REPORT_CORNER=$$corner REPORT_DB=$(TOP_BUILD)/global_route.odb \
+	  REPORT_FILE=$(TOP_BUILD)/reports/global_route_$$corner.rpt \
+	  $(TOP_STAMP) --stamp $(TOP_BUILD)/reports/global_route_$$corner.stamp \
+	    --output $(TOP_BUILD)/reports/global_route_$$corner.rpt --setting $$corner \
+	    $(TOP_BUILD)/global_route.odb flow/top/corner_report.tcl flow/common/timing_report.tcl \
+	    flow/top/func.sdc $(TOP_COMMON) -- \
+	    $(TOP_OPENROAD) -log $(TOP_LOGS)/global_route_$$corner.log flow/top/corner_report.tcl || exit 1; \
+	done
 
 # Detailed route runs on eight threads
 .PHONY: top-route
 top-route: top-groute
 	@$(TOP_STAMP) --stamp $(TOP_BUILD)/routed.stamp --output $(TOP_BUILD)/routed.odb \
-	  $(TOP_BUILD)/global_route.odb flow/top/route_detail.tcl $(TOP_CTS_COMMON) -- \
+	  $(TOP_BUILD)/global_route.odb flow/top/route_detail.tcl $(TOP_COMMON) -- \
 	  openroad -exit -no_init -threads 8 -log $(TOP_LOGS)/route.log flow/top/route_detail.tcl
 
 # Fill and hand-off files of the routed top: database, DEF, netlist, SPEF at each corner
@@ -132,7 +150,7 @@ TOP_FINAL_FILES := $(addprefix $(TOP_FINAL)/lakeshore_mdp,.odb .def .v $(TOP_COR
 top-final: top-route
 	@$(TOP_STAMP) --stamp $(TOP_FINAL)/final.stamp $(TOP_FINAL_FILES:%=--output %) \
 	  $(TOP_BUILD)/routed.odb flow/top/final.tcl flow/common/finish.tcl flow/common/scan_port_cleanup.tcl -- \
-	  $(TOP_CTS_OPENROAD) -log $(TOP_LOGS)/final.log flow/top/final.tcl
+	  $(TOP_OPENROAD) -log $(TOP_LOGS)/final.log flow/top/final.tcl
 
 # GDS with the kit's cells and the lanes' GDS merged in
 # The kit ships no GDS for either SRAM, so both stay empty cells of their LEF

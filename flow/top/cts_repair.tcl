@@ -23,7 +23,11 @@ set_global_routing_layer_adjustment [join $routing_layers -] 0.25
 
 # Setup at SS, then hold at both corners
 estimate_parasitics -placement
+# scan_mode is held by case analysis, which keeps repair_design off its fan-out to the clock
+# muxes of every divider, so the case is lifted for that step.
+unset_case_analysis [get_ports scan_mode]
 repair_design
+set_case_analysis 0 [get_ports scan_mode]
 repair_timing -setup -setup_margin 5
 repair_timing -hold -hold_margin 5
 detailed_placement

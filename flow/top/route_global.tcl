@@ -39,7 +39,11 @@ if {$routed} {
 # neither setup nor hold repair finished a pass in 20 minutes; hold is repaired on placement
 # parasitics instead, with a margin for the longer routed wires.
 estimate_parasitics -global_routing
+# scan_mode is held by case analysis, which keeps repair_design off its fan-out to the clock
+# muxes of every divider, so the case is lifted for that step.
+unset_case_analysis [get_ports scan_mode]
 repair_design
+set_case_analysis 0 [get_ports scan_mode]
 estimate_parasitics -placement
 repair_timing -hold -hold_margin 10
 
