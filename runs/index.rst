@@ -98,5 +98,15 @@ clock tree is built. Records of the runs that decided something are beside this 
      - 0
      - 0
      - see run 8
+   * - 11
+     - top, per-lane reset copies, second clock tree design
+     - d57252b
+     - global route, no overflow; detailed route started
+     - -77.5 (SS alone, after global route)
+     - -302.2
+     - met (FF alone, after global route)
+     - 0
+     - not run
+     - 63,772 (after the trees, with SRAMs)
 
 Run 3 is a testbench run (peak throughput); its record is beside this file.

@@ -17,13 +17,16 @@ kit ships no layout for them.
 
 The lane partition after routing and two ECO rounds (run 7): 65.29 x 100 um, 25,001 cells.
 
-**Status: not signed off.** Both levels are routed to GDS with no routing violation. The lane's
-third full `signoff run` passed 25 checks and fails only slew (26 pins over 320 ps at SS, worst
-363 ps), with setup +9.9 ps and hold +3.5 ps on sign-off's extraction. The top's first full run
-(run 9) passed 18 checks, routing, DRC, equivalence and mutants among them, and failed timing, slew, clocks, grid and IR, LVS,
-the lane LEF check and the gate-level runs. The causes are listed under Open items. No run of
-either level has given SIGNOFF PASS. RTL is not frozen, because the top's timing asks for two
-more RTL changes.
+**Status: not signed off.** Both levels have been routed to GDS with no routing violation. The
+lane's third full `signoff run` (run 7) passed 25 checks and failed only slew (26 pins over 320 ps
+at SS, worst 363 ps), with setup +9.9 ps and hold +3.5 ps on sign-off's extraction; a slew ECO on it
+(run 10) is in progress. The top's first full run (run 9) passed 18 checks and failed timing, slew,
+clocks, grid and IR, LVS, the lane LEF check and the gate-level runs. The top was then rebuilt (run
+11) with a datapath reset register per lane, a grid that feeds the rows under the SRAM pairs, the
+lane's final views and a second design of its clock trees. After global route, with one corner
+loaded at a time, it misses setup by 77.5 ps on 10 endpoints at SS and meets hold at FF. Its
+detailed route was started at commit d57252b, and it has not been signed off since. No run of
+either level has given SIGNOFF PASS, and RTL is not frozen.
 
 ## Targets and results
 
@@ -46,19 +49,21 @@ the row says so.
 | lane power on the workload | | 5.38 mW | lane sign-off, run 7 |
 | top setup, extracted | 0 or more | -430.9 ps (646 endpoints, store-to-AXI crossing) | top sign-off, run 9 |
 | top hold, extracted | 0 or more | -297.8 ps at FF (template SRAM inputs) | top sign-off, run 9 |
+| top setup after global route, SS alone, placement parasitics | 0 or more | -77.5 ps on 10 endpoints (step register to the outer lanes' reset copies) | run 11 |
+| top hold after global route, FF alone, placement parasitics | 0 or more | met | run 11 |
 | flat timing across both levels, func | 0 or more | setup -430.9 ps (SS), hold -297.8 ps (FF) | `make checks`, run 9 |
 | lane cells | estimate 25,000; limit 50,000, synthesis may hold 1.5 times | 26,134 synthesised (25,527 as sign-off counts), 25,001 routed | runs 4, 7 |
-| top's own cells | estimate 15,000; limit 30,000, synthesis may hold 1.5 times | 27,479 synthesised, 44,071 routed | run 8 |
+| top's own cells | estimate 15,000; limit 30,000, synthesis may hold 1.5 times | 27,445 synthesised, 39,488 after global route (4,839 hold buffers) | run 11 |
 | FIELDS_PER_CYCLE | 3 to 5, nearest 25,000 cells | 3 (4 gave 28,476 cells) | runs 1, 4 |
 | lane utilization | 52% | 53% routed (50.8% placed) | runs 4, 7 |
 | lane size | about 72 x 100 um, from cell area at 52% | 65.29 x 100 um | run 4 |
 | top outline | about 3:1 | 681.26 x 227.07 um (3.00:1) | run 8 |
-| channels between lanes | at most 12 um | 11.994 um, one of 12.042 um | run 8 |
+| channels between lanes | at most 12 um | 11.994 um, all seven (floorplan stage) | run 11 |
 | SLVT share | at most 28% | lane 9.0%, top 4.9% | runs 7, 8 |
 | routing layers | lane M2 to M6, top M2 to M7 | both routed within them, no violation | runs 7, 8 |
 | lane clock trees | within 30 ps, at most 300 ps | means 197.5 to 211.8 ps, largest 219.8 ps | run 6 |
-| clocks at each lane's pins | about 280 ps, within 10 ps | 479 to 517 ps, within 18 to 23 ps | run 8 |
-| insertion at lane flops | 595 ps (clk_core), 714 ps (divided) | clk_core 660 to 753 ps; divided up to 745 ps, over in lanes 4 and 5 | `make checks`, run 9 |
+| clocks at each lane's pins | about 280 ps, within 10 ps | 526 to 529 ps (clk_core), the three within 10.1 to 13.0 ps, balancing stage | run 11 |
+| insertion at lane flops | 595 ps (clk_core), 714 ps (divided) | clk_core 660 to 753 ps; divided up to 745 ps, over in lanes 4 and 5 (`make checks`, run 9). About 686 ps (clk_core) and 658 to 670 ps (divided), balancing stage (run 11) | runs 9, 11 |
 | skew per clock | at most 100 ps | clk_core 800 ps, clk_h 429 ps, lane_q 186 ps, lane_h 15 ps | `make checks`, run 9 |
 | launch and capture match at lane crossings | at most 50 ps | lane_h to lane_q within 27 ps; top to lane 234 to 260 ps | `make checks`, run 9 |
 | mutants caught | 85% of 30, 70% of 20 control | top 27 of 30 and 20 of 20; lane 26 of 30 and 18 of 20 | `make ci` |
@@ -68,26 +73,22 @@ the row says so.
 
 ## Open items
 
-Every miss stands in `signoff/pending`, with its figure. The top's misses come back to a few
-causes, and the next top run is where they are closed:
+Every miss stands in `signoff/pending`, with its figure. What is left:
 
-- Two crossings need RTL changes. The datapath reset leaves one register for the reset pins of all
-  eight lanes (24 pins over 620 um) against their 200 ps share, and the template stores' clk_core
-  lookup queues feed the AXI slave's clk_h registers over 25 cells (-430.9 ps).
-- The top's clock tree reaches the lane pins at about 500 ps, not 280 ps, so the lane flops are
-  65 to 160 ps over the 595 ps budget. The clock generator's registers sit on the early branch
-  (618 ps of port skew), the template SRAMs are clocked up to 670 ps after their drivers (hold
-  -297.8 ps), and skew per clock is far over 100 ps. The top's tree needs a second design.
-- scan_mode is held by case analysis in the flow, so its fan-out to the nine dividers was never
-  buffered (2.35 ns slew).
-- 114 cells in short row segments beside the macros are cut off from VDD, which also stops the IR
-  drop of the top; two top wires short into lanes 2 and 3; and the top was placed with the lane's
-  clock-tree abstract, whose implant obstructions differ from the final LEF.
-- Global placement sized one clock generator flop to the cell that the divider registers reserve,
-  which breaks the gate-level runs; the flow now bars it from global placement on.
-- The lane fails only slew: far loads of a few extractor select nets, which the ECO's slew repair
-  does not see at their drivers.
-- RTL freeze waits for the two RTL changes above.
+- The top's routed database from run 11 needs its ECO (setup -77.5 ps at global route on the
+  clock generator's step register into the outer lanes' reset copies, behind 20 hold buffers and
+  a 300 um run), then its final stage, GDS, a recorded `signoff run` and the own checks. The fixes
+  since run 9 (grid rows, reset ports, scan_mode buffering, clock slew, SRAM clocks, the lane's
+  final LEF, the divider flop cell) are not yet confirmed by sign-off.
+- The clocks reach the lane flops at about 670 to 686 ps against 595 ps. Three tree designs have
+  missed it: the register tree needs six levels across the 681 um die, and the lanes are matched to
+  it, since both ends of every crossing must come within 50 ps.
+- The clk_phase register stays on the clock generator's early branch, so its port skew remains.
+- The lane fails only slew: far loads of a few extractor select nets. A third and fourth ECO round
+  (run 10) split or upsize them on the extracted parasitics.
+- The top's own cells (39,488 after global route) are over the 30,000 limit, about an eighth of
+  them hold buffers.
+- RTL freeze waits for the recorded sign-off of both levels.
 
 ## Using it
 
@@ -96,7 +97,8 @@ causes, and the next top run is where they are closed:
 | `make ci` | the test command, run by `.ci/run`: `signoff run --only lock,design,bench,coverage,mutants` on both levels, the lane through global placement with the CI checks and the floorplan check, `signoff run --early` on the placed lane and the synthesised top, and `make selftests` |
 | `make bench` | builds the testbench with Verilator and runs all twelve runs |
 | `make lane` | the lane from synthesis to routing, ECO, final database, GDS and timing views under `build/lane/` |
-| `make top` | the top from synthesis through its trees, routing, final database and GDS under `build/top/` |
+| `make top` | the top from synthesis through its trees, routing, final database and GDS under `build/top/`, on the lane's final views |
+| `make top-groute-corners` | the top's slack after global route, with one corner loaded at a time |
 | `make signoff` | both levels, then `signoff run` on the lane and on the top, then `make checks` and `make simchecks` |
 | `make checks` | the own checks on the final views: flat timing, insertion and crossing match, SLVT share, utilization, channels and cell counts |
 | `make simchecks` | the own simulations: divider phase, scan shift through every chain, four-state reset |
