@@ -57,7 +57,8 @@ lane-place: lane-global
 	  flow/common/timing_report.tcl $(LANE_COMMON) -- \
 	  $(LANE_OPENROAD) -log $(LANE_LOGS)/placed.log flow/lane/detail.tcl
 
-# Abstract for the top: LEF, and Liberty at each corner in a session of its own
+# Abstract of the placed lane for the top's early sign-off run: LEF, and Liberty at each corner
+# in a session of its own
 LANE_CORNERS := SS TT FF
 
 .PHONY: lane-abstract
@@ -68,17 +69,6 @@ lane-abstract: lane-place
 	    --setting $$corner $(LANE_BUILD)/placed.odb flow/lane/abstract.tcl flow/lane/func.sdc \
 	    flow/common/read_constraints.tcl flow/common/kit.tcl flow/common/estimates.tcl -- \
 	    $(LANE_OPENROAD) -log $(LANE_LOGS)/abstract_$$corner.log flow/lane/abstract.tcl || exit 1; \
-	done
-
-# Abstract from the lane's clock trees, for the top's trees and routing before the lane is routed
-.PHONY: lane-abstract-cts
-lane-abstract-cts: lane-cts
-	@for corner in $(LANE_CORNERS); do \
-	  LANE_CORNER=$$corner LANE_ABSTRACT_STAGE=cts $(LANE_STAMP) --stamp $(LANE_BUILD)/abstract_cts/$$corner.stamp \
-	    --output $(LANE_BUILD)/abstract_cts/mdp_lane_$$corner.lib --output $(LANE_BUILD)/abstract_cts/mdp_lane.lef \
-	    --setting $$corner $(LANE_BUILD)/cts.odb flow/lane/abstract.tcl flow/lane/func.sdc \
-	    flow/common/read_constraints.tcl flow/common/kit.tcl flow/common/estimates.tcl -- \
-	    $(LANE_OPENROAD) -log $(LANE_LOGS)/abstract_cts_$$corner.log flow/lane/abstract.tcl || exit 1; \
 	done
 
 # CI: synthesis through global placement, then the checks
@@ -126,9 +116,13 @@ LANE_FINAL_FILES := $(addprefix $(LANE_FINAL)/mdp_lane,.odb .def .v $(LANE_CORNE
 # ECO rounds on the routed database, each on parasitics extracted in a session of its own from
 # the round before. Round 1 left 13 setup misses and 43 slew misses on sign-off's extraction,
 # because the nets it rerouted had kept their parasitics from before the round, so a second
-# round follows.
-LANE_ECO_ROUNDS := 1 2
+# round follows. Round 2 left 26 slew misses at the far loads of long select nets, which its
+# repair_design estimated within the limit, so round 3 finds them on the extracted parasitics and
+# buffers or upsizes their drivers. Its detailed route rerouted parts of a 50-load net that it
+# had not touched, which then read 340 ps, so round 4 repeats it.
+LANE_ECO_ROUNDS := 1 2 3 4
 LANE_ECO_INPUT = $(if $(filter 1,$1),$(LANE_BUILD)/routed.odb,$(LANE_BUILD)/eco$(shell expr $1 - 1).odb)
+LANE_ECO_SCRIPT = $(if $(filter 1 2,$1),flow/lane/eco.tcl,flow/lane/eco_slew.tcl)
 
 .PHONY: lane-eco
 lane-eco: lane-route
@@ -139,13 +133,13 @@ lane-eco: lane-route
 	  $(call LANE_ECO_INPUT,$(round)) flow/common/extract.tcl -- \
 	  $(LANE_OPENROAD) -log $(LANE_LOGS)/extract$(round).log flow/common/extract.tcl && \
 	  ECO_ROUND=$(round) $(LANE_STAMP) --stamp $(LANE_BUILD)/eco$(round).stamp --output $(LANE_BUILD)/eco$(round).odb \
-	  --setting $(round) $(call LANE_ECO_INPUT,$(round)) $(LANE_BUILD)/eco/round$(round).spef flow/lane/eco.tcl \
+	  --setting $(round) $(call LANE_ECO_INPUT,$(round)) $(LANE_BUILD)/eco/round$(round).spef $(call LANE_ECO_SCRIPT,$(round)) \
 	  flow/lane/func.sdc flow/common/read_constraints.tcl flow/common/timing_report.tcl $(LANE_COMMON) -- \
-	  openroad -exit -no_init -threads 8 -log $(LANE_LOGS)/eco$(round).log flow/lane/eco.tcl && ) true
+	  openroad -exit -no_init -threads 8 -log $(LANE_LOGS)/eco$(round).log $(call LANE_ECO_SCRIPT,$(round)) && ) true
 
 .PHONY: lane-final
 lane-final: lane-eco
-	@$(LANE_STAMP) --stamp $(LANE_FINAL)/final.stamp $(LANE_FINAL_FILES:%=--output %) \
+	@FINAL_DB=$(LANE_BUILD)/eco$(lastword $(LANE_ECO_ROUNDS)).odb $(LANE_STAMP) --stamp $(LANE_FINAL)/final.stamp $(LANE_FINAL_FILES:%=--output %) \
 	  $(LANE_BUILD)/eco$(lastword $(LANE_ECO_ROUNDS)).odb flow/lane/final.tcl flow/common/finish.tcl flow/common/scan_port_cleanup.tcl -- \
 	  $(LANE_OPENROAD) -log $(LANE_LOGS)/final.log flow/lane/final.tcl
 

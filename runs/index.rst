@@ -98,6 +98,16 @@ clock tree is built. Records of the runs that decided something are beside this 
      - 0
      - 0
      - see run 8
+   * - 10
+     - lane, two slew ECO rounds; sign-off
+     - d57252b and the commit after it
+     - ECO rounds 3 and 4 (0 violations), GDS, full sign-off run: PASS
+     - +6.0 (sign-off)
+     - 0
+     - +3.5 (shift, FF)
+     - 0
+     - 0
+     - 3,247
    * - 11
      - top, per-lane reset copies, second clock tree design
      - d57252b

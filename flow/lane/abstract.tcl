@@ -3,9 +3,8 @@
 set corner $::env(LANE_CORNER)
 set corners [list $corner]
 source flow/common/kit.tcl
-set stage [expr {[info exists ::env(LANE_ABSTRACT_STAGE)] ? $::env(LANE_ABSTRACT_STAGE) : "placed"}]
-set folder [expr {$stage eq "placed" ? "build/lane/abstract" : "build/lane/abstract_$stage"}]
-read_db build/lane/$stage.odb
+set folder build/lane/abstract
+read_db build/lane/placed.odb
 source flow/common/estimates.tcl
 
 # Views come from the functional constraints without the port drivers, which
@@ -19,17 +18,11 @@ set sdc_file $folder/views_$corner.sdc
 set channel [open $sdc_file w]
 puts -nonewline $channel $constraints
 close $channel
-if {$stage eq "placed"} {
-  source flow/common/read_constraints.tcl
+source flow/common/read_constraints.tcl
 
-  # Before the lane's trees are built, its registers are taken at the trees'
-  # budget of 300 ps.
-  set_clock_latency 300 [all_clocks]
-} else {
-  set ::clock_tree_built 1
-  source flow/common/read_constraints.tcl
-  set_propagated_clock [all_clocks]
-}
+# Before the lane's trees are built, its registers are taken at the trees'
+# budget of 300 ps.
+set_clock_latency 300 [all_clocks]
 
 estimate_parasitics -placement
 write_timing_model -library_name mdp_lane_$corner -cell_name mdp_lane $folder/mdp_lane_$corner.lib

@@ -15,23 +15,22 @@ kit ships no layout for them.
 
 ![The routed lane partition: M2 red, M3 green, M4 blue, M5 orange, M6 purple](doc/pictures/lane_routed.png)
 
-The lane partition after routing and two ECO rounds (run 7): 65.29 x 100 um, 25,001 cells.
+The lane partition after routing and four ECO rounds (run 10): 65.29 x 100 um, signed off.
 
-**Status: not signed off.** Both levels have been routed to GDS with no routing violation. The
-lane's third full `signoff run` (run 7) passed 25 checks and failed only slew (26 pins over 320 ps
-at SS, worst 363 ps), with setup +9.9 ps and hold +3.5 ps on sign-off's extraction; a slew ECO on it
-(run 10) is in progress. The top's first full run (run 9) passed 18 checks and failed timing, slew,
-clocks, grid and IR, LVS, the lane LEF check and the gate-level runs. The top was then rebuilt (run
-11) with a datapath reset register per lane, a grid that feeds the rows under the SRAM pairs, the
-lane's final views and a second design of its clock trees. After global route, with one corner
-loaded at a time, it misses setup by 77.5 ps on 10 endpoints at SS and meets hold at FF. Its
-detailed route was started at commit d57252b, and it has not been signed off since. No run of
-either level has given SIGNOFF PASS, and RTL is not frozen.
+**Status: the lane is signed off, the top is not.** The lane's full `signoff run` after two more
+ECO rounds for slew (run 10) gave SIGNOFF PASS on all 26 checks, with setup +6.0 ps and hold
++3.5 ps on sign-off's extraction. The top's first full run (run 9) passed 18 checks and failed
+timing, slew, clocks, grid and IR, LVS, the lane LEF check and the gate-level runs. The top was then
+rebuilt (run 11) with a datapath reset register per lane, a grid that feeds the rows under the
+SRAM pairs, the lane's final views and a second design of its clock trees. After global route,
+with one corner loaded at a time, it misses setup by 77.5 ps on 10 endpoints at SS and meets hold
+at FF. Its detailed route was started at commit d57252b, and it has not been signed off since. RTL
+is not frozen.
 
 ## Targets and results
 
 Figures come from the runs in `runs/` and name their run. The lane's sign-off figures are from its
-third full `signoff run`, at commit 668a327 on the layout of run 7 after two ECO rounds, and are in
+full `signoff run` of run 10, on the layout of run 7 after four ECO rounds, and are in
 `runs/signoff.csv`. Slack is
 at SS (0.63 V, 100 C) with 5% OCV and the specification's uncertainty, on extracted parasitics where
 the row says so.
@@ -42,11 +41,11 @@ the row says so.
 | messages per 1,000 cycles, peak | at least 2,000 | 2,000 | bench, workload |
 | beats per 1,000 cycles, headers of 0 to 15 bytes | at least 1,000 | 1,000 (lowest) | bench, peak |
 | last beat to record port | at most 24 cycles | 17 cycles | bench, latency |
-| lane setup, extracted, both modes | 0 or more | +9.9 ps | lane sign-off, run 7 |
-| lane hold, extracted, SS and FF, both modes | 0 or more | +3.5 ps | lane sign-off, run 7 |
-| lane slew | at most 320 ps | 26 pins over at SS, worst 363 ps | lane sign-off, run 7 |
-| lane routing, DRC, LVS, IR drop, gate-level runs | clean, drop 1% | all pass | lane sign-off, run 7 |
-| lane power on the workload | | 5.38 mW | lane sign-off, run 7 |
+| lane setup, extracted, both modes | 0 or more | +6.0 ps | lane sign-off, run 10 |
+| lane hold, extracted, SS and FF, both modes | 0 or more | +3.5 ps | lane sign-off, run 10 |
+| lane slew | at most 320 ps | worst 287.8 ps | lane sign-off, run 10 |
+| lane routing, DRC, LVS, IR drop, gate-level runs | clean, drop 1% | all pass | lane sign-off, run 10 |
+| lane power on the workload | | 5.38 mW | lane sign-off, run 10 |
 | top setup, extracted | 0 or more | -430.9 ps (646 endpoints, store-to-AXI crossing) | top sign-off, run 9 |
 | top hold, extracted | 0 or more | -297.8 ps at FF (template SRAM inputs) | top sign-off, run 9 |
 | top setup after global route, SS alone, placement parasitics | 0 or more | -77.5 ps on 10 endpoints (step register to the outer lanes' reset copies) | run 11 |
@@ -84,8 +83,6 @@ Every miss stands in `signoff/pending`, with its figure. What is left:
   missed it: the register tree needs six levels across the 681 um die, and the lanes are matched to
   it, since both ends of every crossing must come within 50 ps.
 - The clk_phase register stays on the clock generator's early branch, so its port skew remains.
-- The lane fails only slew: far loads of a few extractor select nets. A third and fourth ECO round
-  (run 10) split or upsize them on the extracted parasitics.
 - The top's own cells (39,488 after global route) are over the 30,000 limit, about an eighth of
   them hold buffers.
 - RTL freeze waits for the recorded sign-off of both levels.
