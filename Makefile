@@ -54,11 +54,14 @@ pictures: lane-place top-place
 	$(PYTHON_EXE) scripts/layout_picture.py build/pictures/lane.txt build/pictures/lane_placed.png 300
 	$(PYTHON_EXE) scripts/layout_picture.py build/pictures/top.txt build/pictures/top_placed.png 900
 
-# Routing metal of the lane's GDS
-pictures: build/pictures/lane_routed.png
+# Routing metal of both levels' GDS
+pictures: build/pictures/lane_routed.png build/pictures/top_routed.png
 build/pictures/lane_routed.png: build/lane/final/mdp_lane.gds scripts/gds_picture.py
 	@mkdir -p build/pictures
 	$(PYTHON_EXE) scripts/gds_picture.py $< $@ 700
+build/pictures/top_routed.png: build/top/final/lakeshore_mdp.gds scripts/gds_picture.py
+	@mkdir -p build/pictures
+	$(PYTHON_EXE) scripts/gds_picture.py $< $@ 1400
 
 # CI: the function checks of both levels beside the flow, which runs the lane through global
 # placement with its checks, and the early runs of both levels

@@ -146,10 +146,16 @@ TOP_FINAL := $(TOP_BUILD)/final
 TOP_CORNERS := SS TT FF
 TOP_FINAL_FILES := $(addprefix $(TOP_FINAL)/lakeshore_mdp,.odb .def .v $(TOP_CORNERS:%=_%.spef))
 
+.PHONY: top-names
+top-names: top-route
+	@$(TOP_STAMP) --stamp $(TOP_BUILD)/routed_named.stamp --output $(TOP_BUILD)/routed_named.odb \
+	  $(TOP_BUILD)/routed.odb flow/top/names.tcl -- \
+	  $(TOP_OPENROAD) -log $(TOP_LOGS)/names.log flow/top/names.tcl
+
 .PHONY: top-final
-top-final: top-route
-	@$(TOP_STAMP) --stamp $(TOP_FINAL)/final.stamp $(TOP_FINAL_FILES:%=--output %) \
-	  $(TOP_BUILD)/routed.odb flow/top/final.tcl flow/common/finish.tcl flow/common/scan_port_cleanup.tcl -- \
+top-final: top-names
+	@FINAL_DB=$(TOP_BUILD)/routed_named.odb $(TOP_STAMP) --stamp $(TOP_FINAL)/final.stamp $(TOP_FINAL_FILES:%=--output %) \
+	  $(TOP_BUILD)/routed_named.odb flow/top/final.tcl flow/common/finish.tcl flow/common/scan_port_cleanup.tcl -- \
 	  $(TOP_OPENROAD) -log $(TOP_LOGS)/final.log flow/top/final.tcl
 
 # GDS with the kit's cells and the lanes' GDS merged in

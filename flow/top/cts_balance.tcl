@@ -54,7 +54,7 @@ proc delay_ahead_of {pin cell} {
   lassign [$iterm getAvgXY] found x y
   insert_buffer -buffer_cell $cell -load_pins [list $pin] \
     -location [list [ord::dbu_to_microns $x] [expr {[ord::dbu_to_microns $y] + 0.27}]] \
-    -buffer_name clock_delay_$delay_index -net_name clock_delay_$delay_index
+    -buffer_name clock_delay_${delay_index}_ -net_name clock_delay_net_${delay_index}_
   incr delay_index
 }
 
