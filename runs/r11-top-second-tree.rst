@@ -2,8 +2,8 @@ Run 11: top with per-lane reset registers and a second clock tree design
 ==========================================================================
 
 Top rebuilt from synthesis with the datapath reset copied per lane (commit d057bb8), the grid fix
-for the rows under the SRAM pairs (a87f48e), the lane's final views from run 10, and a second
-design of its clock trees. 4 threads, SS alone for the trees and their balancing, SS and FF for
+for the rows under the SRAM pairs (a87f48e), the lane's final views after its third ECO round, and
+a second design of its clock trees (d57252b), then routed and signed off (b03077c). 4 threads, SS alone for the trees and their balancing, SS and FF for
 repair. The trees were first tried on the placement of run 8, which is where the figures in the
 first section come from; the rest is the rebuilt top.
 
@@ -127,5 +127,53 @@ Global route on M2 to M7 had no overflow (M2 23.2%, M6 19.7%, M7 0.7% of their r
 cells of its own (4,839 hold buffers and 730 clock buffers among them), against 44,071 in run 9.
 Detailed route was started from this database.
 
-Not run here: detailed route's result, the final stage, GDS, sign-off and the own checks on the
-final views; they follow in the run that routes this database.
+Detailed route and hand-off
+---------------------------
+
+Detailed route on 8 threads reached zero violations in six passes, 119 minutes (26 GB at its
+peak), while the lane's ECO rounds and sign-off shared the machine::
+
+  pass           0      1      2     3    4   5
+  violations  17,549  2,510  2,129  150    6   0
+
+Sign-off's netlist reader then stopped on the final netlist: 226 delay buffers of the balancing
+had taken the names of nets, because insert_buffer runs its own number into the index given to
+it. A stage after routing now renames such instances (``flow/top/names.tcl``), and the balancing
+separates the index. The final stage (39,480 cells of the top's own, 16,474 taps) and the GDS
+(145 MB, with the lanes) were made again from the renamed database.
+
+The top's placement, trees and routing were made on the lane's views after its third ECO round.
+The lane's fourth round (run 10) changed its Liberty slightly and not its LEF, so sign-off reads the
+top against the lane's final views, and ``make`` will rebuild the top from its floorplan on them.
+
+Own checks on the final views
+-----------------------------
+
+``make checks`` on run 11's final views (both netlists, SPEF per instance, one corner a session)::
+
+  flat timing func SS    setup -288.4 ps (952 endpoints), hold -97.6 ps (2,505)
+  flat timing func FF    hold -122.8 ps (4,864)
+  flat timing shift SS   hold -505.4 ps (3,033)
+  flat timing shift FF   hold -384.3 ps (5,497)
+  clk_core at lane flops 674 to 755 ps (means), against 595 ps
+  divided at lane flops  659 to 752 ps (means), against 714 ps; lanes 0, 2 and 3 over
+  crossing match         top to lane up to 215 ps, clk_core to clk_h 211 ps; lane_h to lane_q within 28 ps
+  channels               11.994 um, all seven
+  top's own cells        39,480 against the 30,000 limit
+
+``make simchecks``: scan shift through every chain of the lane and four-state reset at RTL pass;
+the rest was still running when this record was written.
+
+The routed clocks came out far from what the balancing read on placement parasitics. The clk_h
+registers sit at about 556 ps, some 110 ps before the clk_core registers (the balancing had them
+together at 664 and 669 ps), and the lanes' clk_core flops spread from 674 ps (lanes 4 and 5) to
+755 ps (lanes 2 and 3), where the balancing had every lane pin within 4 ps. The lane branch's
+trunks were routed with much more resistance than the M5 estimate: sign-off reads 459 ps of slew
+at TT at the input of ``clock_lane_0123``. Setup's worst paths are the write bus's lane-select
+registers (``carried_lane``) fanning out to the bus stops across the south band, which read within
+10 ps on placement parasitics and -288 ps on extracted ones.
+
+The next pass therefore balances on routed parasitics: the trunk on upper metal with a
+non-default rule, the balancing after global route, and an ECO on the routed database for the
+write bus and the hold misses.
+

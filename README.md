@@ -24,8 +24,9 @@ timing, slew, clocks, grid and IR, LVS, the lane LEF check and the gate-level ru
 rebuilt (run 11) with a datapath reset register per lane, a grid that feeds the rows under the
 SRAM pairs, the lane's final views and a second design of its clock trees. After global route,
 with one corner loaded at a time, it misses setup by 77.5 ps on 10 endpoints at SS and meets hold
-at FF. Its detailed route was started at commit d57252b, and it has not been signed off since. RTL
-is not frozen.
+at FF. Routed with no violation, it misses setup by 288.4 ps on extracted parasitics (flat timing,
+`make checks`), because its routed clocks differ from what the balancing read before routing. Its
+full `signoff run` (commit b03077c) was still running when this was written. RTL is not frozen.
 
 ## Targets and results
 
@@ -50,21 +51,21 @@ the row says so.
 | top hold, extracted | 0 or more | -297.8 ps at FF (template SRAM inputs) | top sign-off, run 9 |
 | top setup after global route, SS alone, placement parasitics | 0 or more | -77.5 ps on 10 endpoints (step register to the outer lanes' reset copies) | run 11 |
 | top hold after global route, FF alone, placement parasitics | 0 or more | met | run 11 |
-| flat timing across both levels, func | 0 or more | setup -430.9 ps (SS), hold -297.8 ps (FF) | `make checks`, run 9 |
+| flat timing across both levels, func | 0 or more | setup -288.4 ps (SS, 952 endpoints), hold -122.8 ps (FF) | `make checks`, run 11 |
 | lane cells | estimate 25,000; limit 50,000, synthesis may hold 1.5 times | 26,134 synthesised (25,527 as sign-off counts), 25,001 routed | runs 4, 7 |
-| top's own cells | estimate 15,000; limit 30,000, synthesis may hold 1.5 times | 27,445 synthesised, 39,488 after global route (4,839 hold buffers) | run 11 |
+| top's own cells | estimate 15,000; limit 30,000, synthesis may hold 1.5 times | 27,445 synthesised, 39,480 routed (4,839 hold buffers) | `make checks`, run 11 |
 | FIELDS_PER_CYCLE | 3 to 5, nearest 25,000 cells | 3 (4 gave 28,476 cells) | runs 1, 4 |
 | lane utilization | 52% | 53% routed (50.8% placed) | runs 4, 7 |
 | lane size | about 72 x 100 um, from cell area at 52% | 65.29 x 100 um | run 4 |
 | top outline | about 3:1 | 681.26 x 227.07 um (3.00:1) | run 8 |
-| channels between lanes | at most 12 um | 11.994 um, all seven (floorplan stage) | run 11 |
+| channels between lanes | at most 12 um | 11.994 um, all seven | `make checks`, run 11 |
 | SLVT share | at most 28% | lane 9.0%, top 4.9% | runs 7, 8 |
 | routing layers | lane M2 to M6, top M2 to M7 | both routed within them, no violation | runs 7, 8 |
 | lane clock trees | within 30 ps, at most 300 ps | means 197.5 to 211.8 ps, largest 219.8 ps | run 6 |
 | clocks at each lane's pins | about 280 ps, within 10 ps | 526 to 529 ps (clk_core), the three within 10.1 to 13.0 ps, balancing stage | run 11 |
-| insertion at lane flops | 595 ps (clk_core), 714 ps (divided) | clk_core 660 to 753 ps; divided up to 745 ps, over in lanes 4 and 5 (`make checks`, run 9). About 686 ps (clk_core) and 658 to 670 ps (divided), balancing stage (run 11) | runs 9, 11 |
-| skew per clock | at most 100 ps | clk_core 800 ps, clk_h 429 ps, lane_q 186 ps, lane_h 15 ps | `make checks`, run 9 |
-| launch and capture match at lane crossings | at most 50 ps | lane_h to lane_q within 27 ps; top to lane 234 to 260 ps | `make checks`, run 9 |
+| insertion at lane flops | 595 ps (clk_core), 714 ps (divided) | clk_core 674 to 755 ps; divided 659 to 752 ps, over in lanes 0, 2 and 3 | `make checks`, run 11 |
+| skew per clock | at most 100 ps | clk_core 660 ps (the clock generator's early registers among them), clk_h 56 ps, lane_q 180 ps, lane_h 15 ps | `make checks`, run 11 |
+| launch and capture match at lane crossings | at most 50 ps | lane_h to lane_q within 28 ps; top to lane up to 215 ps | `make checks`, run 11 |
 | mutants caught | 85% of 30, 70% of 20 control | top 27 of 30 and 20 of 20; lane 26 of 30 and 18 of 20 | `make ci` |
 | line and branch coverage | 90% | top 100% of 791 lines and 298 branches; lane passes | `make ci` |
 | scan chains | through every flop but dividers and synchronisers | lane 646 to 647 flops a chain, top chains 32 to 35 of 1,250; all 40 shift through the final netlists | `make simchecks`, run 9 |
@@ -74,12 +75,12 @@ the row says so.
 
 Every miss stands in `signoff/pending`, with its figure. What is left:
 
-- The top's routed database from run 11 needs its ECO (setup -77.5 ps at global route on the
-  clock generator's step register into the outer lanes' reset copies, behind 20 hold buffers and
-  a 300 um run), then its final stage, GDS, a recorded `signoff run` and the own checks. The fixes
-  since run 9 (grid rows, reset ports, scan_mode buffering, clock slew, SRAM clocks, the lane's
-  final LEF, the divider flop cell) are not yet confirmed by sign-off.
-- The clocks reach the lane flops at about 670 to 686 ps against 595 ps. Three tree designs have
+- Run 11's routed top misses timing on extracted parasitics (flat setup -288.4 ps at SS on the
+  write bus's lane-select fan-out, hold -122.8 ps at FF), because its clocks came out of routing
+  far from what the balancing read on placement parasitics: clk_h about 110 ps before clk_core,
+  and the lanes' flops 674 to 755 ps apart by lane. The next pass balances on routed parasitics,
+  with the lane trunk on upper metal, and ends with an ECO on the routed database.
+- The clocks reach the lane flops at 674 to 755 ps against 595 ps. Three tree designs have
   missed it: the register tree needs six levels across the 681 um die, and the lanes are matched to
   it, since both ends of every crossing must come within 50 ps.
 - The clk_phase register stays on the clock generator's early branch, so its port skew remains.
