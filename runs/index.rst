@@ -110,13 +110,13 @@ clock tree is built. Records of the runs that decided something are beside this 
      - 3,247
    * - 11
      - top, per-lane reset copies, second clock tree design
-     - d57252b
-     - global route, no overflow; detailed route started
-     - -77.5 (SS alone, after global route)
-     - -302.2
-     - met (FF alone, after global route)
+     - d57252b, b03077c
+     - detailed route (0 violations), GDS, full sign-off run
+     - -288.5 (sign-off); -77.5 after global route (SS alone)
+     - -31,715 (flat, func SS)
+     - -122.8 (FF, sign-off)
      - 0
-     - not run
+     - 0 (judged rules)
      - 63,772 (after the trees, with SRAMs)
 
 Run 3 is a testbench run (peak throughput); its record is beside this file.

@@ -9,8 +9,8 @@ OpenROAD-flow-scripts synthesis and our own OpenROAD stages.
 
 ![The routed top: eight lanes in one row, the template SRAM pairs above them, the FIFO SRAMs at the south-west; M2 red, M3 green, M4 blue, M5 orange, M6 purple, M7 brown](doc/pictures/top_routed.png)
 
-The top level after routing (run 8), drawn from its GDS with the lanes' layouts: 681.26 x
-227.07 um, 44,071 cells of its own, no routing violation. The SRAMs are empty cells, since the
+The top level after routing (run 11), drawn from its GDS with the lanes' layouts: 681.26 x
+227.07 um, 39,480 cells of its own, no routing violation. The SRAMs are empty cells, since the
 kit ships no layout for them.
 
 ![The routed lane partition: M2 red, M3 green, M4 blue, M5 orange, M6 purple](doc/pictures/lane_routed.png)
@@ -19,14 +19,14 @@ The lane partition after routing and four ECO rounds (run 10): 65.29 x 100 um, s
 
 **Status: the lane is signed off, the top is not.** The lane's full `signoff run` after two more
 ECO rounds for slew (run 10) gave SIGNOFF PASS on all 26 checks, with setup +6.0 ps and hold
-+3.5 ps on sign-off's extraction. The top's first full run (run 9) passed 18 checks and failed
-timing, slew, clocks, grid and IR, LVS, the lane LEF check and the gate-level runs. The top was then
-rebuilt (run 11) with a datapath reset register per lane, a grid that feeds the rows under the
-SRAM pairs, the lane's final views and a second design of its clock trees. After global route,
-with one corner loaded at a time, it misses setup by 77.5 ps on 10 endpoints at SS and meets hold
-at FF. Routed with no violation, it misses setup by 288.4 ps on extracted parasitics (flat timing,
-`make checks`), because its routed clocks differ from what the balancing read before routing. Its
-full `signoff run` (commit b03077c) was still running when this was written. RTL is not frozen.
++3.5 ps on sign-off's extraction. The top was rebuilt (run 11) with a datapath reset register per
+lane, a grid that feeds the rows under the SRAM pairs, the lane's final views and a second design
+of its clock trees, and routed with no violation. Its recorded `signoff run` at commit b03077c
+passes 20 checks (DRC, routing, equivalence, crossings, power among them), and grid, LVS, the
+lane LEF check and levels pass too, where run 9 failed them. It misses timing (setup -288.5 ps,
+hold -122.8 ps at FF), slew, clock port skew and slew, IR drop (VDD 2.08%, VSS 3.53%) and 12 of
+24 gate-level runs. The routed clocks came out far from what the balancing read before routing,
+which is the main cause. RTL is not frozen.
 
 ## Targets and results
 
@@ -47,10 +47,13 @@ the row says so.
 | lane slew | at most 320 ps | worst 287.8 ps | lane sign-off, run 10 |
 | lane routing, DRC, LVS, IR drop, gate-level runs | clean, drop 1% | all pass | lane sign-off, run 10 |
 | lane power on the workload | | 5.38 mW | lane sign-off, run 10 |
-| top setup, extracted | 0 or more | -430.9 ps (646 endpoints, store-to-AXI crossing) | top sign-off, run 9 |
-| top hold, extracted | 0 or more | -297.8 ps at FF (template SRAM inputs) | top sign-off, run 9 |
+| top setup, extracted | 0 or more | -288.5 ps (669 endpoints, the write bus's lane-select fan-out) | top sign-off, run 11 |
+| top hold, extracted | 0 or more | -122.8 ps at FF (clock generator to dividers, top to lane write ports) | top sign-off, run 11 |
 | top setup after global route, SS alone, placement parasitics | 0 or more | -77.5 ps on 10 endpoints (step register to the outer lanes' reset copies) | run 11 |
 | top hold after global route, FF alone, placement parasitics | 0 or more | met | run 11 |
+| top DRC, routing, LVS, grid, equivalence | clean | all pass | top sign-off, run 11 |
+| top IR drop, static | at most 2% | VDD 2.08%, VSS 3.53% | top sign-off, run 11 |
+| top power on the workload | | 153.8 mW | top sign-off, run 11 |
 | flat timing across both levels, func | 0 or more | setup -288.4 ps (SS, 952 endpoints), hold -122.8 ps (FF) | `make checks`, run 11 |
 | lane cells | estimate 25,000; limit 50,000, synthesis may hold 1.5 times | 26,134 synthesised (25,527 as sign-off counts), 25,001 routed | runs 4, 7 |
 | top's own cells | estimate 15,000; limit 30,000, synthesis may hold 1.5 times | 27,445 synthesised, 39,480 routed (4,839 hold buffers) | `make checks`, run 11 |
@@ -68,18 +71,20 @@ the row says so.
 | launch and capture match at lane crossings | at most 50 ps | lane_h to lane_q within 28 ps; top to lane up to 215 ps | `make checks`, run 11 |
 | mutants caught | 85% of 30, 70% of 20 control | top 27 of 30 and 20 of 20; lane 26 of 30 and 18 of 20 | `make ci` |
 | line and branch coverage | 90% | top 100% of 791 lines and 298 branches; lane passes | `make ci` |
-| scan chains | through every flop but dividers and synchronisers | lane 646 to 647 flops a chain, top chains 32 to 35 of 1,250; all 40 shift through the final netlists | `make simchecks`, run 9 |
-| divider phase, four-state reset | in phase after rst_n and scan shift; no unknown control output | pass on the RTL and synthesised netlists; final netlist stops on one flop in the divider registers' cell | `make simchecks`, run 9 |
+| scan chains | through every flop but dividers and synchronisers | lane 646 to 647 flops a chain, top chains 32 to 35 of 1,250; all 40 shift through the final netlists | `make simchecks`, run 11 |
+| divider phase, four-state reset | in phase after rst_n and scan shift; no unknown control output | pass on the RTL and the final netlists | `make simchecks`, run 11 |
 
 ## Open items
 
 Every miss stands in `signoff/pending`, with its figure. What is left:
 
-- Run 11's routed top misses timing on extracted parasitics (flat setup -288.4 ps at SS on the
-  write bus's lane-select fan-out, hold -122.8 ps at FF), because its clocks came out of routing
-  far from what the balancing read on placement parasitics: clk_h about 110 ps before clk_core,
-  and the lanes' flops 674 to 755 ps apart by lane. The next pass balances on routed parasitics,
-  with the lane trunk on upper metal, and ends with an ECO on the routed database.
+- Run 11's routed top misses timing on extracted parasitics (setup -288.5 ps at SS on the write
+  bus's lane-select fan-out, hold -122.8 ps at FF), because its clocks came out of routing far
+  from what the balancing read on placement parasitics: clk_h about 110 ps before clk_core, and
+  the lanes' flops 674 to 755 ps apart by lane. The next pass balances on routed parasitics, with
+  the lane trunk on upper metal, and ends with an ECO on the routed database. Slew (512 pins), the
+  IR drop at one register-tree leaf and 12 of 24 gate-level runs (a lane's record queue
+  overflowing on the final netlist) are open with it.
 - The clocks reach the lane flops at 674 to 755 ps against 595 ps. Three tree designs have
   missed it: the register tree needs six levels across the 681 um die, and the lanes are matched to
   it, since both ends of every crossing must come within 50 ps.
