@@ -59,11 +59,20 @@ module lane_template (
   end
 
   // every granted slot gets exactly one template
+  // The check waits until reset_h has been asserted once, because a lane_h edge can come at
+  // power-up before rst_n reaches the lane. The flag is kept out of synthesis.
+`ifndef SYNTHESIS
+  logic reset_h_seen = 1'b0;
+
   always_ff @(posedge lane_h) begin
-    if (!reset_h && tpl_valid) begin
+    if (reset_h) begin
+      reset_h_seen <= 1'b1;
+    end
+    if (!reset_h && reset_h_seen && tpl_valid) begin
       template_overwrite: assert (!full[tpl_slot])
         else $error("lane template: second template for slot %0d before its extraction", tpl_slot);
     end
   end
+`endif
 
 endmodule
