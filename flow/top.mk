@@ -152,10 +152,32 @@ top-names: top-route
 	  $(TOP_BUILD)/routed.odb flow/top/names.tcl -- \
 	  $(TOP_OPENROAD) -log $(TOP_LOGS)/names.log flow/top/names.tcl
 
+# ECO rounds on the routed top, each on parasitics extracted from the round before: the clock
+# and data nets' slew first, then the trees balanced again with setup and hold repaired.
+TOP_ECO_ROUNDS := 1 2
+TOP_ECO_INPUT = $(if $(filter 1,$1),$(TOP_BUILD)/routed_named.odb,$(TOP_BUILD)/eco$(shell expr $1 - 1).odb)
+TOP_ECO_SCRIPT = $(word $1,flow/top/eco_clock.tcl flow/top/eco_balance.tcl)
+TOP_ECO_DB := $(TOP_BUILD)/eco$(lastword $(TOP_ECO_ROUNDS)).odb
+
+.PHONY: top-eco
+top-eco: top-names top-lane-insertion
+	@mkdir -p $(TOP_BUILD)/eco
+	@$(foreach round,$(TOP_ECO_ROUNDS), \
+	  EXTRACT_DB=$(call TOP_ECO_INPUT,$(round)) EXTRACT_SPEF=$(TOP_BUILD)/eco/round$(round).spef \
+	  $(TOP_STAMP) --stamp $(TOP_BUILD)/eco/extract$(round).stamp --output $(TOP_BUILD)/eco/round$(round).spef \
+	  $(call TOP_ECO_INPUT,$(round)) flow/common/extract.tcl -- \
+	  $(TOP_OPENROAD) -log $(TOP_LOGS)/extract$(round).log flow/common/extract.tcl && \
+	  ECO_ROUND=$(round) ECO_INPUT=$(call TOP_ECO_INPUT,$(round)) ECO_SPEF=$(TOP_BUILD)/eco/round$(round).spef \
+	  ECO_OUTPUT=$(TOP_BUILD)/eco$(round).odb \
+	  $(TOP_STAMP) --stamp $(TOP_BUILD)/eco$(round).stamp --output $(TOP_BUILD)/eco$(round).odb \
+	  --setting $(round) $(call TOP_ECO_INPUT,$(round)) $(TOP_BUILD)/eco/round$(round).spef $(call TOP_ECO_SCRIPT,$(round)) \
+	  $(TOP_BUILD)/lane_insertion.rpt flow/top/func.sdc flow/common/timing_report.tcl $(TOP_COMMON) -- \
+	  openroad -exit -no_init -threads 8 -log $(TOP_LOGS)/eco$(round).log $(call TOP_ECO_SCRIPT,$(round)) && ) true
+
 .PHONY: top-final
-top-final: top-names
-	@FINAL_DB=$(TOP_BUILD)/routed_named.odb $(TOP_STAMP) --stamp $(TOP_FINAL)/final.stamp $(TOP_FINAL_FILES:%=--output %) \
-	  $(TOP_BUILD)/routed_named.odb flow/top/final.tcl flow/common/finish.tcl flow/common/scan_port_cleanup.tcl -- \
+top-final: top-eco
+	@FINAL_DB=$(TOP_ECO_DB) $(TOP_STAMP) --stamp $(TOP_FINAL)/final.stamp $(TOP_FINAL_FILES:%=--output %) \
+	  $(TOP_ECO_DB) flow/top/final.tcl flow/common/finish.tcl flow/common/scan_port_cleanup.tcl -- \
 	  $(TOP_OPENROAD) -log $(TOP_LOGS)/final.log flow/top/final.tcl
 
 # GDS with the kit's cells and the lanes' GDS merged in
