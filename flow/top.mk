@@ -153,10 +153,11 @@ top-names: top-route
 	  $(TOP_OPENROAD) -log $(TOP_LOGS)/names.log flow/top/names.tcl
 
 # ECO rounds on the routed top, each on parasitics extracted from the round before: the clock
-# and data nets' slew first, then the trees balanced again with setup and hold repaired.
-TOP_ECO_ROUNDS := 1 2
+# and data nets' slew, then the trees balanced again with setup repair at SS, then hold repair
+# at FF and the routing of every net changed in the last two.
+TOP_ECO_ROUNDS := 1 2 3
 TOP_ECO_INPUT = $(if $(filter 1,$1),$(TOP_BUILD)/routed_named.odb,$(TOP_BUILD)/eco$(shell expr $1 - 1).odb)
-TOP_ECO_SCRIPT = $(word $1,flow/top/eco_clock.tcl flow/top/eco_balance.tcl)
+TOP_ECO_SCRIPT = $(word $1,flow/top/eco_clock.tcl flow/top/eco_balance.tcl flow/top/eco_hold.tcl)
 TOP_ECO_DB := $(TOP_BUILD)/eco$(lastword $(TOP_ECO_ROUNDS)).odb
 
 .PHONY: top-eco

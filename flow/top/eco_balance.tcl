@@ -1,14 +1,13 @@
-# Top ECO round 2: the clock trees balanced again on extracted parasitics, then setup and hold
+# Top ECO round 2: the clock trees balanced again on extracted parasitics, then setup repair
+# The changed nets are left without wires for round 3, which repairs hold at FF and routes.
 
-set corners {SS FF}
+set corners {SS}
 source flow/top/views.tcl
 source flow/top/settings.tcl
 set round $::env(ECO_ROUND)
 read_db $::env(ECO_INPUT)
 source flow/common/estimates.tcl
-foreach corner $corners {
-  read_spef -corner $corner $::env(ECO_SPEF)
-}
+read_spef $::env(ECO_SPEF)
 set_dont_use DFFHQNx3_ASAP7_75t_L
 set sdc_file flow/top/func.sdc
 set ::clock_tree_built 1
@@ -16,8 +15,6 @@ source flow/common/read_constraints.tcl
 set_propagated_clock [all_clocks]
 unset_case_analysis [get_ports scan_en]
 set_false_path -setup -from [get_ports scan_en]
-set_routing_layers -signal [join $routing_layers -] -clock [join $clock_routing_layers -]
-set_global_routing_layer_adjustment [join $routing_layers -] 0.25
 
 set reports $::env(TOP_BUILD)/reports
 file mkdir $reports
@@ -31,9 +28,7 @@ array set before {}
 foreach inst [$block getInsts] {
   set before([$inst getName]) [[$inst getMaster] getName]
 }
-global_route -start_incremental
 
-# Late arrivals are the SS corner's. A generated clock's latency mixes the corners only at FF.
 proc arrival {pin} {
   return [get_property [get_pins $pin] arrival_max_rise]
 }
@@ -262,16 +257,14 @@ foreach root $roots {
 puts $report "delay buffers added: $delay_index"
 close $report
 
-# Setup and hold
-# The nets that lost a pin to a delay chain keep their other parasitics, and the chains' own
-# nets have none, so the trees read a little early where they were changed. With both corners
-# loaded, a divided clock's latency at FF takes the SS delay up to its divider, so hold repair
-# may add buffers that sign-off would not ask for; setup is checked in the same session.
+# Setup
+# Hold is left to round 3, with FF alone loaded: with both corners in one session a divided
+# clock's latency at FF takes the SS delay up to its divider, and hold repair then put 4,232
+# buffers on the top's paths into the lanes, where sign-off reads FF alone.
 repair_design -slew_margin 10
 repair_timing -setup -setup_margin 10
-repair_timing -hold -hold_margin 10
 
-# Legalise and reroute
+# Legalise
 set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -304,10 +297,6 @@ foreach net $nets {
     odb::dbWire_destroy $wire
   }
 }
-puts "eco: [llength $changed] cells new or resized, [llength $nets] nets routed again"
-global_route -end_incremental
-set_thread_count 8
-detailed_route -output_drc $reports/eco_round${round}_drc.rpt -verbose 1
-puts "top: [detailed_route_num_drvs] violations after ECO round $round's detailed route"
+puts "eco: [llength $changed] cells new or resized, [llength $nets] nets left for round 3 to route"
 global_connect
 write_db $::env(ECO_OUTPUT)

@@ -1,0 +1,89 @@
+# Top ECO round 3: hold at FF alone on extracted parasitics, then routing of every changed net
+
+set corners {FF}
+source flow/top/views.tcl
+source flow/top/settings.tcl
+set round $::env(ECO_ROUND)
+read_db $::env(ECO_INPUT)
+source flow/common/estimates.tcl
+read_spef $::env(ECO_SPEF)
+set_dont_use DFFHQNx3_ASAP7_75t_L
+set sdc_file flow/top/func.sdc
+set ::clock_tree_built 1
+source flow/common/read_constraints.tcl
+set_propagated_clock [all_clocks]
+unset_case_analysis [get_ports scan_en]
+set_false_path -setup -from [get_ports scan_en]
+set_routing_layers -signal [join $routing_layers -] -clock [join $clock_routing_layers -]
+set_global_routing_layer_adjustment [join $routing_layers -] 0.25
+
+set reports $::env(TOP_BUILD)/reports
+file mkdir $reports
+set report_file $reports/eco_round${round}.rpt
+source flow/common/timing_report.tcl
+
+set block [ord::get_db_block]
+remove_fillers
+array set before {}
+foreach inst [$block getInsts] {
+  set before([$inst getName]) [[$inst getMaster] getName]
+}
+global_route -start_incremental
+
+# Nets that round 2 left without wires
+# Reconnecting a load marks the net for the incremental global route.
+set unrouted 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+    continue
+  }
+  set iterm [lindex [$net getITerms] end]
+  $iterm disconnect
+  $iterm connect $net
+  incr unrouted
+}
+puts "eco: $unrouted nets without wires from round 2"
+
+# Hold
+repair_timing -hold -hold_margin 10
+
+# Legalise and reroute
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![info exists before($name)] || $before($name) ne [[$inst getMaster] getName]} {
+    lappend changed $inst
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus PLACED
+  }
+}
+check_placement
+set nets {}
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      lappend nets $net
+    }
+  }
+}
+set nets [lsort -unique $nets]
+foreach net $nets {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco: [llength $changed] cells new or resized, [llength $nets] nets routed again"
+global_route -end_incremental
+set_thread_count 8
+detailed_route -output_drc $reports/eco_round${round}_drc.rpt -verbose 1
+puts "top: [detailed_route_num_drvs] violations after ECO round $round's detailed route"
+global_connect
+write_db $::env(ECO_OUTPUT)
