@@ -64,6 +64,13 @@ foreach inst [$block getInsts] {
   }
 }
 check_placement
+
+# Access points again for every pin
+# The cells that the ECO rounds placed beside unmoved ones can cover the access points those
+# kept from the first route. The detailed router then stopped in its second pass on a scan pin
+# with no access point (DRT-1231) and wrote nothing.
+pin_access
+
 set nets {}
 foreach inst $changed {
   foreach iterm [$inst getITerms] {
