@@ -19,14 +19,18 @@ The lane partition after routing and four ECO rounds (run 10): 65.29 x 100 um, s
 
 **Status: the lane is signed off, the top is not.** The lane's full `signoff run` after two more
 ECO rounds for slew (run 10) gave SIGNOFF PASS on all 26 checks, with setup +6.0 ps and hold
-+3.5 ps on sign-off's extraction. The top was rebuilt (run 11) with a datapath reset register per
-lane, a grid that feeds the rows under the SRAM pairs, the lane's final views and a second design
-of its clock trees, and routed with no violation. Its recorded `signoff run` at commit b03077c
-passes 20 checks (DRC, routing, equivalence, crossings, power among them), and grid, LVS, the
-lane LEF check and levels pass too, where run 9 failed them. It misses timing (setup -288.5 ps,
-hold -122.8 ps at FF), slew, clock port skew and slew, IR drop (VDD 2.08%, VSS 3.53%) and 12 of
-24 gate-level runs. The routed clocks came out far from what the balancing read before routing,
-which is the main cause. RTL is not frozen.
++3.5 ps on sign-off's extraction, and it passed again with the same figures at commit b00920d,
+after the lane's assertions were changed to wait for their reset. The top was rebuilt (run 11)
+with a datapath reset register per lane, a grid that feeds the rows under the SRAM pairs, the
+lane's final views and a second design of its clock trees, and routed with no violation. Its
+recorded `signoff run` at commit b03077c passes 20 checks (DRC, routing, equivalence,
+crossings, power among them), and grid, LVS, the lane LEF check and levels pass too, where run 9
+failed them. It misses timing (setup -288.5 ps, hold -122.8 ps at FF), slew, clock port skew and
+slew, IR drop (VDD 2.08%, VSS 3.53%) and 12 of 24 gate-level runs. The routed clocks came out
+far from what the balancing read before routing, which is the main cause. Run 12 takes run
+11's routed top through three ECO rounds on extracted parasitics (clock and data slew, the trees
+balanced again with setup repair at SS, hold repair at FF); its last route had not finished at
+this commit, so the top's figures below are still run 11's. RTL is not frozen.
 
 ## Targets and results
 
@@ -80,14 +84,20 @@ Every miss stands in `signoff/pending`, with its figure. What is left:
 
 - Run 11's routed top misses timing on extracted parasitics (setup -288.5 ps at SS on the write
   bus's lane-select fan-out, hold -122.8 ps at FF), because its clocks came out of routing far
-  from what the balancing read on placement parasitics: clk_h about 110 ps before clk_core, and
-  the lanes' flops 674 to 755 ps apart by lane. The next pass balances on routed parasitics, with
-  the lane trunk on upper metal, and ends with an ECO on the routed database. Slew (512 pins), the
-  IR drop at one register-tree leaf and 12 of 24 gate-level runs (a lane's record queue
-  overflowing on the final netlist) are open with it.
-- The clocks reach the lane flops at 674 to 755 ps against 595 ps. Three tree designs have
-  missed it: the register tree needs six levels across the 681 um die, and the lanes are matched to
-  it, since both ends of every crossing must come within 50 ps.
+  from what the balancing read on placement parasitics: the register tree's leaves spread from 443
+  to 745 ps at SS, and 65 clock nets had loads over 60 ps of slew. Run 12's ECO rounds mend the
+  clock nets, balance the trees on extracted parasitics and repair setup and hold (in round 2's
+  session setup was -127.1 ps on 7 endpoints after repair; hold met in round 3's). Its last route,
+  GDS, own checks and sign-off are still to come. Slew (512 pins), the IR drop at one
+  register-tree leaf and the gate-level runs are open with it; the gate-level stops were the
+  lane's assertions firing at a time-0 clock edge before reset, which commit 63875fc removes.
+- The clocks reach the lane flops at 674 to 755 ps against 595 ps in run 11. Three tree designs
+  have missed it: the register tree needs six levels across the 681 um die, and the lanes are
+  matched to it, since both ends of every crossing must come within 50 ps. Run 12's repeaters
+  make the register tree later still (about 847 ps at its 95th percentile), and its balancing
+  delays the lanes to match.
+- The clock generator's registers stay on the early branch, so with the register tree at about
+  847 ps the paths into `phase_zero` are run 12's worst setup after repair (-127.1 ps).
 - The clk_phase register stays on the clock generator's early branch, so its port skew remains.
 - The top's own cells (39,488 after global route) are over the 30,000 limit, about an eighth of
   them hold buffers.
@@ -100,8 +110,9 @@ Every miss stands in `signoff/pending`, with its figure. What is left:
 | `make ci` | the test command, run by `.ci/run`: `signoff run --only lock,design,bench,coverage,mutants` on both levels, the lane through global placement with the CI checks and the floorplan check, `signoff run --early` on the placed lane and the synthesised top, and `make selftests` |
 | `make bench` | builds the testbench with Verilator and runs all twelve runs |
 | `make lane` | the lane from synthesis to routing, ECO, final database, GDS and timing views under `build/lane/` |
-| `make top` | the top from synthesis through its trees, routing, final database and GDS under `build/top/`, on the lane's final views |
+| `make top` | the top from synthesis through its trees, routing, ECO rounds, final database and GDS under `build/top/`, on the lane's final views |
 | `make top-groute-corners` | the top's slack after global route, with one corner loaded at a time |
+| `make top-eco` | the top's three ECO rounds on the routed database, each on parasitics extracted from the round before |
 | `make signoff` | both levels, then `signoff run` on the lane and on the top, then `make checks` and `make simchecks` |
 | `make checks` | the own checks on the final views: flat timing, insertion and crossing match, SLVT share, utilization, channels and cell counts |
 | `make simchecks` | the own simulations: divider phase, scan shift through every chain, four-state reset |
