@@ -125,15 +125,22 @@ The unmoved flops keep the access points of the first route, and a hold buffer p
 can cover them. Round 3 now runs ``pin_access`` on the legalised placement before routing
 (commit 2dc6267), and its route was started again.
 
-Both routes of round 3 spend their first pass on the whole die: about 40 minutes, with 10,000 to
-13,000 violations at its end, against 7,285 in round 1 (625 nets changed there, 3,639 here). The
-ECO route therefore costs about as much as an hour and a half of the top's two-hour first route.
+Both routes of round 3 spend their first pass on the whole die, about 40 minutes. The second
+reached zero violations in eight passes, and the whole round took 139 minutes::
+
+  pass           0      1      2     3    4   5   6   7
+  violations  18,349  2,805  1,970  139   11   1   1   0
+
+Round 1 had 7,285 after its first pass with 625 nets to route. Round 3 routed the 1,572 nets
+that round 2 left without wires and 3,639 around its hold buffers, so an ECO route of that size
+costs this top about as much as its first route. The final stage counts 42,599 cells of the
+top's own, against 39,480 in run 11.
 
 What is not done
 ----------------
 
-Round 3's route had not finished when this record was written, so there is no routed result,
-GDS, own check or sign-off run of run 12 yet; the top's signed-off figures are still run 11's.
+The own checks and the sign-off run of run 12's final views were started after its GDS and had
+not finished when this record was written; the top's signed-off figures are still run 11's.
 Open from the rounds themselves:
 
 - Round 1's repeaters made the register tree about 130 ps later (95th percentile 716 to 847 ps),

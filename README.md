@@ -29,8 +29,9 @@ failed them. It misses timing (setup -288.5 ps, hold -122.8 ps at FF), slew, clo
 slew, IR drop (VDD 2.08%, VSS 3.53%) and 12 of 24 gate-level runs. The routed clocks came out
 far from what the balancing read before routing, which is the main cause. Run 12 takes run
 11's routed top through three ECO rounds on extracted parasitics (clock and data slew, the trees
-balanced again with setup repair at SS, hold repair at FF); its last route had not finished at
-this commit, so the top's figures below are still run 11's. RTL is not frozen.
+balanced again with setup repair at SS, hold repair at FF). Its last route reached zero
+violations and its GDS was written; its own checks and sign-off run had not finished at this
+commit, so the top's figures below are still run 11's. RTL is not frozen.
 
 ## Targets and results
 
@@ -87,8 +88,8 @@ Every miss stands in `signoff/pending`, with its figure. What is left:
   from what the balancing read on placement parasitics: the register tree's leaves spread from 443
   to 745 ps at SS, and 65 clock nets had loads over 60 ps of slew. Run 12's ECO rounds mend the
   clock nets, balance the trees on extracted parasitics and repair setup and hold (in round 2's
-  session setup was -127.1 ps on 7 endpoints after repair; hold met in round 3's). Its last route,
-  GDS, own checks and sign-off are still to come. Slew (512 pins), the IR drop at one
+  session setup was -127.1 ps on 7 endpoints after repair; hold met in round 3's). Its last route
+  has no violation; its own checks and sign-off are still to come. Slew (512 pins), the IR drop at one
   register-tree leaf and the gate-level runs are open with it; the gate-level stops were the
   lane's assertions firing at a time-0 clock edge before reset, which commit 63875fc removes.
 - The clocks reach the lane flops at 674 to 755 ps against 595 ps in run 11. Three tree designs
