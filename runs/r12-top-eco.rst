@@ -139,8 +139,31 @@ top's own, against 39,480 in run 11.
 What is not done
 ----------------
 
-The own checks and the sign-off run of run 12's final views were started after its GDS and had
-not finished when this record was written; the top's signed-off figures are still run 11's.
+Open nets and round 4
+---------------------
+
+Round 3's route left 349 nets open: the nets inside round 2's delay chains, each between two
+abutting buffers and typed CLOCK. Round 2 had left them unrouted for round 3, and round 3's
+incremental global route gave them no guide, so the detailed router never saw them and reported
+zero violations all the same. The sign-off run on these views was stopped after ten minutes,
+when its parasitics check named them::
+
+  fail SS: 349 of 45561 loaded nets have no or partial parasitics (unrouted or open?):
+    clock_balance_net_1_26522, clock_balance_net_2_26523, ... and 344 more
+
+Before it was stopped that run had passed the gate-level runs (24 of 24, the lane's assertion
+change confirmed, so their pending row is removed), bench, coverage, equivalence, crossings,
+grid, power and macros, and read 33 pins over the slew limit at SS (worst 462 ps, against 512
+pins in run 11). ``make checks`` had finished flat timing at SS on the same views, with the chain
+nets unannotated::
+
+  setup clk_core  -210.8 ps, 997 endpoints   u_clock_gen.step -> u_reset_align_lane_7.held
+  setup lane_h_7   -48.2 ps                  bus stop 7 -> the lane's record issue register
+  hold  lane_q_1    -2.4 ps                  inside the lane, scan input
+
+Round 4 (``flow/top/eco_route.tcl``) routes every net without wires, typed as a signal net for
+the global route and given its type back after, and stops if any net is still open.
+
 Open from the rounds themselves:
 
 - Round 1's repeaters made the register tree about 130 ps later (95th percentile 716 to 847 ps),

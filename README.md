@@ -29,9 +29,10 @@ failed them. It misses timing (setup -288.5 ps, hold -122.8 ps at FF), slew, clo
 slew, IR drop (VDD 2.08%, VSS 3.53%) and 12 of 24 gate-level runs. The routed clocks came out
 far from what the balancing read before routing, which is the main cause. Run 12 takes run
 11's routed top through three ECO rounds on extracted parasitics (clock and data slew, the trees
-balanced again with setup repair at SS, hold repair at FF). Its last route reached zero
-violations and its GDS was written; its own checks and sign-off run had not finished at this
-commit, so the top's figures below are still run 11's. RTL is not frozen.
+balanced again with setup repair at SS, hold repair at FF). Round 3's route left 349 short clock
+nets of the delay chains open, which a sign-off run found at once; a fourth round routes them and
+was running at this commit, so the top's figures below are still run 11's. That stopped run
+passed all 24 gate-level runs with the lane's new assertions. RTL is not frozen.
 
 ## Targets and results
 
@@ -88,10 +89,10 @@ Every miss stands in `signoff/pending`, with its figure. What is left:
   from what the balancing read on placement parasitics: the register tree's leaves spread from 443
   to 745 ps at SS, and 65 clock nets had loads over 60 ps of slew. Run 12's ECO rounds mend the
   clock nets, balance the trees on extracted parasitics and repair setup and hold (in round 2's
-  session setup was -127.1 ps on 7 endpoints after repair; hold met in round 3's). Its last route
-  has no violation; its own checks and sign-off are still to come. Slew (512 pins), the IR drop at one
-  register-tree leaf and the gate-level runs are open with it; the gate-level stops were the
-  lane's assertions firing at a time-0 clock edge before reset, which commit 63875fc removes.
+  session setup was -127.1 ps on 7 endpoints after repair; hold met in round 3's; flat timing at
+  SS with the chain nets open read setup -210.8 ps, the clock generator's step register into the
+  lanes' reset copies). Round 4, its sign-off and the own checks are still to come. Slew and the
+  IR drop at one register-tree leaf are open with it.
 - The clocks reach the lane flops at 674 to 755 ps against 595 ps in run 11. Three tree designs
   have missed it: the register tree needs six levels across the 681 um die, and the lanes are
   matched to it, since both ends of every crossing must come within 50 ps. Run 12's repeaters
