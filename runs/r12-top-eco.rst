@@ -162,7 +162,10 @@ nets unannotated::
   hold  lane_q_1    -2.4 ps                  inside the lane, scan input
 
 Round 4 (``flow/top/eco_route.tcl``) routes every net without wires, typed as a signal net for
-the global route and given its type back after, and stops if any net is still open.
+the global route and given its type back after, and stops if any net is still open. Its first
+route stopped 20 minutes in on DRT-1231 at an unmoved flop's scan enable
+(``u_framer.u_counters.feed_drops[206]``), as round 3's first route had, so it now recomputes
+pin access too. The second route was running when this record was written.
 
 Open from the rounds themselves:
 

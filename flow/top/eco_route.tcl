@@ -38,6 +38,11 @@ foreach net $open {
 }
 puts "eco: [llength $open] nets without wires, [llength $clock_nets] of them clock nets"
 global_route -end_incremental
+
+# Access points are computed again, as in round 3: without them this route stopped 20 minutes
+# in on an unmoved flop's scan enable (DRT-1231).
+pin_access
+
 set_thread_count 8
 detailed_route -output_drc $reports/eco_round${round}_drc.rpt -verbose 1
 puts "top: [detailed_route_num_drvs] violations after ECO round $round's detailed route"
