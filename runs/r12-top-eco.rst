@@ -165,7 +165,11 @@ Round 4 (``flow/top/eco_route.tcl``) routes every net without wires, typed as a 
 the global route and given its type back after, and stops if any net is still open. Its first
 route stopped 20 minutes in on DRT-1231 at an unmoved flop's scan enable
 (``u_framer.u_counters.feed_drops[206]``), as round 3's first route had, so it now recomputes
-pin access too. The second route was running when this record was written.
+pin access too. The second route stopped on the same pin, 20 minutes in, so recomputed access
+points do not cure it here. That pin is on the scan enable net, whose wires were not touched by
+any round. The next try destroys the wires of each net named by DRT-1231 before the route, as
+the router's guides still hold them, or moves the cell that covers the pin. Run 12 therefore
+has no fully routed database yet: ``build/top/eco3.odb`` holds the 349 open nets.
 
 Open from the rounds themselves:
 

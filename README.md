@@ -30,8 +30,9 @@ slew, IR drop (VDD 2.08%, VSS 3.53%) and 12 of 24 gate-level runs. The routed cl
 far from what the balancing read before routing, which is the main cause. Run 12 takes run
 11's routed top through three ECO rounds on extracted parasitics (clock and data slew, the trees
 balanced again with setup repair at SS, hold repair at FF). Round 3's route left 349 short clock
-nets of the delay chains open, which a sign-off run found at once; a fourth round routes them and
-was running at this commit, so the top's figures below are still run 11's. That stopped run
+nets of the delay chains open, which a sign-off run found at once. A fourth round that routes
+them stopped twice on a scan enable pin without an access point (DRT-1231), so run 12 has no
+fully routed database yet and the top's figures below are still run 11's. That stopped run
 passed all 24 gate-level runs with the lane's new assertions. RTL is not frozen.
 
 ## Targets and results
@@ -91,7 +92,8 @@ Every miss stands in `signoff/pending`, with its figure. What is left:
   clock nets, balance the trees on extracted parasitics and repair setup and hold (in round 2's
   session setup was -127.1 ps on 7 endpoints after repair; hold met in round 3's; flat timing at
   SS with the chain nets open read setup -210.8 ps, the clock generator's step register into the
-  lanes' reset copies). Round 4, its sign-off and the own checks are still to come. Slew and the
+  lanes' reset copies). Round 4's route, its sign-off and the own checks are still to come; the
+  route stops on DRT-1231 at a scan enable pin that no round touched. Slew and the
   IR drop at one register-tree leaf are open with it.
 - The clocks reach the lane flops at 674 to 755 ps against 595 ps in run 11. Three tree designs
   have missed it: the register tree needs six levels across the 681 um die, and the lanes are
