@@ -20,11 +20,42 @@ proc unrouted_nets {block} {
   return $nets
 }
 
+# The router can still stop on a pin of an untouched net that it finds without an access point
+# (DRT-1231; run 12 stopped twice on u_framer.u_counters.feed_drops[206]/SE). The wires of the
+# net named are then destroyed, the net gets new guides, and the route starts again, up to
+# four times.
+# Each pin is also written to a list beside the output, which a later run of this round reads
+# first, so that a route stopped by the session's end starts where the last one stood.
+set noaccess_list [file rootname $::env(ECO_OUTPUT)].noaccess
+proc destroy_wires_at {block pin} {
+  set iterm [$block findITerm $pin]
+  if {$iterm eq "NULL"} {
+    error "eco: pin $pin, named by the router, is not found in the database"
+  }
+  set net [$iterm getNet]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  set last [lindex [$net getITerms] end]
+  $last disconnect
+  $last connect $net
+  puts "eco: wires of [$net getName] destroyed (pin $pin without access point)"
+}
+set noaccess_pins {}
+if {[file exists $noaccess_list]} {
+  set fh [open $noaccess_list]
+  set noaccess_pins [split [string trim [read $fh]] "\n"]
+  close $fh
+}
+
 # Open nets
 # Round 3's incremental global route gave no guide to the delay chains' nets that round 2 had
 # left unrouted (349 clock nets, each within one or two sites), so they stayed open. They are
 # routed here as signal nets and given back their type after.
 global_route -start_incremental
+foreach pin $noaccess_pins {
+  destroy_wires_at $block $pin
+}
 set open [unrouted_nets $block]
 set clock_nets {}
 foreach net $open {
@@ -39,12 +70,67 @@ foreach net $open {
 puts "eco: [llength $open] nets without wires, [llength $clock_nets] of them clock nets"
 global_route -end_incremental
 
+# Guides for the open nets that the incremental global route left without any
+# A net whose pins all lie in one global-routing cell is a local net: the full global route gives
+# it one M1 guide over that cell, the incremental one none, and the detailed router routes no net
+# without a guide (run 12's first round 4 routed the rest to zero violations and left all 349
+# chain nets open). Each such net gets M1 to M3 guides over the cells that hold its pins.
+proc grid_floor {lines value} {
+  set i [lsearch -sorted -integer -bisect $lines $value]
+  return [lindex $lines [expr {max($i, 0)}]]
+}
+proc grid_ceil {lines value} {
+  set i [lsearch -sorted -integer -bisect $lines [expr {$value - 1}]]
+  set next [lindex $lines [expr {$i + 1}]]
+  return [expr {$next eq "" ? [lindex $lines end] : $next}]
+}
+set grid [$block getGCellGrid]
+set grid_x [$grid getGridX]
+set grid_y [$grid getGridY]
+set tech [[ord::get_db] getTech]
+set guided 0
+foreach net $open {
+  if {[llength [$net getGuides]]} {
+    continue
+  }
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    set box [$iterm getBBox]
+    lappend xs [$box xMin] [$box xMax]
+    lappend ys [$box yMin] [$box yMax]
+  }
+  set box [odb::Rect]
+  $box init [grid_floor $grid_x [tcl::mathfunc::min {*}$xs]] [grid_floor $grid_y [tcl::mathfunc::min {*}$ys]] \
+    [grid_ceil $grid_x [tcl::mathfunc::max {*}$xs]] [grid_ceil $grid_y [tcl::mathfunc::max {*}$ys]]
+  foreach name {M1 M2 M3} {
+    set layer [$tech findLayer $name]
+    odb::dbGuide_create $net $layer $layer $box 0
+  }
+  incr guided
+}
+puts "eco: $guided open nets given guides by this script"
+
 # Access points are computed again, as in round 3: without them this route stopped 20 minutes
 # in on an unmoved flop's scan enable (DRT-1231).
 pin_access
 
 set_thread_count 8
-detailed_route -output_drc $reports/eco_round${round}_drc.rpt -verbose 1
+set route [list detailed_route -output_drc $reports/eco_round${round}_drc.rpt -verbose 1]
+set attempt 0
+while {[catch {tee -variable output $route} message]} {
+  incr attempt
+  if {$attempt > 4 || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $output -> pin]} {
+    error "eco: detailed route stopped: $message"
+  }
+  set fh [open $noaccess_list a]
+  puts $fh $pin
+  close $fh
+  puts "eco: route attempt $attempt stopped on $pin"
+  global_route -start_incremental
+  destroy_wires_at $block $pin
+  global_route -end_incremental
+}
 puts "top: [detailed_route_num_drvs] violations after ECO round $round's detailed route"
 foreach net $clock_nets {
   $net setSigType CLOCK
