@@ -154,10 +154,13 @@ top-names: top-route
 
 # ECO rounds on the routed top, each on parasitics extracted from the round before: the clock
 # and data nets' slew, then the trees balanced again with setup repair at SS, then hold repair
-# at FF and the routing of every net changed in the last two, then the nets left open.
-TOP_ECO_ROUNDS := 1 2 3 4
+# at FF and the routing of every net changed in the last two, then the nets left open. Round 5
+# matches the divided clocks' scan bypass to the core clock in shift mode, and round 6 routes
+# its chains with round 4's script, which routes every net without wires.
+TOP_ECO_ROUNDS := 1 2 3 4 5 6
 TOP_ECO_INPUT = $(if $(filter 1,$1),$(TOP_BUILD)/routed_named.odb,$(TOP_BUILD)/eco$(shell expr $1 - 1).odb)
-TOP_ECO_SCRIPT = $(word $1,flow/top/eco_clock.tcl flow/top/eco_balance.tcl flow/top/eco_hold.tcl flow/top/eco_route.tcl)
+TOP_ECO_SCRIPT = $(word $1,flow/top/eco_clock.tcl flow/top/eco_balance.tcl flow/top/eco_hold.tcl flow/top/eco_route.tcl \
+  flow/top/eco_shift.tcl flow/top/eco_route.tcl)
 TOP_ECO_DB := $(TOP_BUILD)/eco$(lastword $(TOP_ECO_ROUNDS)).odb
 
 .PHONY: top-eco
