@@ -119,14 +119,14 @@ clock tree is built. Records of the runs that decided something are beside this 
      - 0 (judged rules)
      - 63,772 (after the trees, with SRAMs)
    * - 12
-     - top, run 11 routed, three ECO rounds
-     - 6094d04, b00920d, 2dc6267
-     - round 3's detailed route (see its record)
-     - -127.1 in round 2's session after setup repair (SS alone, 7 endpoints)
-     - -597.9 (same session, endpoints)
-     - met with 10 ps of margin in round 3's session (FF alone)
+     - top, run 11 routed, four ECO rounds
+     - 6094d04 to 79dffe9; sign-off at 31fd65f
+     - round 4's detailed route (0 violations), GDS, full sign-off run
+     - -208.9 (sign-off); -127.1 in round 2's session after setup repair (SS alone)
+     - -22,121.5 (flat, func SS)
+     - -14.0 (FF, sign-off); shift -398.7 (SS)
      - 0
-     - round 1: 0
-     - not recorded
+     - 0 (judged rules)
+     - 5,516 (own standard cells, sign-off)
 
 Run 3 is a testbench run (peak throughput); its record is beside this file.

@@ -136,9 +136,6 @@ that round 2 left without wires and 3,639 around its hold buffers, so an ECO rou
 costs this top about as much as its first route. The final stage counts 42,599 cells of the
 top's own, against 39,480 in run 11.
 
-What is not done
-----------------
-
 Open nets and round 4
 ---------------------
 
@@ -162,14 +159,34 @@ nets unannotated::
   hold  lane_q_1    -2.4 ps                  inside the lane, scan input
 
 Round 4 (``flow/top/eco_route.tcl``) routes every net without wires, typed as a signal net for
-the global route and given its type back after, and stops if any net is still open. Its first
-route stopped 20 minutes in on DRT-1231 at an unmoved flop's scan enable
-(``u_framer.u_counters.feed_drops[206]``), as round 3's first route had, so it now recomputes
-pin access too. The second route stopped on the same pin, 20 minutes in, so recomputed access
-points do not cure it here. That pin is on the scan enable net, whose wires were not touched by
-any round. The next try destroys the wires of each net named by DRT-1231 before the route, as
-the router's guides still hold them, or moves the cell that covers the pin. Run 12 therefore
-has no fully routed database yet: ``build/top/eco3.odb`` holds the 349 open nets.
+the global route and given its type back after, and stops if any net is still open. It took four
+tries:
+
+1. The route stopped 20 minutes in on DRT-1231 at an unmoved flop's scan enable
+   (``u_framer.u_counters.feed_drops[206]``), as round 3's first route had.
+2. With pin access recomputed first (commit 34fd735) it stopped on the same pin. Recomputed access
+   points do not cure it here: a probe session found a preferred access point on every
+   connected pin of the database after ``pin_access``, that one included.
+3. With the wires of that pin's net (``net20555``, the scan enable) destroyed and the net given
+   new guides, the route went past it and reached zero violations, but left all 349 chain nets
+   open again. Each lies within one or two global-routing cells (0.57 um): the full global route
+   gives such a local net one M1 guide, the incremental one none, and the detailed router routes
+   no net without a guide.
+4. The script now gives each open net without a guide M1 to M3 guides over the cells that hold
+   its pins, and keeps a list of the pins named by DRT-1231 beside its output
+   (``eco4.noaccess``), whose nets' wires it destroys before the global route; a route that
+   stops on DRT-1231 in the session adds the pin, destroys that net's wires and starts again, up
+   to four times (commit 79dffe9). The pin from tries 1 and 2 was in the list, and no route
+   stopped. The local nets made the first pass end at 1,532 violations; the router's ordinary
+   passes levelled off near 100, and its last pass, on guide tiles, took them to zero. The round
+   took 9,520 s (2 h 39 min)::
+
+     pass          0    1    2    3   10   20   30   40   50   56   57   58 (guide tiles)
+     violations 1532  827  439  205  167  140  132  122  107   99  100    0
+
+The in-session restart on DRT-1231 has not been exercised: in try 4 the list already held the
+only pin met. A rebuild from an empty ``build/`` starts without the list, so its first route of
+round 4 depends on that restart.
 
 Open from the rounds themselves:
 
@@ -183,3 +200,88 @@ Open from the rounds themselves:
   the next extraction.
 - The balancing leaves the 5% of register sinks beyond the 95th percentile late, by up to the
   spread above it.
+
+Results on the final views
+--------------------------
+
+Final views from ``build/top/eco4.odb`` (``make TOP_ECO_ROUNDS="1 2 3 4" top-gds`` at commit
+31fd65f, whose flow has rounds 5 and 6 besides), streamed with the lanes' GDS. The top counts
+42,599 cells of its own (limit 30,000). ``make checks`` on these views, with both levels'
+final netlists and SPEF::
+
+  flat_timing func SS:  setup -208.8 ps, TNS -22,121.5 ps over 1,110 endpoints
+                        (u_clock_gen.step -> u_reset_align_lane_7.held)
+  flat_timing func FF:  hold -14.0 ps over 312 endpoints (framer counters at the top,
+                        scan inputs of lane_h registers inside the lanes, -3.2 ps)
+  flat_timing shift SS: hold -608.7 ps over 803 endpoints (inside the lanes, lane_q to clk_core)
+  flat_timing shift FF: hold -390.8 ps over 1,331 endpoints
+  clock_insertion:      clk_core at lane flops 849.3 to 859.7 ps (means) against 595 ps;
+                        lane_h and lane_q 845.7 to 856.8 ps against 714 ps
+                        crossings top to lane: all within 33 ps (run 11: up to 215 ps);
+                        clk_h to lane_h in lanes 4 to 7: -109.6 to -121.2 ps against 50 ps;
+                        clk_core to clk_h at the top +144.0 ps, clk_h to clk_core -94.0 ps
+  check_physical top:   SLVT 7.9%, utilization 42.4%, channels 11.994 um, cells 42,599 (FAIL)
+
+The worst setup path is a hold-repair chain: ``step`` is clocked on the clock generator's early
+branch (105 ps) and captured by the lane reset copies on the register tree (728 ps after the
+edge), so hold repair for FF (run 11's and round 3's) left 33 hold buffers (BUFx2, regular Vt)
+on it. At SS those buffers take about 1 ns. The skew they cover is built mostly of SLVT
+clock buffers; that it grows less from FF to SS than the regular-Vt chain does is our reading of
+the cell mix, not a measurement. An FF probe (FF alone, round 3's extracted parasitics, lane
+timing views) read these endpoints' hold at -2.6 to +51.1 ps, so removing buffers alone cannot
+give back the 209 ps at SS. The ``sync`` register into the lane dividers has the same shape (21
+hold buffers).
+
+Shift mode: every bypass mux passes scan_clk, but the divider muxes take it from the port while
+clk_core reaches the lanes through the trunk, so lane_h and lane_q reach a lane 370 to 650 ps
+before clk_core. Round 5 (below) answers that.
+
+Sign-off of run 12
+------------------
+
+``signoff run signoff/lakeshore_mdp.toml --record`` at commit 31fd65f on these views, 55 minutes
+(DRC on 318 of the die's 1,587 windows): SIGNOFF FAIL, 25 checks passed, ir failed, slack, clocks
+and electrical open::
+
+  PASS  drc, lvs, routing, parasitics, equiv, crossings, gatesim (24 of 24), grid, power,
+        macros, placement, structure, design, bench, coverage, mutants, sdc, constrained,
+        exceptions, corners, rtl, size, levels, goals, lock
+  FAIL  ir          VSS 2.7759% at clock_balance_234_26755 (292.383, 68.58); VDD passes, so
+                    its pending row (run 11's 2.076%) failed as having nothing under it
+  OPEN  slack       setup/func/SS  -208.85 ps  step -> u_reset_align_lane_7.held, 175 endpoints
+                    hold/func/FF    -13.97 ps  framer counters, 69 endpoints
+                    output_hold/func/FF -3.22 ps  clk_phase
+                    hold/shift/SS  -398.67 ps  u_lane_3/wr_credit -> framer credit_sample, 55
+                    output_hold/shift/SS -350.24 ps  lane scan_out to scan_out ports, 1,273 of 1,877
+                    (TT and FF: hold -336.3 and -309.6 ps, output hold -291.6 and -267.3 ps)
+  OPEN  electrical  slew 33 pins over at SS (worst 459.7 ps, wire26998/A), 17 at TT, 22 at FF
+  OPEN  clocks      port skew clk_core 682.8 ps (SS), scan_clk 666.5 ps (the clk_phase register
+                    on the early branch), clk_h 94.0 ps against 80 ps
+
+Against run 11's sign-off: setup -288.5 to -208.9 ps, FF hold -122.8 to -14.0 ps, slew 512 to 33
+pins, VDD drop 2.08% to passing and VSS 3.53% to 2.78%; shift hold -266.9 to -398.7 ps is worse,
+as the lanes now sit 100 to 175 ps later on the trunk while their divided clocks still come
+from the port in shift mode. ``make simchecks`` on the same views: divider phase (RTL and gate
+level), scan shift through the lane's chains and the four-state reset (RTL and gate level) pass;
+the top's scan shift simulation was still running when this was written.
+
+Rounds 5 and 6 (run 13, not finished)
+-------------------------------------
+
+Round 5 (``flow/top/eco_shift.tcl``, commit 31fd65f) loads the shift-mode constraints at SS
+alone and puts a BUFx4 chain ahead of each bypass mux's scan input (pin A1, unused in
+functional mode): a lane divider's until its lane pin comes to the lane's clk_core pin, the
+clk_h mux's until the clk_h sinks' mean comes to the register tree's. On round 4's views it
+added 308 buffers (``build/top/reports/eco_round5.rpt``)::
+
+  lane      clk_core  lane_h  lane_q   delay_h  delay_q
+  u_lane_0     812.3   388.0   376.2     417.4    441.3
+  u_lane_3     809.3   163.3   152.2     640.7    666.0
+  u_lane_7     808.4   437.1   426.2     364.6    388.8
+  clk_h: register tree sinks 944.6 ps, clk_h sinks 743.4 ps, delay 210.1 ps
+
+Round 6 routes the new nets with round 4's script. Its first start was killed by the kernel for
+memory 13 minutes in, while the sign-off run and ``make checks`` ran beside it; the second
+start is running at the time of writing. Neither round has timing or sign-off results yet, and
+FF shift hold, where the chains' low-Vt buffers and the trunk's SLVT buffers may scale apart,
+is not yet read.
