@@ -285,3 +285,20 @@ memory 13 minutes in, while the sign-off run and ``make checks`` ran beside it; 
 start is running at the time of writing. Neither round has timing or sign-off results yet, and
 FF shift hold, where the chains' low-Vt buffers and the trunk's SLVT buffers may scale apart,
 is not yet read.
+
+Trial: step and sync off the early branch
+-----------------------------------------
+
+``flow/top/eco_reclock.tcl`` (not yet in the flow's rounds) clocks the clock generator's ``step``
+and ``sync`` registers from the nearest clock net of the registers they feed, and takes out the
+hold buffers strung behind their outputs. Tried on round 5's database and parasitics (the merged
+nets without parasitics, so the readings leave out their wires), SS alone and then FF alone::
+
+  step: clock_core_driver_out (104.6 ps) -> a register-tree leaf (804.2 ps), 34 hold buffers out
+  sync: clock_eco_net_91 (176.0 ps)      -> lane 2's branch (558.4 ps),      23 hold buffers out
+  SS setup at the reset copies and divider registers: -208.8 -> +60.6 ps
+  FF hold at the same endpoints: +9.2 ps (reset copies), +27.4 ps (dividers)
+  FF hold into step -439.7 ps and into sync -188.4 ps, for an FF hold round to pad locally
+
+Setup into ``sync`` reads +211.8 ps at SS before that padding, which a 190 ps pad at FF (about
+twice that at SS) would not leave; the path from ``phase`` to ``sync`` is not yet read.
