@@ -262,8 +262,8 @@ Against run 11's sign-off: setup -288.5 to -208.9 ps, FF hold -122.8 to -14.0 ps
 pins, VDD drop 2.08% to passing and VSS 3.53% to 2.78%; shift hold -266.9 to -398.7 ps is worse,
 as the lanes now sit 100 to 175 ps later on the trunk while their divided clocks still come
 from the port in shift mode. ``make simchecks`` on the same views: divider phase (RTL and gate
-level), scan shift through the lane's chains and the four-state reset (RTL and gate level) pass;
-the top's scan shift simulation was still running when this was written.
+level), scan shift through every chain of the lane and of the top (36 chains, the lanes'
+inside them) and the four-state reset (RTL and gate level) pass.
 
 Rounds 5 and 6 (run 13, not finished)
 -------------------------------------
@@ -300,5 +300,8 @@ nets without parasitics, so the readings leave out their wires), SS alone and th
   FF hold at the same endpoints: +9.2 ps (reset copies), +27.4 ps (dividers)
   FF hold into step -439.7 ps and into sync -188.4 ps, for an FF hold round to pad locally
 
-Setup into ``sync`` reads +211.8 ps at SS before that padding, which a 190 ps pad at FF (about
-twice that at SS) would not leave; the path from ``phase`` to ``sync`` is not yet read.
+Setup into ``sync`` reads +211.8 ps at SS, on the path from the clock generator's reset
+synchroniser (``u_reset_clock``, clocked at 809 ps) through the same AO21 as the path from
+``phase``. A hold pad at ``sync``'s D pin for FF (about 190 ps there, about twice that at SS)
+would come out of that slack, so the pad has to go on the branch from ``phase``, or the reset
+synchroniser has to move with the clock generator's registers. Into ``step`` setup is +583.5 ps.
