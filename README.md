@@ -92,8 +92,11 @@ Every miss stands in `signoff/pending`, with its figure. What is left:
   sit on its early branch (about 105 ps) and feed registers on the register tree and the lane
   dividers (about 730 ps after the edge). Hold repair for FF strung 21 to 33 regular-Vt buffers
   on those paths, which take about 1 ns at SS. Their FF hold is only -2.6 to +51.1 ps, so
-  buffers cannot simply come out; clocking `step` and `sync` from the register tree, and padding
-  the short path from `phase` locally, is the next change.
+  buffers cannot simply come out. A trial script, `flow/top/eco_reclock.tcl`, not yet in the
+  rounds, clocks both registers with their loads and removes the 57 buffers: on round 5's views
+  setup at the loads went to +60.6 ps at SS, FF hold there stayed met, and the hold misses
+  moved to the short paths into `step` and `sync`, which an FF hold round must pad (record:
+  `runs/r12-top-eco.rst`).
 - Shift mode (sign-off hold -398.7 ps at SS, scan_out output hold -350.2 ps; flat hold -608.7
   ps inside the lanes): the lane dividers' and the clk_h divider's bypass muxes take scan_clk
   from its port, while clk_core reaches the lanes through the whole trunk. Round 5 puts delay
