@@ -265,8 +265,8 @@ from the port in shift mode. ``make simchecks`` on the same views: divider phase
 level), scan shift through every chain of the lane and of the top (36 chains, the lanes'
 inside them) and the four-state reset (RTL and gate level) pass.
 
-Rounds 5 and 6 (run 13, not finished)
--------------------------------------
+Rounds 5 and 6 (run 13)
+-----------------------
 
 Round 5 (``flow/top/eco_shift.tcl``, commit 31fd65f) loads the shift-mode constraints at SS
 alone and puts a BUFx4 chain ahead of each bypass mux's scan input (pin A1, unused in
@@ -280,11 +280,35 @@ added 308 buffers (``build/top/reports/eco_round5.rpt``)::
   u_lane_7     808.4   437.1   426.2     364.6    388.8
   clk_h: register tree sinks 944.6 ps, clk_h sinks 743.4 ps, delay 210.1 ps
 
-Round 6 routes the new nets with round 4's script. Its first start was killed by the kernel for
-memory 13 minutes in, while the sign-off run and ``make checks`` ran beside it; the second
-start is running at the time of writing. Neither round has timing or sign-off results yet, and
-FF shift hold, where the chains' low-Vt buffers and the trunk's SLVT buffers may scale apart,
-is not yet read.
+Round 6 routes the 314 nets left without wires with round 4's script (308 of them local nets
+given guides by it). Its first start was killed by the kernel for memory 13 minutes in, while
+the sign-off run and ``make checks`` ran beside it. The second reached zero violations in five
+passes (210, 152, 152, 3, 0) and took 5,279 s. Final views and GDS from ``build/top/eco6.odb``
+with ``make top-gds`` at commit 197e146 (run 13).
+
+Flat timing on run 13's views (``make -f flow/checks.mk checks-flat``)::
+
+                  run 12                              run 13
+  func SS setup   -208.8 ps, 1,110 endpoints          -208.8 ps, 1,107 endpoints
+  func FF hold     -14.0 ps,   312 endpoints           -13.5 ps,   310 endpoints
+  shift SS hold   -608.7 ps,   803 endpoints           -94.9 ps, 2,536 endpoints
+  shift FF hold   -390.8 ps, 1,331 endpoints           -61.6 ps, 5,232 endpoints
+
+The worst shift paths are now inside the lanes between lane_q and lane_h registers
+(``u_buffer.slot_data`` to ``u_record.entry`` scan inputs), where each chain was sized to the
+lane's clk_core pin and not to the other divided clock; more endpoints miss, each by less.
+
+Run 13's sign-off (``signoff run --record`` at commit 197e146; its DRC was still running when
+this was written) against run 12's::
+
+                          run 12                              run 13
+  setup/func/SS           -208.85 ps, 175 endpoints           -208.84 ps, 171 endpoints
+  hold/func/FF             -13.97 ps,  69 endpoints            -13.46 ps,  63 endpoints
+  output_hold/func/FF       -3.22 ps (clk_phase)                -2.28 ps (clk_phase)
+  hold/shift/SS           -398.67 ps,  55 endpoints            -14.79 ps,  26 endpoints
+  hold/shift/FF           -309.61 ps, 278 endpoints            -13.46 ps, 109 endpoints
+  output_hold/shift/SS    -350.24 ps, 1,273 checks             met
+  slew, port skew, VSS drop                                    unchanged
 
 Trial: step and sync off the early branch
 -----------------------------------------
