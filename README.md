@@ -29,8 +29,9 @@ repair at SS, hold repair at FF, and the routing of every net left open. Its rec
 parasitics, equivalence, crossings, all 24 gate-level runs, grid, power and the rest, and
 misses setup at SS by 208.9 ps (175 endpoints), hold at FF by 14.0 ps, shift-mode hold by
 398.7 ps, slew on 33 pins, clock port skew and the VSS drop (2.78%); VDD's drop now passes.
-Rounds 5 and 6, which match the divided clocks' scan bypass to the core clock in shift mode,
-are committed and were still routing when these figures were written (run 13).
+Rounds 5 and 6 then match the divided clocks' scan bypass to the core clock in shift mode
+(run 13, sign-off at commit 197e146): shift hold comes to -14.8 ps and the scan_out misses are
+gone, with the functional figures unchanged.
 
 RTL freeze: the RTL is frozen as of commit 63875fc, its last change, and the freeze is declared
 at the commit that carries this line. The lane's die is 65.29 x 100 um and the top's outline
@@ -43,7 +44,8 @@ Figures come from the runs in `runs/` and name their run. The lane's sign-off fi
 full `signoff run` of run 10, on the layout of run 7 after four ECO rounds, and are in
 `runs/signoff.csv`. The top's sign-off figures are from its recorded `signoff run` of run 12 at
 commit 31fd65f, on the views of `build/top/eco4.odb`, and the own checks' from `make checks` on
-the same views (record: `runs/r12-top-eco.rst`). Slack is at SS (0.63 V, 100 C) with 5% OCV
+the same views; rows that name run 13 come from the views of `build/top/eco6.odb` at commit
+197e146 (record of both: `runs/r12-top-eco.rst`). Slack is at SS (0.63 V, 100 C) with 5% OCV
 and the specification's uncertainty, on extracted parasitics where the row says so.
 
 | target | specification | measured | from |
@@ -58,13 +60,13 @@ and the specification's uncertainty, on extracted parasitics where the row says 
 | lane routing, DRC, LVS, IR drop, gate-level runs | clean, drop 1% | all pass | lane sign-off, run 10 |
 | lane power on the workload | | 5.38 mW | lane sign-off, run 10 |
 | top setup, extracted | 0 or more | -208.9 ps (175 endpoints, the clock generator's step register into the lane reset copies through hold buffers) | top sign-off, run 12 |
-| top hold, extracted | 0 or more | -14.0 ps at FF (69 endpoints, framer counters); shift mode -398.7 ps at SS | top sign-off, run 12 |
+| top hold, extracted | 0 or more | -13.5 ps at FF (63 endpoints); shift mode -14.8 ps at SS (run 12: -398.7 ps) | top sign-off, run 13 |
 | top setup after global route, SS alone, placement parasitics | 0 or more | -77.5 ps on 10 endpoints (step register to the outer lanes' reset copies) | run 11 |
 | top hold after global route, FF alone, placement parasitics | 0 or more | met | run 11 |
 | top DRC, routing, LVS, grid, equivalence, gate-level runs | clean | all pass (24 of 24 gate-level runs) | top sign-off, run 12 |
 | top IR drop, static | at most 2% | VDD passes, VSS 2.78% | top sign-off, run 12 |
 | top power on the workload | | 154.7 mW | top sign-off, run 12 |
-| flat timing across both levels | 0 or more | func: setup -208.8 ps (SS, 1,110 endpoints), hold -14.0 ps (FF); shift: hold -608.7 ps (SS), -390.8 ps (FF) | `make checks`, run 12 |
+| flat timing across both levels | 0 or more | func: setup -208.8 ps (SS, 1,107 endpoints), hold -13.5 ps (FF); shift: hold -94.9 ps (SS), -61.6 ps (FF) | `make checks`, run 13 |
 | lane cells | estimate 25,000; limit 50,000, synthesis may hold 1.5 times | 26,134 synthesised (25,527 as sign-off counts), 25,001 routed | runs 4, 7 |
 | top's own cells | estimate 15,000; limit 30,000, synthesis may hold 1.5 times | 27,445 synthesised, 42,599 routed | `make checks`, run 12 |
 | FIELDS_PER_CYCLE | 3 to 5, nearest 25,000 cells | 3 (4 gave 28,476 cells) | runs 1, 4 |
@@ -97,12 +99,11 @@ Every miss stands in `signoff/pending`, with its figure. What is left:
   setup at the loads went to +60.6 ps at SS, FF hold there stayed met, and the hold misses
   moved to the short paths into `step` and `sync`, which an FF hold round must pad (record:
   `runs/r12-top-eco.rst`).
-- Shift mode (sign-off hold -398.7 ps at SS, scan_out output hold -350.2 ps; flat hold -608.7
-  ps inside the lanes): the lane dividers' and the clk_h divider's bypass muxes take scan_clk
-  from its port, while clk_core reaches the lanes through the whole trunk. Round 5 puts delay
-  chains on the muxes' scan inputs (308 buffers on run 12's views); round 6 routes them. Their
-  result (run 13) is not yet read, and FF shift hold, where the chains' low-Vt buffers and the
-  trunk's SLVT buffers may scale apart, is the figure to watch.
+- Shift mode: the lane dividers' and the clk_h divider's bypass muxes take scan_clk from its
+  port, while clk_core reaches the lanes through the whole trunk. Round 5's delay chains on the
+  muxes' scan inputs took sign-off's shift hold from -398.7 to -14.8 ps (run 13); flat timing
+  still reads -94.9 ps (SS) and -61.6 ps (FF) inside the lanes, between lane_q and lane_h,
+  since each chain was sized to the lane's clk_core pin alone.
 - The clocks reach the lane flops at 849 to 860 ps against 595 ps (run 12; run 11: 674 to 755).
   Three tree designs have missed it: the register tree needs six levels across the 681 um die,
   and the lanes are matched to it, since both ends of every crossing must come within 50 ps.
