@@ -298,8 +298,9 @@ The worst shift paths are now inside the lanes between lane_q and lane_h registe
 (``u_buffer.slot_data`` to ``u_record.entry`` scan inputs), where each chain was sized to the
 lane's clk_core pin and not to the other divided clock; more endpoints miss, each by less.
 
-Run 13's sign-off (``signoff run --record`` at commit 197e146; its DRC was still running when
-this was written) against run 12's::
+Run 13's sign-off (``signoff run --record`` at commit 197e146, 48 minutes): SIGNOFF OPEN, 25
+checks passed (DRC, LVS, routing, parasitics and 24 of 24 gate-level runs among them), and every
+miss stands under a pending row (ir, slack, clocks, electrical). Against run 12's::
 
                           run 12                              run 13
   setup/func/SS           -208.85 ps, 175 endpoints           -208.84 ps, 171 endpoints
@@ -309,6 +310,9 @@ this was written) against run 12's::
   hold/shift/FF           -309.61 ps, 278 endpoints            -13.46 ps, 109 endpoints
   output_hold/shift/SS    -350.24 ps, 1,273 checks             met
   slew, port skew, VSS drop                                    unchanged
+
+``make checks`` on run 13's views otherwise reads as run 12's: clk_core at the lane flops up to
+866.5 ps, and 42,907 top cells (308 more).
 
 Trial: step and sync off the early branch
 -----------------------------------------

@@ -30,8 +30,9 @@ parasitics, equivalence, crossings, all 24 gate-level runs, grid, power and the 
 misses setup at SS by 208.9 ps (175 endpoints), hold at FF by 14.0 ps, shift-mode hold by
 398.7 ps, slew on 33 pins, clock port skew and the VSS drop (2.78%); VDD's drop now passes.
 Rounds 5 and 6 then match the divided clocks' scan bypass to the core clock in shift mode
-(run 13, sign-off at commit 197e146): shift hold comes to -14.8 ps and the scan_out misses are
-gone, with the functional figures unchanged.
+(run 13, recorded sign-off at commit 197e146: SIGNOFF OPEN, 25 checks passed, every miss under
+a pending row): shift hold comes to -14.8 ps and the scan_out misses are gone, with the
+functional figures unchanged.
 
 RTL freeze: the RTL is frozen as of commit 63875fc, its last change, and the freeze is declared
 at the commit that carries this line. The lane's die is 65.29 x 100 um and the top's outline
