@@ -129,4 +129,15 @@ clock tree is built. Records of the runs that decided something are beside this 
      - 0 (judged rules)
      - 5,516 (own standard cells, sign-off)
 
+   * - 13
+     - top, run 12 with ECO rounds 5 and 6 (shift-mode scan clock)
+     - 31fd65f; sign-off at 197e146
+     - round 6's detailed route (0 violations), GDS, full sign-off run
+     - -208.8 (sign-off)
+     - -22,111.2 (flat, func SS)
+     - -13.5 (FF, sign-off); shift -14.8 (SS)
+     - 0
+     - 0 (judged rules)
+     - 5,548 (own standard cells, sign-off)
+
 Run 3 is a testbench run (peak throughput); its record is beside this file.

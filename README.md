@@ -46,7 +46,8 @@ full `signoff run` of run 10, on the layout of run 7 after four ECO rounds, and 
 `runs/signoff.csv`. The top's sign-off figures are from its recorded `signoff run` of run 12 at
 commit 31fd65f, on the views of `build/top/eco4.odb`, and the own checks' from `make checks` on
 the same views; rows that name run 13 come from the views of `build/top/eco6.odb` at commit
-197e146 (record of both: `runs/r12-top-eco.rst`). Slack is at SS (0.63 V, 100 C) with 5% OCV
+197e146, whose recorded figures are the top's rows in `runs/signoff.csv` (record of both:
+`runs/r12-top-eco.rst`). Slack is at SS (0.63 V, 100 C) with 5% OCV
 and the specification's uncertainty, on extracted parasitics where the row says so.
 
 | target | specification | measured | from |
