@@ -9,8 +9,8 @@ OpenROAD-flow-scripts synthesis and our own OpenROAD stages.
 
 ![The routed top: eight lanes in one row, the template SRAM pairs above them, the FIFO SRAMs at the south-west; M2 red, M3 green, M4 blue, M5 orange, M6 purple, M7 brown](doc/pictures/top_routed.png)
 
-The top level after routing and four ECO rounds (run 12), drawn from its GDS with the lanes'
-layouts: 681.26 x 227.07 um, 42,599 cells of its own, no routing or DRC violation. The SRAMs are empty cells, since the
+The top level after routing and six ECO rounds (run 13), drawn from its GDS with the lanes'
+layouts: 681.26 x 227.07 um, 42,907 cells of its own, no routing or DRC violation. The SRAMs are empty cells, since the
 kit ships no layout for them.
 
 ![The routed lane partition: M2 red, M3 green, M4 blue, M5 orange, M6 purple](doc/pictures/lane_routed.png)
