@@ -156,11 +156,18 @@ top-names: top-route
 # and data nets' slew, then the trees balanced again with setup repair at SS, then hold repair
 # at FF and the routing of every net changed in the last two, then the nets left open. Round 5
 # matches the divided clocks' scan bypass to the core clock in shift mode, and round 6 routes
-# its chains with round 4's script, which routes every net without wires.
-TOP_ECO_ROUNDS := 1 2 3 4 5 6
+# its chains with round 4's script, which routes every net without wires. Round 7 takes the lane
+# dividers' scan bypass from each divider's own clock branch in place of round 5's chains,
+# round 8 clocks the clock generator's step and sync registers and the core reset synchroniser
+# from the branches of their loads, with delay pads for hold, round 9 repairs setup at SS,
+# round 10 hold at FF, and round 11 routes what rounds 7 to 10 changed.
+TOP_ECO_ROUNDS := 1 2 3 4 5 6 7 8 9 10 11
 TOP_ECO_INPUT = $(if $(filter 1,$1),$(TOP_BUILD)/routed_named.odb,$(TOP_BUILD)/eco$(shell expr $1 - 1).odb)
 TOP_ECO_SCRIPT = $(word $1,flow/top/eco_clock.tcl flow/top/eco_balance.tcl flow/top/eco_hold.tcl flow/top/eco_route.tcl \
-  flow/top/eco_shift.tcl flow/top/eco_route.tcl)
+  flow/top/eco_shift.tcl flow/top/eco_route.tcl flow/top/eco_scan_source.tcl flow/top/eco_reclock.tcl \
+  flow/top/eco_setup.tcl flow/top/eco_hold_open.tcl flow/top/eco_route.tcl)
+# Inputs of the rounds from round 7 on beside their script (rounds 1 to 6 keep the list they ran with)
+TOP_ECO_EXTRA = $(if $(filter-out 1 2 3 4 5 6,$1),flow/top/eco_common.tcl flow/top/shift.sdc)
 TOP_ECO_DB := $(TOP_BUILD)/eco$(lastword $(TOP_ECO_ROUNDS)).odb
 
 .PHONY: top-eco
@@ -175,6 +182,7 @@ top-eco: top-names top-lane-insertion
 	  ECO_OUTPUT=$(TOP_BUILD)/eco$(round).odb \
 	  $(TOP_STAMP) --stamp $(TOP_BUILD)/eco$(round).stamp --output $(TOP_BUILD)/eco$(round).odb \
 	  --setting $(round) $(call TOP_ECO_INPUT,$(round)) $(TOP_BUILD)/eco/round$(round).spef $(call TOP_ECO_SCRIPT,$(round)) \
+	  $(call TOP_ECO_EXTRA,$(round)) \
 	  $(TOP_BUILD)/lane_insertion.rpt flow/top/func.sdc flow/common/timing_report.tcl $(TOP_COMMON) -- \
 	  openroad -exit -no_init -threads 8 -log $(TOP_LOGS)/eco$(round).log $(call TOP_ECO_SCRIPT,$(round)) && ) true
 
