@@ -5,8 +5,9 @@ The plan was reviewed against "lakeshore-mdp requirements" before design work, b
 cases through it and recomputing its budgets. A second review of the interfaces between the units
 found four more cases (S1 to S4), and a third review of the plan as changed by them found six (T1 to
 T6). A fourth review, of the datapath reset as aligned to the common edge, found five (U1 to U5).
-A fifth, of one datapath reset register per lane, worked thirteen cases (V1 to V13) and is the
-last table. All five worked by reading, and no flow or simulation was run for them. Every fix below is part of
+A fifth, of one datapath reset register per lane, worked thirteen cases (V1 to V13), and a sixth,
+of the clock points that the top's ECO rounds 7 and 8 moved, worked five (W1 to W5). All six worked
+by reading, and no flow or simulation was run for them. Every fix below is part of
 "lakeshore-mdp specification" and "lakeshore-mdp interface".
 
 Runs of the top-level testbench are named ``test=NAME``. Runs and scripts marked (planned) do not
@@ -354,3 +355,129 @@ asynchronous set. This review was given the requirements, the first plan and the
 The review also noted that the lanes cannot tell ``rst_n`` from ``rst_core_n`` on their three reset
 pins. That is by design: the credit counters have their own ``reset_credit`` pin, driven from
 ``rst_n`` alone.
+
+Clock points of the clock generator and the lanes' scan bypass
+--------------------------------------------------------------
+
+The top's ECO rounds 7 and 8 changed its clocking on the routed database, with the RTL left as it
+is. In round 7, each lane divider's two bypass muxes take their scan input from the clock net of the
+divider's own registers, which is the lane's branch of the core clock trunk (about 560 ps from the
+clk_core pin at SS and 350 ps at FF), through two to four low-Vt BUFx4. In shift mode that branch
+carries ``scan_clk`` from the core clock's mux, so a lane's three clocks part at its branch and no
+longer at the ``scan_clk`` input buffer, where they had left shift hold inside the lanes up to
+95 ps short at SS. In round 8, ``step`` is clocked from the nearest register-tree leaf (804 ps at
+SS), ``sync`` from lane 2's divider branch (559 ps) and the three stages of the core reset
+synchronizer ``u_reset_clock`` from the clock generator's early branch (102 ps), beside the phase
+counter. The 57 hold buffers behind ``step`` and ``sync`` were removed. Delay pads for FF hold were
+added at the D pins of ``step`` (35) and ``sync`` (16) and on the synchronizer's paths to the lane
+dividers, the datapath reset delay and the ``clk_phase`` gate. This review was given the
+requirements, the plan and the change alone, and worked its cases by reading. No flow or
+simulation was run for it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 34 20
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - W1
+     - Entering shift right after a capture burst. The fourth capture pulse rises at the clk_core
+       pin at 0 ps and falls at 400 ps, and ``scan_mode`` rises at 500 ps with both clocks low, as
+       the rule allows. The trunk still delivers that pulse to the lane muxes' new scan input from
+       about 800 to 1,200 ps at SS (about 500 to 900 ps at FF), while lane_h and lane_q are low at
+       p = 3. A mux that switches before the pulse arrives passes all of it, in step with the lane's
+       clk_core edge. One that switches during it passes its tail, down to a runt (at FF,
+       ``scan_mode`` rising at 780 ps over a 100 ps net leaves about 20 ps). Either way the lane_h
+       and lane_q flops of every lane capture once more before the unload, so the response is not
+       the one the patterns expect. Before the change the scan input was the idle ``scan_clk``.
+     - serious
+     - ``clk_core`` and ``scan_clk`` are held low from 1.6 ns (two clk_core periods) before each
+       change of ``scan_mode`` until 1.6 ns after it, which W2 needs as well. The specification's
+       Modes section needs a text change. The sentence "``scan_mode`` changes only while
+       ``clk_core`` and ``scan_clk`` are both low, so no mux passes a shortened pulse, and when it
+       falls each mux switches from a low ``scan_clk`` to a low divided clock." becomes
+       "``clk_core`` and ``scan_clk`` are held low from 1.6 ns before each change of ``scan_mode``
+       until 1.6 ns after it. The lane muxes take their scan input from the core clock trunk, which
+       delivers a clk_core pulse until about 1.2 ns after it rises at the pin, so the wait before
+       the change lets each mux switch between two low inputs, and the wait after it lets
+       ``scan_mode`` reach the muxes and the phase logic before the first clk_core edge." The same
+       rule goes into "lakeshore-mdp interface" (Scan mode).
+     - divider phase simulation of the routed top with delays at SS and FF, entering and leaving
+       shift 1.6 ns from the nearest clk_core edge (planned)
+   * - W2
+     - Leaving shift late in clk_core's low phase. ``scan_mode`` falls 10 ps before clk_core rises,
+       as the rule allows. The phase counter, clocked 56 ps after the pin at FF, takes that edge
+       only if the ``scan_mode`` net and the phase logic need less than about 65 ps with setup,
+       and no check covers it, because ``scan_mode`` is a constant in both modes' constraints. The
+       dividers sample it about 350 ps after the pin. Where phase misses the edge and the dividers
+       take it, the lanes' first rising edge comes a clk_core cycle before clk_h's. This window
+       predates the change, which adds a second one. ``sync`` now samples ``scan_mode`` through its
+       16 pads, at an instant near phase's but not on it. Where phase takes the edge and ``sync``
+       does not, ``sync`` stays high a cycle longer, the dividers load phase 0 again at the second
+       edge, and lane_h rises at the fourth edge and skips the common edge after it. Either way the
+       first capture burst crosses clk_h and the lane clocks at the wrong edges.
+     - minor
+     - The wait of 1.6 ns after each change of ``scan_mode`` in W1's rule.
+     - the simulation of W1 (planned)
+   * - W3
+     - The specification says that each bypass mux selects ``scan_clk`` when ``scan_mode`` is high,
+       and the lane dividers' muxes now select the divider's own clock branch. The RTL keeps
+       ``scan_clk`` there, which is equivalent (W5), so only the specification can tell a reader
+       where a lane's shift clock comes from and why.
+     - minor
+     - The specification's Clocks and dividers section needs a text change. The sentence "Every
+       divider output is a register, followed by the clock bypass mux (``scan_mode`` selects
+       ``scan_clk``), and the generated clock is defined on that mux cell's output." becomes "Every
+       divider output is a register, followed by the clock bypass mux, and the generated clock is
+       defined on that mux cell's output. With ``scan_mode`` high, the clk_h mux selects
+       ``scan_clk``, and the two muxes of a lane divider select the clock of the divider's own
+       registers, which then carries ``scan_clk`` from the core clock's mux. A lane's three clocks
+       therefore part only at its branch of the trunk, which keeps the on-chip variation of shift
+       hold inside the lane small."
+     - none, a text change
+   * - W4
+     - Cycle counts and reset release with the moved clock points. ``step`` (804 ps) takes the
+       phase counter's value (105 ps) at the next edge, because its pads keep the new value off its
+       D pin past 804 ps at FF and SS setup leaves room. It launches into the nine ``held``
+       registers (about 830 ps) for the edge after, so it is still high in p = 2 and the copies
+       change only at the edge that starts p = 3. ``sync`` (559 ps) takes the phase counter at the
+       next edge in the same way, and reaches the dividers (554 to 564 ps) of all eight lanes at the
+       edge after. Phase, ``step``, ``sync``, the dividers, the reset delay and the ``clk_phase``
+       gate take the synchronizer (102 ps) at the next edge, as they did from the register tree.
+       With k the synchronizer's release edge under ``rst_n``, the dividers see reset low and
+       ``sync`` high, both launched at k, so they start with the phase counter at k + 1, and the
+       datapath reset still falls at k + 12.
+     - none
+     - Holds. No path spans a different number of cycles, and no logic relies on a register being
+       on the early branch. Static timing at SS and FF is what keeps the counts, so its margins of
+       10 ps and more must be seen again with the routing round's parasitics.
+     - sign-off timing at SS and FF, ``test=reset_n``, ``test=reset_core``
+   * - W5
+     - Equivalence and gate-level simulation with a clock net at the lane muxes. The netlist's
+       lane_h is ``scan_mode ? (scan_mode ? scan_clk : clk_core) : lane_h_divided`` through the
+       core clock's mux and the trunk, and the RTL's is ``scan_mode ? scan_clk : lane_h_divided``.
+     - none
+     - Holds. The two are equal for every input, so a combinational check proves it without a
+       constraint, as long as it reads the core clock's mux and the trunk's buffers as logic. The
+       moved clock pins of ``step``, ``sync`` and the synchronizer are buffered copies of the core
+       clock. The scan shift simulation now clocks the lane_h and lane_q flops through the core
+       clock's mux and the trunk, so it covers them as well. In the four-state reset simulation
+       ``scan_mode`` low masks the new scan input whatever the trunk holds, and ``step`` and
+       ``sync`` are known one edge into reset as before.
+     - equivalence in sign-off, scan shift simulation, four-state reset simulation
+
+The review also worked these cases, which held. In capture, ``scan_mode`` low masks the lane muxes'
+scan input, so lane_h and lane_q come from the divider registers as before, and the 32 to 64 new
+buffers only add a little clock power. When ``scan_mode`` falls, no divided clock rises. A
+``scan_clk`` pulse still in the trunk only ends a 5 ns high phase early, and the limit on
+``scan_mode`` at the lane muxes is still set by the divider outputs, which rise about 350 ps after
+the first clk_core edge at FF, before that edge reaches the new scan input at about 500 ps. In
+shift, the 5% on-chip variation now counts over the last 250 ps or so on each side of a lane's
+clocks instead of about 800 ps. The paths from ``sync`` to the dividers hold on clock-to-output and
+wire alone, since their launch and capture clocks lie within 5 ps of each other. The pads of
+``step`` sit on its own D net, so the phase counter's nets, which V3 found shared with the setup of
+``sync``, carry none. The hold of the ``clk_phase`` output at FF (about -2.5 ps) is as it was before
+the change.

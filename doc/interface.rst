@@ -174,7 +174,10 @@ Scan mode
 The chip's test logic must keep these rules, because the clock bypass muxes switch on ``scan_mode``
 and the dividers take their held phase only from a clock edge:
 
-- ``scan_mode`` changes only while ``clk_core`` and ``scan_clk`` are both low.
+- ``clk_core`` and ``scan_clk`` are held low from 1.6 ns before each change of ``scan_mode`` until
+  1.6 ns after it. A lane's bypass muxes take their shift clock from the core clock trunk, which
+  still carries a clk_core pulse until about 1.2 ns after it rises at the pin, and ``scan_mode``
+  must reach every mux and the phase logic before the next clock edge.
 - While ``scan_mode`` is high, ``scan_clk`` pulses at least once before ``scan_mode`` falls again,
   so that the phase counter and every divider take the phase at which they are held.
 - Functional operation after a scan test begins with ``rst_n`` low when ``scan_mode`` falls for the

@@ -403,9 +403,13 @@ the clk_core edge where p goes from 3 to 0. clk_h and every lane_h are high duri
 Every lane_q is high during p = 0 and 1. All divided clocks are low during p = 3. Each
 ``mdp_lane_divider`` keeps its own phase and reloads it from the sync pulse of ``mdp_clock_gen``, so all
 nine dividers share one rising edge every four clk_core cycles. Every divider output is a register,
-followed by the clock bypass mux (``scan_mode`` selects ``scan_clk``), and the generated clock is
-defined on that mux cell's output. The core clock of every clk_core flop goes through the same kind of
-mux.
+followed by the clock bypass mux, and the generated clock is defined on that mux cell's output. The
+core clock of every clk_core flop goes through the same kind of mux. With ``scan_mode`` high, the
+core clock's and clk_h's muxes select ``scan_clk``, and the two muxes of a lane divider select the
+clock of the divider's own registers, which then carries ``scan_clk`` from the core clock's mux. A
+lane's three clocks therefore part only at its branch of the trunk, which keeps the on-chip variation
+of shift hold inside the lane small. The RTL keeps ``scan_clk`` at the lane muxes, and the layout
+takes the branch, which is the same signal whenever ``scan_mode`` is high.
 
 The dividers sit in the top, each beside its lane's clock pins, and the lane takes clk_core, lane_h
 and lane_q as three clock pins. A divider inside the lane would leave the lane's timing model without
@@ -447,9 +451,11 @@ clock is low behind its bypass mux, and the reset synchronizers and the datapath
 outputs released. The phase counter and the dividers run on the muxed core clock, so they take the
 held phase only at a ``scan_clk`` edge, and at least one ``scan_clk`` pulse must come while
 ``scan_mode`` is high. When ``scan_mode`` rises, a divided clock that was high falls, which no
-rising-edge flop sees. ``scan_mode`` changes only while ``clk_core`` and ``scan_clk`` are both low, so
-no mux passes a shortened pulse, and when it falls each mux switches from a low ``scan_clk`` to a low
-divided clock. The first clk_core edge after that is the common rising edge of all divided clocks.
+rising-edge flop sees. ``clk_core`` and ``scan_clk`` are held low from 1.6 ns before each change of
+``scan_mode`` until 1.6 ns after it. The trunk delivers a clk_core pulse to the lane muxes until about
+1.2 ns after it rises at the pin, so the wait before the change lets each mux switch between two low
+inputs, and the wait after it lets ``scan_mode`` reach the muxes and the phase logic before the first
+clk_core edge. That edge is the common rising edge of all divided clocks.
 Capture pulses come in multiples of four clk_core cycles, so the dividers are back at p = 3 when
 shifting resumes. Functional operation after the test begins with ``rst_n`` low when ``scan_mode``
 falls for the last time. These rules for the chip's test logic are listed in "lakeshore-mdp
