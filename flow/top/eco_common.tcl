@@ -14,6 +14,34 @@ proc eco_start {} {
   }
 }
 
+# Removes a buffer whose output drives nothing, and then its driver if that is left the same
+# way. Returns the names removed.
+proc remove_dead_buffers {inst} {
+  global block changed_nets
+  set removed {}
+  while {$inst ne "NULL" && [string match BUF* [[$inst getMaster] getName]]} {
+    set out [[$inst findITerm Y] getNet]
+    if {$out ne "NULL" && [llength [$out getITerms]] + [llength [$out getBTerms]] > 1} {
+      break
+    }
+    set in [[$inst findITerm A] getNet]
+    lappend removed [$inst getName]
+    odb::dbInst_destroy $inst
+    if {$out ne "NULL"} {
+      odb::dbNet_destroy $out
+    }
+    set inst "NULL"
+    if {$in ne "NULL"} {
+      lappend changed_nets [$in getName]
+      set driver [$in getFirstOutput]
+      if {$driver ne "NULL"} {
+        set inst [$driver getInst]
+      }
+    }
+  }
+  return $removed
+}
+
 # Legalises with only the new and resized cells free to move, then removes the wires of every
 # net that touches them or that is named in changed_nets, for the routing round, and writes the
 # database. Returns the count of new and resized cells.

@@ -138,14 +138,20 @@ proc nearest_net {inst nets} {
   }
   return $best
 }
+# A clock buffer left driving nothing is removed, since the router stops on a pin without a
+# guide (DRT-0222 on the repeater that had clocked sync alone, in a first run of round 11).
 proc move_clock {inst net} {
   global changed_nets
   set pin [$inst findITerm CLK]
   set old [$pin getNet]
+  set name [$old getName]
   $pin disconnect
   $pin connect $net
-  lappend changed_nets [$old getName] [$net getName]
-  return [$old getName]
+  lappend changed_nets $name [$net getName]
+  if {[llength [$old getITerms]] + [llength [$old getBTerms]] < 2 && [$old getFirstOutput] ne "NULL"} {
+    remove_dead_buffers [[$old getFirstOutput] getInst]
+  }
+  return $name
 }
 
 set step [find_register {u_clock_gen.step$*}]
@@ -165,7 +171,6 @@ puts $report "before (worst of SS and FF, ps)"
 foreach {label pattern} [list "clock generator" $generator_pins "reset copies" $step_loads "lane dividers" $sync_loads] {
   puts $report [format "  %-16s setup %8.1f  hold %8.1f" $label [worst max $pattern] [worst min $pattern]]
 }
-puts $report "  all endpoints    setup [format %8.1f [sta::worst_slack -max]]"
 
 # Clock moves
 # step goes to the nearest clock net of the reset copies it feeds (about 800 ps at SS) and sync
@@ -174,7 +179,7 @@ puts $report "  all endpoints    setup [format %8.1f [sta::worst_slack -max]]"
 # tree) and clk_phase, and it moves to the early branch with phase: on the register tree it
 # left 96 ps to the early registers, and on a divider branch (a first run of this round) its
 # path into step missed setup by 294 ps behind step's 35 pads. From the early branch its paths
-# out to the dividers and the reset delay get hold pads in round 9, with room for setup.
+# out to the dividers, the reset delay and clk_phase get hold pads below, with room for setup.
 set early_net [[[find_register u_clock_gen.u_clk_h_register.u_cell] findITerm CLK] getNet]
 set moves {}
 foreach stage $stages {
@@ -347,7 +352,6 @@ puts $report "after repair"
 foreach {label pattern} [list "clock generator" $generator_pins "reset copies" $step_loads "lane dividers" $sync_loads] {
   puts $report [format "  %-16s setup %8.1f  hold %8.1f" $label [worst max $pattern] [worst min $pattern]]
 }
-puts $report "  all endpoints    setup [format %8.1f [sta::worst_slack -max]]  hold [format %8.1f [sta::worst_slack -min]]"
 puts $report "(the merged and new nets have no parasitics until the routing round)"
 # Held only through repair: global_connect skips a cell marked so
 if {[llength $pads]} {

@@ -60,34 +60,6 @@ proc delay_ahead_of {pin} {
   incr delay_index
 }
 
-# Removes a buffer whose output drives nothing, and then its driver if that is left the same
-# way. Returns the names removed.
-proc remove_dead_buffers {inst} {
-  global block changed_nets
-  set removed {}
-  while {$inst ne "NULL" && [string match BUF* [[$inst getMaster] getName]]} {
-    set out [[$inst findITerm Y] getNet]
-    if {$out ne "NULL" && [llength [$out getITerms]] + [llength [$out getBTerms]] > 1} {
-      break
-    }
-    set in [[$inst findITerm A] getNet]
-    lappend removed [$inst getName]
-    odb::dbInst_destroy $inst
-    if {$out ne "NULL"} {
-      odb::dbNet_destroy $out
-    }
-    set inst "NULL"
-    if {$in ne "NULL"} {
-      lappend changed_nets [$in getName]
-      set driver [$in getFirstOutput]
-      if {$driver ne "NULL"} {
-        set inst [$driver getInst]
-      }
-    }
-  }
-  return $removed
-}
-
 set lane_insts [lsort -dictionary [lmap inst [$block getInsts] {
   expr {[[$inst getMaster] getName] eq "mdp_lane" ? [$inst getName] : [continue]}
 }]]
