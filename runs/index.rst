@@ -140,4 +140,15 @@ clock tree is built. Records of the runs that decided something are beside this 
      - 0 (judged rules)
      - 5,548 (own standard cells, sign-off)
 
+   * - 14
+     - top, run 13 with ECO rounds 7 to 11 (clock points of the clock generator, lanes' scan bypass)
+     - e00a717
+     - rounds 7 to 10; round 11's detailed route stopped with DRT-0206 after four passes (101 violations)
+     - -54.7 (round 10's session, SS alone, changed nets without parasitics)
+     - not run
+     - -1.8 (FF, round 10's session); shift -48.4 (SS, AXI inputs)
+     - 0 (incremental)
+     - not run
+     - not recorded
+
 Run 3 is a testbench run (peak throughput); its record is beside this file.

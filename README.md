@@ -34,6 +34,19 @@ Rounds 5 and 6 then match the divided clocks' scan bypass to the core clock in s
 a pending row): shift hold comes to -14.8 ps and the scan_out misses are gone, with the
 functional figures unchanged.
 
+Run 14 (rounds 7 to 11, commit e00a717) moves the clock pins that caused run 13's worst setup
+paths. `step` now launches with the reset copies it feeds, `sync` with the lane dividers and the
+core reset synchroniser with the clock generator's early registers, and the crossings left are
+padded where they part from the setup-critical paths. Round 7 takes each lane divider's scan
+bypass from the divider's own clock branch, so that a lane's three clocks part there in shift
+mode. Before routing, the rounds read setup at SS -54.7 ps on 6 endpoints (run 13: -208.8 ps on
+172) and hold at FF -1.8 ps on 2. The routing round then stopped in the detailed router with
+DRT-0206 after four passes (101 violations left), so run 14 has no routed database or sign-off
+yet, and every sign-off figure below is still run 12's or 13's (record: `runs/r14-top-clock-points.rst`).
+A review of the moved clock points found that the lanes' new shift clock source needs the test
+logic to hold both clocks low for 1.6 ns on either side of each `scan_mode` change, which the
+specification and the interface now state.
+
 RTL freeze: the RTL is frozen as of commit 63875fc, its last change, and the freeze is declared
 at the commit that carries this line. The lane's die is 65.29 x 100 um and the top's outline
 681.26 x 227.07 um. Run 12's misses ask for changes to the layout and the clock network, not
@@ -92,20 +105,19 @@ and the specification's uncertainty, on extracted parasitics where the row says 
 
 Every miss stands in `signoff/pending`, with its figure. What is left:
 
-- Setup at SS (-208.9 ps, sign-off, run 12): the clock generator's `step` and `sync` registers
-  sit on its early branch (about 105 ps) and feed registers on the register tree and the lane
-  dividers (about 730 ps after the edge). Hold repair for FF strung 21 to 33 regular-Vt buffers
-  on those paths, which take about 1 ns at SS. Their FF hold is only -2.6 to +51.1 ps, so
-  buffers cannot simply come out. A trial script, `flow/top/eco_reclock.tcl`, not yet in the
-  rounds, clocks both registers with their loads and removes the 57 buffers: on round 5's views
-  setup at the loads went to +60.6 ps at SS, FF hold there stayed met, and the hold misses
-  moved to the short paths into `step` and `sync`, which an FF hold round must pad (record:
-  `runs/r12-top-eco.rst`).
-- Shift mode: the lane dividers' and the clk_h divider's bypass muxes take scan_clk from its
-  port, while clk_core reaches the lanes through the whole trunk. Round 5's delay chains on the
-  muxes' scan inputs took sign-off's shift hold from -398.7 to -14.8 ps (run 13); flat timing
-  still reads -94.9 ps (SS) and -61.6 ps (FF) inside the lanes, between lane_q and lane_h,
-  since each chain was sized to the lane's clk_core pin alone.
+- Run 14's routing round stopped with DRT-0206 (checkConnectivity error, no net named) after
+  four passes. Its rounds 7 to 10 stand in the flow; the route must be made to finish, then the
+  GDS, `signoff run` and the own checks run on it. Until then the top's figures are run 13's.
+- Setup at SS (-208.8 ps, sign-off, run 13): rounds 7 to 10 of run 14 address it (before
+  routing: -54.7 ps on 6 endpoints). What is left are the framer's counter paths, whose capture
+  flops sit 74 ps early on the register tree and carry hold pads on shared logic.
+- Shift mode: round 7 takes the lane muxes' scan input from the lane's trunk branch, for flat
+  timing's -94.9 ps (SS) and -61.6 ps (FF) inside the lanes (run 13), not yet measured after
+  routing. At the top, shift hold at the AXI inputs read -48.4 ps at SS after round 10
+  (run 13: -14.8 ps), since those registers sit on clk_h about 155 ps after the reference
+  register that the constraints take for the inputs.
+- The divider phase simulation with delays that the review asks for (entering and leaving shift
+  1.6 ns from a clk_core edge) is not written.
 - The clocks reach the lane flops at 849 to 860 ps against 595 ps (run 12; run 11: 674 to 755).
   Three tree designs have missed it: the register tree needs six levels across the 681 um die,
   and the lanes are matched to it, since both ends of every crossing must come within 50 ps.
@@ -132,7 +144,7 @@ Every miss stands in `signoff/pending`, with its figure. What is left:
 | `make lane` | the lane from synthesis to routing, ECO, final database, GDS and timing views under `build/lane/` |
 | `make top` | the top from synthesis through its trees, routing, ECO rounds, final database and GDS under `build/top/`, on the lane's final views |
 | `make top-groute-corners` | the top's slack after global route, with one corner loaded at a time |
-| `make top-eco` | the top's six ECO rounds on the routed database, each on parasitics extracted from the round before (run 12 is rounds 1 to 4: `make TOP_ECO_ROUNDS="1 2 3 4" top-gds`) |
+| `make top-eco` | the top's eleven ECO rounds on the routed database, each on parasitics extracted from the round before (run 12 is rounds 1 to 4: `make TOP_ECO_ROUNDS="1 2 3 4" top-gds`; run 13 rounds 1 to 6) |
 | `make signoff` | both levels, then `signoff run` on the lane and on the top, then `make checks` and `make simchecks` |
 | `make checks` | the own checks on the final views: flat timing, insertion and crossing match, SLVT share, utilization, channels and cell counts |
 | `make simchecks` | the own simulations: divider phase, scan shift through every chain, four-state reset |
