@@ -165,7 +165,7 @@ TOP_ECO_ROUNDS := 1 2 3 4 5 6 7 8 9 10 11
 TOP_ECO_INPUT = $(if $(filter 1,$1),$(TOP_BUILD)/routed_named.odb,$(TOP_BUILD)/eco$(shell expr $1 - 1).odb)
 TOP_ECO_SCRIPT = $(word $1,flow/top/eco_clock.tcl flow/top/eco_balance.tcl flow/top/eco_hold.tcl flow/top/eco_route.tcl \
   flow/top/eco_shift.tcl flow/top/eco_route.tcl flow/top/eco_scan_source.tcl flow/top/eco_reclock.tcl \
-  flow/top/eco_setup.tcl flow/top/eco_hold_open.tcl flow/top/eco_route.tcl)
+  flow/top/eco_setup.tcl flow/top/eco_hold_open.tcl flow/top/eco_route_open.tcl)
 # Inputs of the rounds from round 7 on beside their script (rounds 1 to 6 keep the list they ran with)
 TOP_ECO_EXTRA = $(if $(filter-out 1 2 3 4 5 6,$1),flow/top/eco_common.tcl flow/top/shift.sdc)
 TOP_ECO_DB := $(TOP_BUILD)/eco$(lastword $(TOP_ECO_ROUNDS)).odb

@@ -171,7 +171,9 @@ its own guides, run once more in a scratch session) shows what is likely behind 
 that the incremental global route left without guides, several are long: three-pin nets of 113 to
 132 um that round 8's slew repair made (``net29939`` to ``net29941``), and a 16-pin net of 102 um.
 The script gives such a net M1 to M3 guides over its whole box, which it meant for nets inside one
-or two global-routing cells. Other open nets still carry guides from earlier rounds, which the
-script takes as given (``u_write_bus.u_bus_stop_7.wr_data[77]``, 173 um, seven guides). Neither has
-been tried as the cause; the next route should give the long nets a global route of their own and
-clear stale guides before it.
+or two global-routing cells. Other open nets carry guides but no wires in round 10's database
+(``u_write_bus.u_bus_stop_7.wr_data[77]``, 173 um, seven guides), which the script takes as given
+whether or not they still reach the net's pins. Neither has been shown to be the cause.
+``flow/top/eco_route_open.tcl`` (round 11 from commit 0b0c0de on) clears the old guides of every
+open net before the global route, and gives a net left without guides all routing layers over its
+box and one cell round it unless the box lies within two cells each way.

@@ -1,0 +1,182 @@
+# Top ECO round 11: routing of the nets that rounds 7 to 10 left without wires
+#
+# Round 4's script (kept as it ran for rounds 4 and 6) stopped here in its fourth pass with
+# DRT-0206, a connectivity error naming no net. Two of its assumptions fail on this round's
+# nets. Guides that earlier rounds left on a net without wires were taken as given, and every
+# open net that the incremental global route left without guides was taken as local and held to
+# M1 to M3 over its box, which included three-pin nets of 113 to 132 um from round 8's slew
+# repair. Here old guides are cleared first, and a net without guides after the global route
+# gets M1 to M3 over its box only when that box lies within two global-routing cells each way,
+# and every routing layer over its box and one cell round it otherwise.
+
+source flow/top/settings.tcl
+set round $::env(ECO_ROUND)
+read_db $::env(ECO_INPUT)
+set_routing_layers -signal [join $routing_layers -] -clock [join $clock_routing_layers -]
+set_global_routing_layer_adjustment [join $routing_layers -] 0.25
+set reports $::env(TOP_BUILD)/reports
+file mkdir $reports
+set block [ord::get_db_block]
+
+proc unrouted_nets {block} {
+  set nets {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL" \
+        && [llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
+# The router can still stop on a pin of an untouched net that it finds without an access point
+# (DRT-1231; run 12 stopped twice on u_framer.u_counters.feed_drops[206]/SE). The wires of the
+# net named are then destroyed, the net gets new guides, and the route starts again, up to
+# four times.
+# Each pin is also written to a list beside the output, which a later run of this round reads
+# first, so that a route stopped by the session's end starts where the last one stood.
+set noaccess_list [file rootname $::env(ECO_OUTPUT)].noaccess
+proc destroy_wires_at {block pin} {
+  set iterm [$block findITerm $pin]
+  if {$iterm eq "NULL"} {
+    error "eco: pin $pin, named by the router, is not found in the database"
+  }
+  set net [$iterm getNet]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  set last [lindex [$net getITerms] end]
+  $last disconnect
+  $last connect $net
+  puts "eco: wires of [$net getName] destroyed (pin $pin without access point)"
+}
+set noaccess_pins {}
+if {[file exists $noaccess_list]} {
+  set fh [open $noaccess_list]
+  set noaccess_pins [split [string trim [read $fh]] "\n"]
+  close $fh
+}
+
+# Open nets
+# Round 3's incremental global route gave no guide to the delay chains' nets that round 2 had
+# left unrouted (349 clock nets, each within one or two sites), so they stayed open. They are
+# routed here as signal nets and given back their type after.
+global_route -start_incremental
+foreach pin $noaccess_pins {
+  destroy_wires_at $block $pin
+}
+set open [unrouted_nets $block]
+set stale 0
+foreach net $open {
+  foreach guide [$net getGuides] {
+    odb::dbGuide_destroy $guide
+    incr stale
+  }
+}
+puts "eco: $stale old guides cleared on open nets"
+set clock_nets {}
+foreach net $open {
+  if {[$net getSigType] eq "CLOCK"} {
+    $net setSigType SIGNAL
+    lappend clock_nets $net
+  }
+  set iterm [lindex [$net getITerms] end]
+  $iterm disconnect
+  $iterm connect $net
+}
+puts "eco: [llength $open] nets without wires, [llength $clock_nets] of them clock nets"
+global_route -end_incremental
+
+# Guides for the open nets that the incremental global route left without any
+# A net whose pins all lie in one global-routing cell is a local net: the full global route gives
+# it one M1 guide over that cell, the incremental one none, and the detailed router routes no net
+# without a guide (run 12's first round 4 routed the rest to zero violations and left all 349
+# chain nets open). Each such net gets M1 to M3 guides over the cells that hold its pins.
+proc grid_floor {lines value} {
+  set i [lsearch -sorted -integer -bisect $lines $value]
+  return [lindex $lines [expr {max($i, 0)}]]
+}
+proc grid_ceil {lines value} {
+  set i [lsearch -sorted -integer -bisect $lines [expr {$value - 1}]]
+  set next [lindex $lines [expr {$i + 1}]]
+  return [expr {$next eq "" ? [lindex $lines end] : $next}]
+}
+set grid [$block getGCellGrid]
+set grid_x [$grid getGridX]
+set grid_y [$grid getGridY]
+set tech [[ord::get_db] getTech]
+set pitch_x [expr {[lindex $grid_x 1] - [lindex $grid_x 0]}]
+set pitch_y [expr {[lindex $grid_y 1] - [lindex $grid_y 0]}]
+set die [$block getDieArea]
+set local 0
+set wide 0
+foreach net $open {
+  if {[llength [$net getGuides]]} {
+    continue
+  }
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    set box [$iterm getBBox]
+    lappend xs [$box xMin] [$box xMax]
+    lappend ys [$box yMin] [$box yMax]
+  }
+  set x0 [grid_floor $grid_x [tcl::mathfunc::min {*}$xs]]
+  set y0 [grid_floor $grid_y [tcl::mathfunc::min {*}$ys]]
+  set x1 [grid_ceil $grid_x [tcl::mathfunc::max {*}$xs]]
+  set y1 [grid_ceil $grid_y [tcl::mathfunc::max {*}$ys]]
+  set layers {M1 M2 M3}
+  if {$x1 - $x0 > 2 * $pitch_x || $y1 - $y0 > 2 * $pitch_y} {
+    set x0 [expr {max($x0 - $pitch_x, [$die xMin])}]
+    set y0 [expr {max($y0 - $pitch_y, [$die yMin])}]
+    set x1 [expr {min($x1 + $pitch_x, [$die xMax])}]
+    set y1 [expr {min($y1 + $pitch_y, [$die yMax])}]
+    regexp {M(\d+)} [lindex $routing_layers end] -> top
+    set layers {}
+    for {set index 1} {$index <= $top} {incr index} {
+      lappend layers M$index
+    }
+    incr wide
+  } else {
+    incr local
+  }
+  set box [odb::Rect]
+  $box init $x0 $y0 $x1 $y1
+  foreach name $layers {
+    set layer [$tech findLayer $name]
+    odb::dbGuide_create $net $layer $layer $box 0
+  }
+}
+puts "eco: guides given by this script to $local local and $wide longer open nets"
+
+# Access points are computed again, as in round 3: without them this route stopped 20 minutes
+# in on an unmoved flop's scan enable (DRT-1231).
+pin_access
+
+set_thread_count 8
+set route [list detailed_route -output_drc $reports/eco_round${round}_drc.rpt -verbose 1]
+set attempt 0
+while {[catch {tee -variable output $route} message]} {
+  incr attempt
+  if {$attempt > 4 || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $output -> pin]} {
+    error "eco: detailed route stopped: $message"
+  }
+  set fh [open $noaccess_list a]
+  puts $fh $pin
+  close $fh
+  puts "eco: route attempt $attempt stopped on $pin"
+  global_route -start_incremental
+  destroy_wires_at $block $pin
+  global_route -end_incremental
+}
+puts "top: [detailed_route_num_drvs] violations after ECO round $round's detailed route"
+foreach net $clock_nets {
+  $net setSigType CLOCK
+}
+global_connect
+write_db $::env(ECO_OUTPUT)
+
+set left [unrouted_nets $block]
+if {[llength $left]} {
+  error "eco: [llength $left] nets still without wires, the first [[lindex $left 0] getName]"
+}
