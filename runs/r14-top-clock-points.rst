@@ -174,6 +174,12 @@ The script gives such a net M1 to M3 guides over its whole box, which it meant f
 or two global-routing cells. Other open nets carry guides but no wires in round 10's database
 (``u_write_bus.u_bus_stop_7.wr_data[77]``, 173 um, seven guides), which the script takes as given
 whether or not they still reach the net's pins. Neither has been shown to be the cause.
-``flow/top/eco_route_open.tcl`` (round 11 from commit 0b0c0de on) clears the old guides of every
+``flow/top/eco_route_open.tcl`` (round 11 from commit 5ae5803 on) clears the old guides of every
 open net before the global route, and gives a net left without guides all routing layers over its
 box and one cell round it unless the box lies within two cells each way.
+
+In its first session the new script cleared 7,298 old guides from the 1,107 open nets, and the
+incremental global route then gave none of them a guide. So the 467 nets that had guides in the
+first route held only old ones, and the incremental global route of a session that starts from a
+routed database guides nothing. This session's script gave 364 local nets M1 to M3 and 743 longer
+ones every layer; its first pass left 5,744 violations.
