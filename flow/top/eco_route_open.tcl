@@ -7,7 +7,9 @@
 # M1 to M3 over its box, which included three-pin nets of 113 to 132 um from round 8's slew
 # repair. Here old guides are cleared first, and a net without guides after the global route
 # gets M1 to M3 over its box only when that box lies within two global-routing cells each way,
-# and every routing layer over its box and one cell round it otherwise.
+# and every routing layer over its box and one cell round it otherwise. The box takes in the
+# top's ports: round 10 padded 24 of the in_data inputs, and a guide that missed the port pin
+# (the second route of this round, which also stopped with DRT-0206) leaves the net open.
 
 source flow/top/settings.tcl
 set round $::env(ECO_ROUND)
@@ -118,6 +120,11 @@ foreach net $open {
   set ys {}
   foreach iterm [$net getITerms] {
     set box [$iterm getBBox]
+    lappend xs [$box xMin] [$box xMax]
+    lappend ys [$box yMin] [$box yMax]
+  }
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
     lappend xs [$box xMin] [$box xMax]
     lappend ys [$box yMin] [$box yMax]
   }
