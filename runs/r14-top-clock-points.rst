@@ -182,4 +182,9 @@ In its first session the new script cleared 7,298 old guides from the 1,107 open
 incremental global route then gave none of them a guide. So the 467 nets that had guides in the
 first route held only old ones, and the incremental global route of a session that starts from a
 routed database guides nothing. This session's script gave 364 local nets M1 to M3 and 743 longer
-ones every layer; its first pass left 5,744 violations.
+ones every layer. Its passes left 5,744, 2,641 and 1,220 violations, and it stopped with DRT-0206
+again. A count of the open nets in round 10's database then showed 24 that end on a top port
+(``in_data`` inputs that round 10 padded for hold), whose pin both scripts' guide boxes left out,
+since they counted cell pins alone; one more ends on a lane pin, which they do count. None has an
+old non-default rule or two pins on one cell. The script's boxes take in the ports from commit
+e1cb6aa on, and a third route was started with it.

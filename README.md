@@ -106,10 +106,11 @@ and the specification's uncertainty, on extracted parasitics where the row says 
 Every miss stands in `signoff/pending`, with its figure. What is left:
 
 - Run 14's routing round stopped with DRT-0206 (checkConnectivity error, no net named) after
-  four passes. Round 11 now has its own script (`flow/top/eco_route_open.tcl`, commit 5ae5803),
-  which clears old guides and guides long open nets on every layer; it has not yet run to the
-  end. The GDS, `signoff run` and the own checks follow it. Until then the top's figures are
-  run 13's.
+  four passes. Round 11 now has its own script (`flow/top/eco_route_open.tcl`), which clears
+  old guides, guides long open nets on every layer and, from commit e1cb6aa on, takes the top's
+  ports into the guide boxes: its second route stopped the same way, with 24 open nets ending on
+  an `in_data` port that the boxes had left out. The third has not yet run to the end. The GDS,
+  `signoff run` and the own checks follow it. Until then the top's figures are run 13's.
 - Setup at SS (-208.8 ps, sign-off, run 13): rounds 7 to 10 of run 14 address it (before
   routing: -54.7 ps on 6 endpoints). What is left are the framer's counter paths, whose capture
   flops sit 74 ps early on the register tree and carry hold pads on shared logic.
