@@ -187,4 +187,6 @@ again. A count of the open nets in round 10's database then showed 24 that end o
 (``in_data`` inputs that round 10 padded for hold), whose pin both scripts' guide boxes left out,
 since they counted cell pins alone; one more ends on a lane pin, which they do count. None has an
 old non-default rule or two pins on one cell. The script's boxes take in the ports from commit
-e1cb6aa on, and a third route was started with it.
+e1cb6aa on. The third route, with them, left exactly 5,744, 2,641 and 1,220 violations and
+stopped with DRT-0206 at the same point, so the ports were not the cause, and the cause is still
+unknown.

@@ -108,9 +108,10 @@ Every miss stands in `signoff/pending`, with its figure. What is left:
 - Run 14's routing round stopped with DRT-0206 (checkConnectivity error, no net named) after
   four passes. Round 11 now has its own script (`flow/top/eco_route_open.tcl`), which clears
   old guides, guides long open nets on every layer and, from commit e1cb6aa on, takes the top's
-  ports into the guide boxes: its second route stopped the same way, with 24 open nets ending on
-  an `in_data` port that the boxes had left out. The third has not yet run to the end. The GDS,
-  `signoff run` and the own checks follow it. Until then the top's figures are run 13's.
+  ports into the guide boxes. Its second and third routes stopped the same way after their third
+  pass (1,220 violations), with and without the ports, so the cause is still unknown. The GDS,
+  `signoff run` and the own checks follow a route that finishes. Until then the top's figures
+  are run 13's.
 - Setup at SS (-208.8 ps, sign-off, run 13): rounds 7 to 10 of run 14 address it (before
   routing: -54.7 ps on 6 endpoints). What is left are the framer's counter paths, whose capture
   flops sit 74 ps early on the register tree and carry hold pads on shared logic.
