@@ -10,6 +10,13 @@
 # and every routing layer over its box and one cell round it otherwise. The box takes in the
 # top's ports: round 10 padded 24 of the in_data inputs, and a guide that missed the port pin
 # (the second route of this round, which also stopped with DRT-0206) leaves the net open.
+#
+# The third route stopped as the second did. Its console output names the net: _13601_, whose
+# wire still ends on pin C of _24187_ while the net now enters pin B. Rounds 9 and 10's timing
+# repair swaps commutative input pins, and eco_finish removes wires only for new and resized
+# cells. Before routing, this script now finds each net whose wire reaches not every one of its
+# pins (36 nets on round 10's database, none on round 6's) and removes that wire, and after
+# routing it stops if any such net is left.
 
 source flow/top/settings.tcl
 set round $::env(ECO_ROUND)
@@ -59,6 +66,94 @@ if {[file exists $noaccess_list]} {
   close $fh
 }
 
+# Nets whose wire misses one of their pins
+# A pin counts as reached when a wire segment on one of its layers, or a via with a cut next to
+# one of its layers, overlaps or abuts the pin's bounding box. Returns {net {pins missed}} pairs.
+proc wire_shapes {wire} {
+  set shapes {}
+  set itr [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  $itr begin $wire
+  while {[$itr getNextPath $path]} {
+    while {[$itr getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      set box [$shape getBox]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        set layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+      } else {
+        set layers [list [[$shape getTechLayer] getName]]
+      }
+      lappend shapes [list $layers [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  return $shapes
+}
+proc wire_reaches {shapes layers box} {
+  set x0 [$box xMin]
+  set y0 [$box yMin]
+  set x1 [$box xMax]
+  set y1 [$box yMax]
+  foreach shape $shapes {
+    lassign $shape shape_layers a0 b0 a1 b1
+    if {$a0 <= $x1 && $a1 >= $x0 && $b0 <= $y1 && $b1 >= $y0} {
+      foreach layer $shape_layers {
+        if {$layer in $layers} {
+          return 1
+        }
+      }
+    }
+  }
+  return 0
+}
+proc broken_wires {block} {
+  global mterm_layers
+  set broken {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
+      continue
+    }
+    set shapes [wire_shapes [$net getWire]]
+    set missed {}
+    foreach iterm [$net getITerms] {
+      set mterm [$iterm getMTerm]
+      if {![info exists mterm_layers($mterm)]} {
+        set layers {}
+        foreach mpin [$mterm getMPins] {
+          foreach box [$mpin getGeometry] {
+            if {[$box getTechLayer] ne "NULL"} {
+              lappend layers [[$box getTechLayer] getName]
+            }
+          }
+        }
+        set mterm_layers($mterm) [lsort -unique $layers]
+      }
+      if {![wire_reaches $shapes $mterm_layers($mterm) [$iterm getBBox]]} {
+        lappend missed [[$iterm getInst] getName]/[$mterm getName]
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      set layers {}
+      foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+          lappend layers [[$box getTechLayer] getName]
+        }
+      }
+      if {![wire_reaches $shapes $layers [$bterm getBBox]]} {
+        lappend missed [$bterm getName]
+      }
+    }
+    if {[llength $missed]} {
+      lappend broken [list $net $missed]
+    }
+  }
+  return $broken
+}
+
 # Open nets
 # Round 3's incremental global route gave no guide to the delay chains' nets that round 2 had
 # left unrouted (349 clock nets, each within one or two sites), so they stayed open. They are
@@ -67,6 +162,16 @@ global_route -start_incremental
 foreach pin $noaccess_pins {
   destroy_wires_at $block $pin
 }
+set broken [broken_wires $block]
+set fh [open $reports/eco_round${round}_broken_wires.rpt w]
+puts $fh "# Nets whose wire reached not every one of their pins in round [expr {$round - 1}]'s database; their wires are removed"
+foreach entry $broken {
+  lassign $entry net missed
+  puts $fh "[$net getName] [join $missed { }]"
+  odb::dbWire_destroy [$net getWire]
+}
+close $fh
+puts "eco: [llength $broken] nets with a wire that misses a pin; wires removed"
 set open [unrouted_nets $block]
 set stale 0
 foreach net $open {
@@ -186,4 +291,8 @@ write_db $::env(ECO_OUTPUT)
 set left [unrouted_nets $block]
 if {[llength $left]} {
   error "eco: [llength $left] nets still without wires, the first [[lindex $left 0] getName]"
+}
+set broken [broken_wires $block]
+if {[llength $broken]} {
+  error "eco: [llength $broken] nets with a wire that misses a pin after routing, the first [lindex $broken 0 1]"
 }
