@@ -2015,15 +2015,90 @@ module lakeshore_mdp_tb;
     check_counters();
   endtask
 
-  // Short messages in slots that held long ones
+  // Field layouts over a 64-byte message. Width 8 at every offset in both byte orders
+  // takes each message byte into each byte of an extractor, except for a few pairs near
+  // the two ends, which the narrower fields against byte 0 and byte 63 take.
+  function automatic void sweep_layouts(ref logic [31:0] layouts[$]);
+    layouts.delete();
+    for (int offset = 0; offset <= 56; offset++) begin
+      layouts.push_back(descriptor(offset, 8, 1'b1, 1'b1, 1'b1));
+      layouts.push_back(descriptor(offset, 8, 1'b0, 1'b1, 1'b1));
+    end
+    for (int width = 2; width < 8; width++) begin
+      layouts.push_back(descriptor(64 - width, width, 1'b1, 1'b1, 1'b1));
+      layouts.push_back(descriptor(0, width, 1'b0, 1'b1, 1'b1));
+    end
+  endfunction
+
+  function automatic logic key_pending(logic [7:0] key);
+    for (int n = 0; n < 8; n++) begin
+      for (int i = 0; i < model.expected[n].size(); i++) begin
+        if (model.expected[n][i].key == key) begin
+          return 1'b1;
+        end
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // Every layout on every field, each on one payload of 32 messages of 64 bytes. The
+  // first 16 messages fill both slots of every lane once, and the next 16 repeat them
+  // with bytes 3 to 63 and the type byte's two ignored bits inverted, so every slot and
+  // every extractor sees each of those bits both ways. A key is written again only once
+  // no record of it is owed, so every record is checked against exactly one template.
+  localparam int SWEEP_KEYS = 32;
+
+  task automatic sweep_fields(int feed);
+    logic [31:0] layouts[$];
+    logic [127:0] data;
+    logic [7:0] key;
+    byte_queue_t first [16];
+    byte_queue_t bytes;
+    byte_queue_t one;
+    sweep_layouts(layouts);
+    for (int c = 0; c < layouts.size(); c++) begin
+      for (int i = 0; i < 4; i++) begin
+        data[32 * i +: 32] = layouts[(c + i * layouts.size() / 4) % layouts.size()];
+      end
+      key = {model.feed_protocol[feed], 6'(c % SWEEP_KEYS)};
+      while (key_pending(key)) begin
+        @(negedge clk_core);
+      end
+      load_template(key, data);
+
+      bytes.delete();
+      for (int m = 0; m < 16; m++) begin
+        first[m] = message(64, type_byte(int'(key[5:0])));
+        bytes = {bytes, first[m]};
+      end
+      for (int m = 0; m < 16; m++) begin
+        one = first[m];
+        one[2] = one[2] ^ 8'hC0;
+        for (int j = 3; j < 64; j++) begin
+          one[j] = ~one[j];
+        end
+        bytes = {bytes, one};
+      end
+      append_payload(source.queue, bytes, feed);
+      while (source.backlog() > 128) begin
+        @(negedge clk_core);
+      end
+    end
+    drain();
+  endtask
+
+  // Every field layout, then short messages in slots that held long ones
   task automatic run_short();
     logic [127:0] data;
     byte_queue_t bytes;
     byte_queue_t one;
-    watchdog_cycles = 10000;
+    watchdog_cycles = 30000;
     feeds.delete();
     feeds.push_back(3);
     set_feed(3, 1'b1, 2, 0);
+    all_credits(CREDIT_STEADY);
+    sweep_fields(3);
+
     types.delete();
     types.push_back(9);
     types.push_back(33);
@@ -2035,7 +2110,6 @@ module lakeshore_mdp_tb;
     data = {descriptor(0, 2, 1'b0, 1'b0, 1'b1), descriptor(20, 8, 1'b1, 1'b0, 1'b1),
             descriptor(5, 4, 1'b0, 1'b1, 1'b1), descriptor(4, 4, 1'b1, 1'b0, 1'b1)};
     load_template({2'd2, 6'd33}, data);
-    all_credits(CREDIT_STEADY);
 
     for (int round = 0; round < 6; round++) begin
       // every slot of every lane gets a long message, then a short one

@@ -96,7 +96,7 @@ and the specification's uncertainty, on extracted parasitics where the row says 
 | insertion at lane flops | 595 ps (clk_core), 714 ps (divided) | clk_core 849.3 to 859.7 ps; divided 845.7 to 856.8 ps | `make checks`, run 12 |
 | skew per clock | at most 100 ps | clk_core 826.4 ps (the clock generator's early registers among them), clk_h 123.3 ps, lane_q 180.7 ps, lane_h 14.6 ps | `make checks`, run 12 |
 | launch and capture match at lane crossings | at most 50 ps | top to lane and inside lanes within 33 ps; clk_h to lane_h in lanes 4 to 7 up to 121.2 ps; clk_core and clk_h at the top 144.0 ps | `make checks`, run 12 |
-| mutants caught | 85% of 30, 70% of 20 control | top 27 of 30 and 20 of 20; lane 26 of 30 and 18 of 20 | `make ci` |
+| mutants caught | 85% of 30, 70% of 20 control | top 27 of 30 and 20 of 20; lane 29 of 30 and 20 of 20 (the function checks of both levels after the field-layout sweep in the bench's `short` run) | `make ci` |
 | line and branch coverage | 90% | top 100% of 791 lines and 298 branches; lane passes | `make ci` |
 | scan chains | through every flop but dividers and synchronisers | lane 646 to 647 flops a chain, top chains 32 to 35 of 1,250; all 40 shift through the final netlists | `make simchecks`, run 11 |
 | divider phase, four-state reset | in phase after rst_n and scan shift; no unknown control output | pass on the RTL and the final netlists | `make simchecks`, run 11 |
