@@ -1,22 +1,20 @@
 # Top ECO round 11: routing of the nets that rounds 7 to 10 left without wires
 #
-# Round 4's script (kept as it ran for rounds 4 and 6) stopped here in its fourth pass with
-# DRT-0206, a connectivity error naming no net. Two of its assumptions fail on this round's
-# nets. Guides that earlier rounds left on a net without wires were taken as given, and every
-# open net that the incremental global route left without guides was taken as local and held to
-# M1 to M3 over its box, which included three-pin nets of 113 to 132 um from round 8's slew
-# repair. Here old guides are cleared first, and a net without guides after the global route
-# gets M1 to M3 over its box only when that box lies within two global-routing cells each way,
-# and every routing layer over its box and one cell round it otherwise. The box takes in the
-# top's ports: round 10 padded 24 of the in_data inputs, and a guide that missed the port pin
-# (the second route of this round, which also stopped with DRT-0206) leaves the net open.
+# Round 4's script (kept as it ran for rounds 4 and 6) assumed that guides left on a net without
+# wires still serve, and that every open net without a guide after the incremental global route
+# is local. Here old guides are cleared first. A net without guides then gets M1 to M3 over its
+# box when that box lies within two global-routing cells each way, and M1 to M5 over its box and
+# one cell round it otherwise. The box takes in the top's ports, since round 10 padded 24 of the
+# in_data inputs. A route with every layer in the long nets' guides stalled at about 800
+# violations, 468 of them shorts on M6 and 115 on M7, where the straps and the clock trunks run
+# and the lanes block M6.
 #
-# The third route stopped as the second did. Its console output names the net: _13601_, whose
-# wire still ends on pin C of _24187_ while the net now enters pin B. Rounds 9 and 10's timing
-# repair swaps commutative input pins, and eco_finish removes wires only for new and resized
-# cells. Before routing, this script now finds each net whose wire reaches not every one of its
-# pins (36 nets on round 10's database, none on round 6's) and removes that wire, and after
-# routing it stops if any such net is left.
+# Rounds 9 and 10's timing repair swaps commutative input pins, and eco_finish removes wires only
+# for new and resized cells, so a swapped net keeps a wire that ends on its old pin. Three routes
+# stopped on that with DRT-0206 (the console names _13601_, whose wire still ends on pin C of
+# _24187_ while the net now enters pin B). Before routing, each net whose wire misses one of its
+# pins (36 on round 10's database, none on round 6's) loses that wire, and after routing the
+# script stops if any such net is left.
 
 source flow/top/settings.tcl
 set round $::env(ECO_ROUND)
@@ -243,11 +241,7 @@ foreach net $open {
     set y0 [expr {max($y0 - $pitch_y, [$die yMin])}]
     set x1 [expr {min($x1 + $pitch_x, [$die xMax])}]
     set y1 [expr {min($y1 + $pitch_y, [$die yMax])}]
-    regexp {M(\d+)} [lindex $routing_layers end] -> top
-    set layers {}
-    for {set index 1} {$index <= $top} {incr index} {
-      lappend layers M$index
-    }
+    set layers {M1 M2 M3 M4 M5}
     incr wide
   } else {
     incr local
