@@ -405,8 +405,8 @@ simulation was run for it.
        the change lets each mux switch between two low inputs, and the wait after it lets
        ``scan_mode`` reach the muxes and the phase logic before the first clk_core edge." The same
        rule goes into "lakeshore-mdp interface" (Scan mode).
-     - divider phase simulation of the routed top with delays at SS and FF, entering and leaving
-       shift 1.6 ns from the nearest clk_core edge (planned)
+     - the scan_mode window check in ``make checks``: static timing of the rule on the final
+       netlists at SS and FF, at every bypass mux and every register that samples ``scan_mode``
    * - W2
      - Leaving shift late in clk_core's low phase. ``scan_mode`` falls 10 ps before clk_core rises,
        as the rule allows. The phase counter, clocked 56 ps after the pin at FF, takes that edge
@@ -421,7 +421,7 @@ simulation was run for it.
        first capture burst crosses clk_h and the lane clocks at the wrong edges.
      - minor
      - The wait of 1.6 ns after each change of ``scan_mode`` in W1's rule.
-     - the simulation of W1 (planned)
+     - the scan_mode window check, as for W1
    * - W3
      - The specification says that each bypass mux selects ``scan_clk`` when ``scan_mode`` is high,
        and the lane dividers' muxes now select the divider's own clock branch. The RTL keeps

@@ -10,10 +10,10 @@ CHECKS_LANE_FINAL ?= build/lane/final
 CHECKS_TOP_FINAL ?= build/top/final
 
 # Every check runs, whichever fails first
-.PHONY: checks checks-flat checks-clock checks-physical
+.PHONY: checks checks-flat checks-clock checks-physical checks-window
 checks:
 	@failed=0; \
-	for target in checks-flat checks-clock checks-physical; do \
+	for target in checks-flat checks-clock checks-physical checks-window; do \
 	  $(MAKE) --no-print-directory -f flow/checks.mk $$target || failed=1; \
 	done; \
 	exit $$failed
@@ -47,12 +47,28 @@ checks-physical:
 	  $(CHECKS_RUN) $(CHECKS_REPORTS)/physical_top.log $(CHECKS_OPENROAD) scripts/check_physical.tcl || failed=1; \
 	exit $$failed
 
+# Clocks low around each scan_mode change, at the bypass muxes and the registers behind scan_mode
+checks-window:
+	@failed=0; \
+	for corner in SS FF; do \
+	  CHECK_CORNER=$$corner CHECK_REPORTS=$(CHECKS_REPORTS) \
+	  CHECK_LANE_NETLIST=$(CHECKS_LANE_FINAL)/mdp_lane.v CHECK_TOP_NETLIST=$(CHECKS_TOP_FINAL)/lakeshore_mdp.v \
+	  CHECK_LANE_SPEF=$(CHECKS_LANE_FINAL)/mdp_lane_$$corner.spef CHECK_TOP_SPEF=$(CHECKS_TOP_FINAL)/lakeshore_mdp_$$corner.spef \
+	  $(CHECKS_RUN) $(CHECKS_REPORTS)/scan_mode_window_$$corner.log $(CHECKS_STA) scripts/scan_mode_window.tcl || failed=1; \
+	done; \
+	exit $$failed
+
 # Self-test: each check must fail on its bad input, for the reason given
 CHECKS_SELFTEST := $(CHECKS_REPORTS)/selftest
 CHECKS_LATE_CLOCK := tests/cases/flat_late_clock
 CHECKS_LATE_CLOCK_INPUTS := CHECK_LANES=1 CHECK_REPORTS=$(CHECKS_SELFTEST) CHECK_SDC=$(CHECKS_LATE_CLOCK)/func.sdc \
   CHECK_LANE_NETLIST=$(CHECKS_LATE_CLOCK)/mdp_lane.v CHECK_TOP_NETLIST=$(CHECKS_LATE_CLOCK)/lakeshore_mdp.v \
   CHECK_LANE_SPEF=$(CHECKS_LATE_CLOCK)/mdp_lane.spef CHECK_TOP_SPEF=$(CHECKS_LATE_CLOCK)/lakeshore_mdp.spef
+CHECKS_WINDOW := tests/cases/scan_mode_window
+CHECKS_WINDOW_INPUTS := CHECK_LANES=1 CHECK_REPORTS=$(CHECKS_SELFTEST) CHECK_SDC=$(CHECKS_WINDOW)/func.sdc \
+  CHECK_RULE=$(CHECKS_WINDOW)/short_window.rst \
+  CHECK_LANE_NETLIST=$(CHECKS_WINDOW)/mdp_lane.v CHECK_TOP_NETLIST=$(CHECKS_WINDOW)/lakeshore_mdp.v \
+  CHECK_LANE_SPEF=$(CHECKS_WINDOW)/mdp_lane.spef CHECK_TOP_SPEF=$(CHECKS_WINDOW)/lakeshore_mdp.spef
 
 .PHONY: checks-selftest
 checks-selftest:
@@ -75,6 +91,11 @@ checks-selftest:
 	CHECK_DB=$(CHECKS_SELFTEST)/top_wide_channel.odb CHECK_TARGETS=flow/top/targets.tcl CHECK_REPORTS=$(CHECKS_SELFTEST) \
 	  $(CHECKS_RUN) --expect "channel u_lane_3 to u_lane_4 20.000 um" \
 	  $(CHECKS_SELFTEST)/physical_top.log $(CHECKS_OPENROAD) scripts/check_physical.tcl || failed=1; \
+	$(CHECKS_WINDOW_INPUTS) $(CHECKS_RUN) --expect "u_divider_0.u_lane_h_mux before the change" \
+	  $(CHECKS_SELFTEST)/scan_mode_window.log $(CHECKS_STA) scripts/scan_mode_window.tcl || failed=1; \
+	$(CHECKS_WINDOW_INPUTS) CHECK_RULE=$(CHECKS_WINDOW)/missing.rst CHECK_REPORTS=$(CHECKS_SELFTEST)/missing \
+	  $(CHECKS_RUN) --expect "missing file" \
+	  $(CHECKS_SELFTEST)/missing/scan_mode_window.log $(CHECKS_STA) scripts/scan_mode_window.tcl || failed=1; \
 	exit $$failed
 
 # Development only: the same checks on unfinished databases, with estimated parasitics, under
