@@ -190,3 +190,15 @@ old non-default rule or two pins on one cell. The script's boxes take in the por
 e1cb6aa on. The third route, with them, left exactly 5,744, 2,641 and 1,220 violations and
 stopped with DRT-0206 at the same point, so the ports were not the cause, and the cause is still
 unknown.
+
+The third route's console output, which the log does not keep, names the net after all:
+``_13601_``, with one pin not visited. Its wire in round 10's database still ends on pin C of
+``_24187_`` (OA211x2), while the net now enters pin B. Round 9's setup repair swaps commutative
+input pins, and the rounds' common ending removes wires only for new and resized cells, so a
+swapped pair keeps wires that end on each other's pins. A scan of every routed net for a pin that
+its wire does not reach found 36 such nets in round 10's database and none in round 6's. Round 11
+now removes those wires before routing and stops if any such net is left after it (commit
+6b85b4e). The fourth route, with that fix, passed the point where the others stopped, but with
+every layer in the long nets' guides it stalled at 826, 824 and 810 violations in its seventh to
+ninth passes, 468 of them shorts on M6 and 115 on M7, where the straps and clock trunks run and
+the lanes block M6. It was stopped there, and the fifth route gives the long nets M1 to M5.
