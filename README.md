@@ -100,6 +100,7 @@ and the specification's uncertainty, on extracted parasitics where the row says 
 | line and branch coverage | 90% | top 100% of 791 lines and 298 branches; lane passes | `make ci` |
 | scan chains | through every flop but dividers and synchronisers | lane 646 to 647 flops a chain, top chains 32 to 35 of 1,250; all 40 shift through the final netlists | `make simchecks`, run 11 |
 | divider phase, four-state reset | in phase after rst_n and scan shift; no unknown control output | pass on the RTL and the final netlists | `make simchecks`, run 11 |
+| clocks low 1.6 ns around each `scan_mode` change | every bypass mux switches between low inputs, and every register behind `scan_mode` meets setup and hold | at least 721.6 ps to spare at SS and 949.7 ps at FF on run 13's views, which predate the lanes' new scan source | `make checks`, run 13 |
 
 ## Open items
 
@@ -150,7 +151,7 @@ Every miss stands in `signoff/pending`, with its figure. What is left:
 | `make top-groute-corners` | the top's slack after global route, with one corner loaded at a time |
 | `make top-eco` | the top's eleven ECO rounds on the routed database, each on parasitics extracted from the round before (run 12 is rounds 1 to 4: `make TOP_ECO_ROUNDS="1 2 3 4" top-gds`; run 13 rounds 1 to 6) |
 | `make signoff` | both levels, then `signoff run` on the lane and on the top, then `make checks` and `make simchecks` |
-| `make checks` | the own checks on the final views: flat timing, insertion and crossing match, SLVT share, utilization, channels and cell counts |
+| `make checks` | the own checks on the final views: flat timing, insertion and crossing match, the `scan_mode` window, SLVT share, utilization, channels and cell counts |
 | `make simchecks` | the own simulations: divider phase, scan shift through every chain, four-state reset |
 | `make selftests` | each own check on its bad input under `tests/cases/`, where it must fail |
 | `make pictures` | the placement pictures from both levels' databases |
