@@ -1,13 +1,12 @@
 # Top ECO round 11: routing of the nets that rounds 7 to 10 left without wires
 #
-# Round 4's script (kept as it ran for rounds 4 and 6) assumed that guides left on a net without
-# wires still serve, and that every open net without a guide after the incremental global route
-# is local. Here old guides are cleared first. A net without guides then gets M1 to M3 over its
-# box when that box lies within two global-routing cells each way, and M1 to M5 over its box and
-# one cell round it otherwise. The box takes in the top's ports, since round 10 padded 24 of the
-# in_data inputs. A route with every layer in the long nets' guides stalled at about 800
-# violations, 468 of them shorts on M6 and 115 on M7, where the straps and the clock trunks run
-# and the lanes block M6.
+# This follows round 4's script (kept as it ran for rounds 4 and 6): a net left without guides
+# by the incremental global route, which guides nothing in a session that starts from a routed
+# database, gets M1 to M3 over the global-routing cells of its pin box. Here that box takes in
+# the top's ports, since round 10 padded 24 of the in_data inputs, and old guides of an open net
+# are kept only where they still reach every pin. Two routes that cleared all old guides stalled
+# at 500 to 800 violations, most of them shorts on M6 and M7, whether the long nets' boxes took
+# in every layer or M1 to M5 only, while round 4's script came down to 101 by its fourth pass.
 #
 # Rounds 9 and 10's timing repair swaps commutative input pins, and eco_finish removes wires only
 # for new and resized cells, so a swapped net keeps a wire that ends on its old pin. Three routes
@@ -173,12 +172,38 @@ puts "eco: [llength $broken] nets with a wire that misses a pin; wires removed"
 set open [unrouted_nets $block]
 set stale 0
 foreach net $open {
-  foreach guide [$net getGuides] {
-    odb::dbGuide_destroy $guide
-    incr stale
+  set guides [$net getGuides]
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [$iterm getBBox]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getBBox]
+  }
+  set covered [llength $guides]
+  foreach pin $pins {
+    set inside 0
+    foreach guide $guides {
+      set box [$guide getBox]
+      if {[$box xMin] <= [$pin xMax] && [$box xMax] >= [$pin xMin] \
+          && [$box yMin] <= [$pin yMax] && [$box yMax] >= [$pin yMin]} {
+        set inside 1
+        break
+      }
+    }
+    if {!$inside} {
+      set covered 0
+      break
+    }
+  }
+  if {!$covered} {
+    foreach guide $guides {
+      odb::dbGuide_destroy $guide
+      incr stale
+    }
   }
 }
-puts "eco: $stale old guides cleared on open nets"
+puts "eco: $stale old guides that miss a pin cleared on open nets"
 set clock_nets {}
 foreach net $open {
   if {[$net getSigType] eq "CLOCK"} {
@@ -212,7 +237,6 @@ set grid_y [$grid getGridY]
 set tech [[ord::get_db] getTech]
 set pitch_x [expr {[lindex $grid_x 1] - [lindex $grid_x 0]}]
 set pitch_y [expr {[lindex $grid_y 1] - [lindex $grid_y 0]}]
-set die [$block getDieArea]
 set local 0
 set wide 0
 foreach net $open {
@@ -235,20 +259,14 @@ foreach net $open {
   set y0 [grid_floor $grid_y [tcl::mathfunc::min {*}$ys]]
   set x1 [grid_ceil $grid_x [tcl::mathfunc::max {*}$xs]]
   set y1 [grid_ceil $grid_y [tcl::mathfunc::max {*}$ys]]
-  set layers {M1 M2 M3}
   if {$x1 - $x0 > 2 * $pitch_x || $y1 - $y0 > 2 * $pitch_y} {
-    set x0 [expr {max($x0 - $pitch_x, [$die xMin])}]
-    set y0 [expr {max($y0 - $pitch_y, [$die yMin])}]
-    set x1 [expr {min($x1 + $pitch_x, [$die xMax])}]
-    set y1 [expr {min($y1 + $pitch_y, [$die yMax])}]
-    set layers {M1 M2 M3 M4 M5}
     incr wide
   } else {
     incr local
   }
   set box [odb::Rect]
   $box init $x0 $y0 $x1 $y1
-  foreach name $layers {
+  foreach name {M1 M2 M3} {
     set layer [$tech findLayer $name]
     odb::dbGuide_create $net $layer $layer $box 0
   }
