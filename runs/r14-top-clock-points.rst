@@ -201,4 +201,11 @@ now removes those wires before routing and stops if any such net is left after i
 6b85b4e). The fourth route, with that fix, passed the point where the others stopped, but with
 every layer in the long nets' guides it stalled at 826, 824 and 810 violations in its seventh to
 ninth passes, 468 of them shorts on M6 and 115 on M7, where the straps and clock trunks run and
-the lanes block M6. It was stopped there, and the fifth route gives the long nets M1 to M5.
+the lanes block M6. It was stopped there. The fifth route gave the long nets M1 to M5 and still had 419 M6 shorts
+after its first pass (6,574 violations in all), so M6 was not reached through the script's guides.
+A scan of round 10's database found no overlap between wires of different nets, or between wires
+and the straps, on M6 or M7, so the router makes those shorts itself. The one setting that had
+come down steadily was round 4's, which keeps the old guides. From commit 96e6771 on, round 11
+keeps the old guides of an open net where they still reach every pin (2,781 guides on the other
+nets are cleared) and gives the 807 nets then without guides M1 to M3 over the cells of their pin
+box, ports included. Its first pass left 4,670 violations, 168 of them M6 shorts.
