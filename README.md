@@ -40,9 +40,13 @@ core reset synchroniser with the clock generator's early registers, and the cros
 padded where they part from the setup-critical paths. Round 7 takes each lane divider's scan
 bypass from the divider's own clock branch, so that a lane's three clocks part there in shift
 mode. Before routing, the rounds read setup at SS -54.7 ps on 6 endpoints (run 13: -208.8 ps on
-172) and hold at FF -1.8 ps on 2. The routing round then stopped in the detailed router with
-DRT-0206 after four passes (101 violations left), so run 14 has no routed database or sign-off
-yet, and every sign-off figure below is still run 12's or 13's (record: `runs/r14-top-clock-points.rst`).
+172) and hold at FF -1.8 ps on 2. The routing round stopped three times in the detailed router
+with DRT-0206. The cause was round 9's pin swaps, which left 36 nets with wires on their old pins;
+round 11 now removes such wires before routing (commit 6b85b4e). Two routes that also cleared
+every old guide stalled on M6 shorts, and the route that keeps old guides where they still reach
+every pin (commit 96e6771) came down to 47 violations in its ninth pass. Until its GDS and
+sign-off are recorded, every sign-off figure below is still run 12's or 13's (record:
+`runs/r14-top-clock-points.rst`).
 A review of the moved clock points found that the lanes' new shift clock source needs the test
 logic to hold both clocks low for 1.6 ns on either side of each `scan_mode` change, which the
 specification and the interface now state.
