@@ -143,7 +143,7 @@ clock tree is built. Records of the runs that decided something are beside this 
    * - 14
      - top, run 13 with ECO rounds 7 to 11 (clock points of the clock generator, lanes' scan bypass)
      - e00a717
-     - rounds 7 to 10; round 11's detailed route stopped with DRT-0206 after four passes (101 violations)
+     - rounds 7 to 10; round 11's detailed route stopped three times with DRT-0206 (pin swaps that kept their wires, fixed at 6b85b4e), and its sixth route reached 12 violations (M6 shorts) without ending
      - -54.7 (round 10's session, SS alone, changed nets without parasitics)
      - not run
      - -1.8 (FF, round 10's session); shift -48.4 (SS, AXI inputs)

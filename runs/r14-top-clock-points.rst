@@ -209,3 +209,10 @@ come down steadily was round 4's, which keeps the old guides. From commit 96e677
 keeps the old guides of an open net where they still reach every pin (2,781 guides on the other
 nets are cleared) and gives the 807 nets then without guides M1 to M3 over the cells of their pin
 box, ports included. Its first pass left 4,670 violations, 168 of them M6 shorts.
+
+The passes of that route left these counts, in order: 4,670, 791, 489, 143, 117, 105, 102, 96,
+47, 47, 47, 17, 17, 12, 12, 12, 12 and 18. The last 12 to 18 are one short each on M2 to M5, 12
+shorts on M6 and one or two V6 cut-spacing errors, and they have held for five passes of about
+ten minutes each, so the route was still running at the end of this session's work with no
+database written. Run 14 therefore still has no GDS and no sign-off. The router's report, which
+it writes only at the end, will name the nets behind the M6 shorts.

@@ -44,8 +44,9 @@ mode. Before routing, the rounds read setup at SS -54.7 ps on 6 endpoints (run 1
 with DRT-0206. The cause was round 9's pin swaps, which left 36 nets with wires on their old pins;
 round 11 now removes such wires before routing (commit 6b85b4e). Two routes that also cleared
 every old guide stalled on M6 shorts, and the route that keeps old guides where they still reach
-every pin (commit 96e6771) came down to 47 violations in its ninth pass. Until its GDS and
-sign-off are recorded, every sign-off figure below is still run 12's or 13's (record:
+every pin (commit 96e6771) came down from 4,670 violations to 12 in fourteen passes, 12 of them
+shorts on M6, and was still running with no database written. Until its GDS and sign-off are
+recorded, every sign-off figure below is still run 12's or 13's (record:
 `runs/r14-top-clock-points.rst`).
 A review of the moved clock points found that the lanes' new shift clock source needs the test
 logic to hold both clocks low for 1.6 ns on either side of each `scan_mode` change, which the
