@@ -278,7 +278,11 @@ puts "eco: guides given by this script to $local local and $wide longer open net
 pin_access
 
 set_thread_count 8
-set route [list detailed_route -output_drc $reports/eco_round${round}_drc.rpt -verbose 1]
+# The router's count came down to 12 at the end of its 13th pass (pass 0 counted first) and then
+# went 12, 12, 12, 18, 18, 14, 14 over passes of 4 to 16 minutes without ending (run 14's sixth
+# route, killed at its 22nd pass before it wrote a database). The route stops after 14 passes at
+# the 8 threads below, and round 12 takes up what is left.
+set route [list detailed_route -output_drc $reports/eco_round${round}_drc.rpt -verbose 1 -droute_end_iter 14]
 set attempt 0
 while {[catch {tee -variable output $route} message]} {
   incr attempt
