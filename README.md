@@ -111,13 +111,14 @@ and the specification's uncertainty, on extracted parasitics where the row says 
 
 Every miss stands in `signoff/pending`, with its figure. What is left:
 
-- Run 14's routing round stopped with DRT-0206 (checkConnectivity error, no net named) after
-  four passes. Round 11 now has its own script (`flow/top/eco_route_open.tcl`), which clears
-  old guides, guides long open nets on every layer and, from commit e1cb6aa on, takes the top's
-  ports into the guide boxes. Its second and third routes stopped the same way after their third
-  pass (1,220 violations), with and without the ports, so the cause is still unknown. The GDS,
-  `signoff run` and the own checks follow a route that finishes. Until then the top's figures
-  are run 13's.
+- Run 14's routing round (round 11, `flow/top/eco_route_open.tcl`): its first routes stopped
+  with DRT-0206, caused by round 9's pin swaps, which left 36 nets with wires on their old pins
+  (removed before routing from commit 6b85b4e on). The route that keeps old guides where they
+  still reach every pin came down to 12 violations, most of them shorts on M6, at the end of
+  its fourteenth pass and then held between 12 and 18 for eight passes without ending. From
+  commit 6269327 the round stops after fourteen passes and writes its database; the shorts left
+  are for a later round. The GDS, `signoff run` and the own checks of run 14 follow that round.
+  Until then the top's figures are run 13's.
 - Setup at SS (-208.8 ps, sign-off, run 13): rounds 7 to 10 of run 14 address it (before
   routing: -54.7 ps on 6 endpoints). What is left are the framer's counter paths, whose capture
   flops sit 74 ps early on the register tree and carry hold pads on shared logic.
