@@ -150,5 +150,15 @@ clock tree is built. Records of the runs that decided something are beside this 
      - 0 (incremental)
      - not run
      - not recorded
+   * - 15
+     - lane and top, rebuilt from a clean checkout (the build folder of runs 10 to 14 was lost)
+     - 6269327
+     - lane: signed off (SIGNOFF PASS, 26 checks); top: under way
+     - lane +5.4 (sign-off, extracted)
+     - 0
+     - lane +3.7 (sign-off)
+     - 0
+     - lane 0
+     - lane 3,247 (sign-off)
 
 Run 3 is a testbench run (peak throughput); its record is beside this file.

@@ -29,10 +29,10 @@ mdp_lane,core_area_um2,6169.94
 mdp_lane,die_area_um2,6528.6
 mdp_lane,excepted_endpoints,0
 mdp_lane,exceptions,3
-mdp_lane,hold_slack_ns,0.003466
+mdp_lane,hold_slack_ns,0.003742
 mdp_lane,period_ns,0.8
-mdp_lane,power_mw,5.38157
-mdp_lane,setup_slack_ns,0.006044
+mdp_lane,power_mw,5.38109
+mdp_lane,setup_slack_ns,0.005379
 mdp_lane,synth_cells,25527
 mdp_lane,timed_endpoints,10872
-mdp_lane,wire_length_um,249205
+mdp_lane,wire_length_um,249231

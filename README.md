@@ -15,12 +15,14 @@ kit ships no layout for them.
 
 ![The routed lane partition: M2 red, M3 green, M4 blue, M5 orange, M6 purple](doc/pictures/lane_routed.png)
 
-The lane partition after routing and four ECO rounds (run 10): 65.29 x 100 um, signed off.
+The lane partition after routing and four ECO rounds, drawn from run 15's GDS (run 10's scripts rebuilt
+from a clean checkout at commit 6269327): 65.29 x 100 um, signed off.
 
 **Status: the lane is signed off, the top is not. RTL is frozen.** The lane's full `signoff run`
 after two more ECO rounds for slew (run 10) gave SIGNOFF PASS on all 26 checks, with setup +6.0
 ps and hold +3.5 ps on sign-off's extraction, and it passed again with the same figures at
-commit b00920d. The top of run 11 was routed with no violation but missed timing by far
+commit b00920d. Rebuilt from a clean checkout at commit 6269327 on another machine (run 15), it
+passes all 26 checks again with setup +5.4 ps and hold +3.7 ps. The top of run 11 was routed with no violation but missed timing by far
 (setup -288.5 ps, hold -122.8 ps at FF), since its clocks came out of routing far from what
 the balancing read on placement parasitics. Run 12 takes that routed top through four scripted
 ECO rounds on extracted parasitics: clock and data slew, the trees balanced again with setup
@@ -60,8 +62,8 @@ to the RTL. A later RTL change needs a reason from a report, a review or a faili
 ## Targets and results
 
 Figures come from the runs in `runs/` and name their run. The lane's sign-off figures are from its
-full `signoff run` of run 10, on the layout of run 7 after four ECO rounds, and are in
-`runs/signoff.csv`. The top's sign-off figures are from its recorded `signoff run` of run 12 at
+full `signoff run` of run 15, the rebuild of run 10's layout from a clean checkout at commit
+6269327, and are in `runs/signoff.csv` (record: `runs/r15-clean-rebuild.rst`). The top's sign-off figures are from its recorded `signoff run` of run 12 at
 commit 31fd65f, on the views of `build/top/eco4.odb`, and the own checks' from `make checks` on
 the same views; rows that name run 13 come from the views of `build/top/eco6.odb` at commit
 197e146, whose recorded figures are the top's rows in `runs/signoff.csv` (record of both:
@@ -74,11 +76,11 @@ and the specification's uncertainty, on extracted parasitics where the row says 
 | messages per 1,000 cycles, peak | at least 2,000 | 2,000 | bench, workload |
 | beats per 1,000 cycles, headers of 0 to 15 bytes | at least 1,000 | 1,000 (lowest) | bench, peak |
 | last beat to record port | at most 24 cycles | 17 cycles | bench, latency |
-| lane setup, extracted, both modes | 0 or more | +6.0 ps | lane sign-off, run 10 |
-| lane hold, extracted, SS and FF, both modes | 0 or more | +3.5 ps | lane sign-off, run 10 |
-| lane slew | at most 320 ps | worst 287.8 ps | lane sign-off, run 10 |
-| lane routing, DRC, LVS, IR drop, gate-level runs | clean, drop 1% | all pass | lane sign-off, run 10 |
-| lane power on the workload | | 5.38 mW | lane sign-off, run 10 |
+| lane setup, extracted, both modes | 0 or more | +5.4 ps (run 10: +6.0 ps) | lane sign-off, run 15 |
+| lane hold, extracted, SS and FF, both modes | 0 or more | +3.7 ps (run 10: +3.5 ps) | lane sign-off, run 15 |
+| lane slew | at most 320 ps | worst 287.9 ps | lane sign-off, run 15 |
+| lane routing, DRC, LVS, IR drop, gate-level runs | clean, drop 1% | all pass (drop 0.33%) | lane sign-off, run 15 |
+| lane power on the workload | | 5.38 mW | lane sign-off, run 15 |
 | top setup, extracted | 0 or more | -208.9 ps (175 endpoints, the clock generator's step register into the lane reset copies through hold buffers) | top sign-off, run 12 |
 | top hold, extracted | 0 or more | -13.5 ps at FF (63 endpoints); shift mode -14.8 ps at SS (run 12: -398.7 ps) | top sign-off, run 13 |
 | top setup after global route, SS alone, placement parasitics | 0 or more | -77.5 ps on 10 endpoints (step register to the outer lanes' reset copies) | run 11 |
