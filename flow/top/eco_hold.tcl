@@ -89,8 +89,39 @@ foreach net $nets {
 }
 puts "eco: [llength $changed] cells new or resized, [llength $nets] nets routed again"
 global_route -end_incremental
+# The router can stop on a pin that it finds without an access point (DRT-1231). Run 15's round 1
+# stopped so in its third pass on u_write_bus.u_bus_stop_6.wr_data[113]/SI, an untouched flop's
+# scan input, after run 12's round 1 had routed the same script clean. Access points
+# were computed above. On that stop the wires of the net named are destroyed, the
+# net gets new guides, and the route starts again, up to four times, as in round 4's script.
 set_thread_count 8
-detailed_route -output_drc $reports/eco_round${round}_drc.rpt -verbose 1
+set route [list detailed_route -output_drc $reports/eco_round${round}_drc.rpt -verbose 1]
+set attempt 0
+while {[catch {tee -variable output $route} message]} {
+  incr attempt
+  if {$attempt > 4 || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $output -> pin]} {
+    error "eco: detailed route stopped: $message"
+  }
+  puts "eco: route attempt $attempt stopped on $pin"
+  set iterm [$block findITerm $pin]
+  if {$iterm eq "NULL"} {
+    # the router's message escapes the brackets of a bus bit
+    set iterm [$block findITerm [string map {\\ {}} $pin]]
+  }
+  if {$iterm eq "NULL"} {
+    error "eco: pin $pin, named by the router, is not found in the database"
+  }
+  set net [$iterm getNet]
+  global_route -start_incremental
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  set last [lindex [$net getITerms] end]
+  $last disconnect
+  $last connect $net
+  puts "eco: wires of [$net getName] destroyed (pin $pin without access point)"
+  global_route -end_incremental
+}
 puts "top: [detailed_route_num_drvs] violations after ECO round $round's detailed route"
 global_connect
 write_db $::env(ECO_OUTPUT)
