@@ -44,6 +44,18 @@ README is drawn again from this run's GDS.
 Top
 ---
 
-``make top`` started at 14:30 on the lane's new views: clock trees and balancing to 14:37, global
-route to 14:46, then detailed route. The ECO rounds, final database, GDS, the top's
-``signoff run`` and the own checks follow, and are added here as they finish.
+``make top`` started at 14:30 on the lane's new views: floorplan and grid to 14:30, placement to
+14:33, clock trees and balancing to 14:37, global route to 14:47, detailed route to 15:27 (17,336
+violations after the first pass, then 2,825, 2,088, 122, 7 and 0 in six passes, 41 minutes).
+
+ECO round 1 (``flow/top/eco_clock.tcl``) stopped at 15:58 in the third pass of its detailed
+route, on a pin that the router found without an access point::
+
+  [ERROR DRT-1231] Pin u_write_bus.u_bus_stop_6.wr_data\[113\]$_DFF_P_/SI does not have access point
+
+The same script had routed run 12's round 1 clean; this route differs from run 12's (the lane's
+wire already differed by 26 um). Rounds 1 and 3 now handle that stop as round 4's script does
+(commit cb09af4): the named net's wires are destroyed, it gets new guides and the route starts
+again, up to four times; round 1 also computes access points before routing, as round 3 did.
+Round 1 was started again at 16:47 on that commit. The rounds after it, the final database, GDS,
+the top's ``signoff run`` and the own checks follow, and are added here as they finish.

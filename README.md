@@ -50,6 +50,10 @@ every pin (commit 96e6771) came down from 4,670 violations to 12 in fourteen pas
 shorts on M6, and was still running with no database written. Until its GDS and sign-off are
 recorded, every sign-off figure below is still run 12's or 13's (record:
 `runs/r14-top-clock-points.rst`).
+Run 14's build folder was lost with its machine before round 11 ended, so run 15 rebuilds both
+levels from a clean checkout at commit 6269327: the lane signs off again (SIGNOFF PASS, setup
++5.4 ps, hold +3.7 ps), and the top is routed and in its ECO rounds (record:
+`runs/r15-clean-rebuild.rst`).
 A review of the moved clock points found that the lanes' new shift clock source needs the test
 logic to hold both clocks low for 1.6 ns on either side of each `scan_mode` change, which the
 specification and the interface now state.
@@ -145,8 +149,13 @@ Every miss stands in `signoff/pending`, with its figure. What is left:
 - VSS drop 2.78% against 2% at a balancing-chain buffer at (292.4, 68.6 um).
 - The top's own cells (42,599 routed) are over the 30,000 limit; about a sixth of them are hold
   buffers.
-- `make signoff` has not yet been run from a clean checkout: its stages have run one by one, and
-  the top's ECO rounds alone take seven hours or more.
+- `make signoff` from a clean checkout: the build folder of runs 10 to 14 was lost with its
+  machine, and run 15 rebuilds both levels from a clean clone (`runs/r15-clean-rebuild.rst`).
+  The lane is rebuilt and signed off again (SIGNOFF PASS). The top was routed clean in 41
+  minutes; its ECO round 1 stopped on DRT-1231 at a pin of an untouched net and now routes
+  again after destroying that net's wires (commit cb09af4). Rounds 1 to 11, the top's GDS,
+  sign-off and own checks are still to run: on this machine the top's ECO rounds take about
+  five hours or more.
 
 ## Using it
 
