@@ -154,8 +154,8 @@ Every miss stands in `signoff/pending`, with its figure. What is left:
   The lane is rebuilt and signed off again (SIGNOFF PASS). The top was routed clean in 41
   minutes; its ECO round 1 stopped on DRT-1231 at a pin of an untouched net and now routes
   again after destroying that net's wires (commit cb09af4). Rounds 1 to 11, the top's GDS,
-  sign-off and own checks are still to run: on this machine the top's ECO rounds take about
-  five hours or more.
+  sign-off and own checks are still to run: the top's ECO rounds take several hours, with five
+  detailed routes among them.
 
 ## Using it
 
