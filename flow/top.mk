@@ -134,12 +134,12 @@ top-groute-corners: top-groute
 	    $(TOP_OPENROAD) -log $(TOP_LOGS)/global_route_$$corner.log flow/top/corner_report.tcl || exit 1; \
 	done
 
-# Detailed route runs on eight threads
+# Detailed route runs on twelve threads: it runs alone on the 15 cores, after the lane
 .PHONY: top-route
 top-route: top-groute
 	@$(TOP_STAMP) --stamp $(TOP_BUILD)/routed.stamp --output $(TOP_BUILD)/routed.odb \
 	  $(TOP_BUILD)/global_route.odb flow/top/route_detail.tcl $(TOP_COMMON) -- \
-	  openroad -exit -no_init -threads 8 -log $(TOP_LOGS)/route.log flow/top/route_detail.tcl
+	  openroad -exit -no_init -threads 12 -log $(TOP_LOGS)/route.log flow/top/route_detail.tcl
 
 # Fill and hand-off files of the routed top: database, DEF, netlist, SPEF at each corner
 TOP_FINAL := $(TOP_BUILD)/final
@@ -152,22 +152,24 @@ top-names: top-route
 	  $(TOP_BUILD)/routed.odb flow/top/names.tcl -- \
 	  $(TOP_OPENROAD) -log $(TOP_LOGS)/names.log flow/top/names.tcl
 
-# ECO rounds on the routed top, each on parasitics extracted from the round before: the clock
-# and data nets' slew, then the trees balanced again with setup repair at SS, then hold repair
-# at FF and the routing of every net changed in the last two, then the nets left open. Round 5
-# matches the divided clocks' scan bypass to the core clock in shift mode, and round 6 routes
-# its chains with round 4's script, which routes every net without wires. Round 7 takes the lane
-# dividers' scan bypass from each divider's own clock branch in place of round 5's chains,
-# round 8 clocks the clock generator's step and sync registers and the core reset synchroniser
-# from the branches of their loads, with delay pads for hold, round 9 repairs setup at SS,
-# round 10 hold at FF, and round 11 routes what rounds 7 to 10 changed.
-TOP_ECO_ROUNDS := 1 2 3 4 5 6 7 8 9 10 11
-TOP_ECO_INPUT = $(if $(filter 1,$1),$(TOP_BUILD)/routed_named.odb,$(TOP_BUILD)/eco$(shell expr $1 - 1).odb)
-TOP_ECO_SCRIPT = $(word $1,flow/top/eco_clock.tcl flow/top/eco_balance.tcl flow/top/eco_hold.tcl flow/top/eco_route.tcl \
-  flow/top/eco_shift.tcl flow/top/eco_route.tcl flow/top/eco_scan_source.tcl flow/top/eco_reclock.tcl \
+# ECO rounds on the routed top, each on parasitics extracted from the round before. Every round
+# leaves the nets it changes without wires, and round 11 routes them all in one detailed route.
+# Round 1 mends the clock nets' and the data nets' slew, round 2 balances the trees again and
+# repairs setup at SS, round 3 repairs hold at FF, round 5 matches the divided clocks' scan
+# bypass to the core clock in shift mode, round 7 takes the lane dividers' scan bypass from each
+# divider's own clock branch in place of round 5's chains, round 8 clocks the clock generator's
+# step and sync registers and the core reset synchroniser from the branches of their loads,
+# with delay pads for hold, round 9 repairs setup at SS, round 10 hold at FF, and round 11
+# routes. Rounds 4 and 6 were routing rounds, each a detailed route of the whole top (30 to 140
+# minutes a round); they are gone, and the numbers of the others are kept.
+TOP_ECO_ROUNDS := 1 2 3 5 7 8 9 10 11
+# Each round's input is the output of the round before it in the list
+TOP_ECO_AFTER := 2:1 3:2 5:3 7:5 8:7 9:8 10:9 11:10
+TOP_ECO_INPUT = $(if $(filter 1,$1),$(TOP_BUILD)/routed_named.odb,$(TOP_BUILD)/eco$(patsubst $1:%,%,$(filter $1:%,$(TOP_ECO_AFTER))).odb)
+TOP_ECO_SCRIPT = $(word $1,flow/top/eco_clock.tcl flow/top/eco_balance.tcl flow/top/eco_hold.tcl - \
+  flow/top/eco_shift.tcl - flow/top/eco_scan_source.tcl flow/top/eco_reclock.tcl \
   flow/top/eco_setup.tcl flow/top/eco_hold_open.tcl flow/top/eco_route_open.tcl)
-# Inputs of the rounds from round 7 on beside their script (rounds 1 to 6 keep the list they ran with)
-TOP_ECO_EXTRA = $(if $(filter-out 1 2 3 4 5 6,$1),flow/top/eco_common.tcl flow/top/shift.sdc)
+TOP_ECO_EXTRA = flow/top/eco_common.tcl flow/top/shift.sdc
 TOP_ECO_DB := $(TOP_BUILD)/eco$(lastword $(TOP_ECO_ROUNDS)).odb
 
 .PHONY: top-eco

@@ -1,5 +1,5 @@
 # Top ECO round 2: the clock trees balanced again on extracted parasitics, then setup repair
-# The changed nets are left without wires for round 3, which repairs hold at FF and routes.
+# The changed nets are left without wires for round 11, the routing round.
 
 set corners {SS}
 source flow/top/views.tcl
@@ -297,6 +297,6 @@ foreach net $nets {
     odb::dbWire_destroy $wire
   }
 }
-puts "eco: [llength $changed] cells new or resized, [llength $nets] nets left for round 3 to route"
+puts "eco: [llength $changed] cells new or resized, [llength $nets] nets left for the routing round"
 global_connect
 write_db $::env(ECO_OUTPUT)

@@ -1,4 +1,8 @@
 # Top ECO round 1 on the routed database: clock nets and data slew, on extracted parasitics
+#
+# The changed nets are left without wires for round 11, which routes the changes of every round
+# at once. Run 15's round 1 spent 31 minutes in its own detailed route before it stopped, and the
+# rounds' five detailed routes of the whole top left no room to finish the top in one session.
 
 set corners {SS}
 source flow/top/views.tcl
@@ -21,14 +25,8 @@ file mkdir $reports
 set report_file $reports/eco_round${round}.rpt
 source flow/common/timing_report.tcl
 
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-remove_fillers
-array set before {}
-foreach inst [$block getInsts] {
-  set before([$inst getName]) [[$inst getMaster] getName]
-}
-global_route -start_incremental
+source flow/top/eco_common.tcl
+eco_start
 
 # Clock nets over the slew target
 # The trees were balanced on placement parasitics, and their routed wires run up to 29 ohm/um
@@ -185,77 +183,10 @@ close $report
 # lane-select fan-out, which repair_design reads on the extracted parasitics here.
 repair_design -slew_margin 10
 
-# Legalise and reroute
-# Cells that were there before stay where they are, so only new and resized cells move and
-# only their nets are routed again.
-set changed {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![info exists before($name)] || $before($name) ne [[$inst getMaster] getName]} {
-    lappend changed $inst
-  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-  }
-}
-detailed_placement
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
-    $inst setPlacementStatus PLACED
-  }
-}
-check_placement
-set nets {}
-foreach inst $changed {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      lappend nets $net
-    }
-  }
-}
-set nets [lsort -unique $nets]
-foreach net $nets {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-puts "eco: [llength $changed] cells new or resized, [llength $nets] nets routed again"
-global_route -end_incremental
-# The router can stop on a pin that it finds without an access point (DRT-1231). Run 15's round 1
-# stopped so in its third pass on u_write_bus.u_bus_stop_6.wr_data[113]/SI, an untouched flop's
-# scan input, after run 12's round 1 had routed the same script clean. Access points are computed
-# again first, as round 3 does, and on that stop the wires of the net named are destroyed, the
-# net gets new guides, and the route starts again, up to four times, as in round 4's script.
-pin_access
-set_thread_count 8
-set route [list detailed_route -output_drc $reports/eco_round${round}_drc.rpt -verbose 1]
-set attempt 0
-while {[catch {tee -variable output $route} message]} {
-  incr attempt
-  if {$attempt > 4 || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $output -> pin]} {
-    error "eco: detailed route stopped: $message"
-  }
-  puts "eco: route attempt $attempt stopped on $pin"
-  set iterm [$block findITerm $pin]
-  if {$iterm eq "NULL"} {
-    # the router's message escapes the brackets of a bus bit
-    set iterm [$block findITerm [string map {\\ {}} $pin]]
-  }
-  if {$iterm eq "NULL"} {
-    error "eco: pin $pin, named by the router, is not found in the database"
-  }
-  set net [$iterm getNet]
-  global_route -start_incremental
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-  set last [lindex [$net getITerms] end]
-  $last disconnect
-  $last connect $net
-  puts "eco: wires of [$net getName] destroyed (pin $pin without access point)"
-  global_route -end_incremental
-}
-puts "top: [detailed_route_num_drvs] violations after ECO round $round's detailed route"
-global_connect
-write_db $::env(ECO_OUTPUT)
+# Legalise
+# Cells that were there before stay where they are, so only new and resized cells move, and
+# their nets are left without wires for the routing round.
+set report [open $report_file a]
+set changed [eco_finish $report]
+close $report
+puts "eco: $changed cells new or resized"

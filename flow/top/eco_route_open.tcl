@@ -1,6 +1,7 @@
-# Top ECO round 11: routing of the nets that rounds 7 to 10 left without wires
+# Top ECO round 11: routing of the nets that rounds 1 to 10 left without wires
 #
-# This follows round 4's script (kept as it ran for rounds 4 and 6): a net left without guides
+# One detailed route takes the changes of every round. This follows the script of the former
+# routing rounds 4 and 6 (commit ab54083 and earlier): a net left without guides
 # by the incremental global route, which guides nothing in a session that starts from a routed
 # database, gets M1 to M3 over the global-routing cells of its pin box. Here that box takes in
 # the top's ports, since round 10 padded 24 of the in_data inputs, and old guides of an open net
@@ -277,11 +278,12 @@ puts "eco: guides given by this script to $local local and $wide longer open net
 # in on an unmoved flop's scan enable (DRT-1231).
 pin_access
 
-set_thread_count 8
+set_thread_count 12
 # The router's count came down to 12 at the end of its 13th pass (pass 0 counted first) and then
 # went 12, 12, 12, 18, 18, 14, 14 over passes of 4 to 16 minutes without ending (run 14's sixth
-# route, killed at its 22nd pass before it wrote a database). The route stops after 14 passes at
-# the 8 threads below, and round 12 takes up what is left.
+# route, on 8 threads, killed at its 22nd pass before it wrote a database). The route stops after
+# 14 passes, on the 12 threads below (the route runs alone on the machine's 15 cores), and a
+# later round takes up what is left.
 set route [list detailed_route -output_drc $reports/eco_round${round}_drc.rpt -verbose 1 -droute_end_iter 14]
 set attempt 0
 while {[catch {tee -variable output $route} message]} {

@@ -9,7 +9,7 @@
 # passes between clk_core and lane_q registers. Here each mux's scan input gets a delay chain:
 # a lane divider's to its lane's clk_core pin, the clk_h mux's to the register tree's mean sink.
 # The mux's scan input is unused in functional mode (scan_mode is 0 there), so functional
-# timing does not change. The new nets are left without wires for round 6 to route.
+# timing does not change. The new nets are left without wires for round 11 to route.
 
 set corners {SS}
 source flow/top/views.tcl
@@ -191,8 +191,8 @@ foreach net $nets {
     odb::dbWire_destroy $wire
   }
 }
-puts $report "[llength $changed] cells new, [llength $nets] nets left for round 6 to route"
+puts $report "[llength $changed] cells new, [llength $nets] nets left for the routing round"
 close $report
-puts "eco: [llength $changed] cells new, [llength $nets] nets left for round 6 to route"
+puts "eco: [llength $changed] cells new, [llength $nets] nets left for the routing round"
 global_connect
 write_db $::env(ECO_OUTPUT)

@@ -3,7 +3,7 @@
 set corners {SS}
 source flow/top/views.tcl
 source flow/top/settings.tcl
-set_thread_count 8
+set_thread_count 12
 read_db $::env(TOP_BUILD)/global_route.odb
 
 file mkdir $::env(TOP_BUILD)/reports
