@@ -1,13 +1,12 @@
 # Top ECO round 2: the clock trees balanced again on extracted parasitics, then setup repair
-# The changed nets are left without wires for round 11, the routing round.
+# The changed nets are left without wires for round 12, the routing round.
 
 set corners {SS}
 source flow/top/views.tcl
 source flow/top/settings.tcl
 set round $::env(ECO_ROUND)
 read_db $::env(ECO_INPUT)
-source flow/common/estimates.tcl
-read_spef $::env(ECO_SPEF)
+source flow/top/eco_parasitics.tcl
 set_dont_use DFFHQNx3_ASAP7_75t_L
 set sdc_file flow/top/func.sdc
 set ::clock_tree_built 1
@@ -53,8 +52,8 @@ if {[array size lane_insertion] != 3} {
 }
 
 # Arrivals before any change
-# Every delay below is worked out from these. A buffer put ahead of a pin leaves the net it
-# came from without parasitics for that pin, so later readings on those nets would be early.
+# Every delay below is worked out from these. A buffer put ahead of a pin changes the net it
+# came from, which then carries the placement estimate in place of its extracted wire.
 set lane_insts [lsort -dictionary [lmap inst [$block getInsts] {
   expr {[[$inst getMaster] getName] eq "mdp_lane" ? [$inst getName] : [continue]}
 }]]
@@ -146,7 +145,7 @@ puts "eco: $line"
 
 # Delay chains
 # BUFx4 stages of about 27 ps each, then a last buffer sized to land closest to the delay. The
-# delay is read across the chain alone, since the net ahead of it has lost its parasitics.
+# delay is read across the chain alone, since the net ahead of it is no longer the extracted one.
 set delay_index 0
 proc chain_input {pin} {
   set inst [driver_inst $pin]

@@ -1,6 +1,6 @@
 # Top ECO round 1 on the routed database: clock nets and data slew, on extracted parasitics
 #
-# The changed nets are left without wires for round 11, which routes the changes of every round
+# The changed nets are left without wires for round 12, which routes the changes of every round
 # at once. Run 15's round 1 spent 31 minutes in its own detailed route before it stopped, and the
 # rounds' five detailed routes of the whole top left no room to finish the top in one session.
 
@@ -9,8 +9,7 @@ source flow/top/views.tcl
 source flow/top/settings.tcl
 set round $::env(ECO_ROUND)
 read_db $::env(ECO_INPUT)
-source flow/common/estimates.tcl
-read_spef $::env(ECO_SPEF)
+source flow/top/eco_parasitics.tcl
 set sdc_file flow/top/func.sdc
 set ::clock_tree_built 1
 source flow/common/read_constraints.tcl

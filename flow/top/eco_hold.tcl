@@ -1,6 +1,6 @@
 # Top ECO round 3: hold at FF alone on extracted parasitics
 #
-# The changed nets are left without wires for round 11, which routes the changes of every round
+# The changed nets are left without wires for round 12, which routes the changes of every round
 # at once (run 12's round 3, with its own detailed route, took 139 minutes).
 
 set corners {FF}
@@ -8,8 +8,7 @@ source flow/top/views.tcl
 source flow/top/settings.tcl
 set round $::env(ECO_ROUND)
 read_db $::env(ECO_INPUT)
-source flow/common/estimates.tcl
-read_spef $::env(ECO_SPEF)
+source flow/top/eco_parasitics.tcl
 set_dont_use DFFHQNx3_ASAP7_75t_L
 set sdc_file flow/top/func.sdc
 set ::clock_tree_built 1
@@ -28,8 +27,8 @@ source flow/common/timing_report.tcl
 source flow/top/eco_common.tcl
 eco_start
 
-# The nets that rounds 1 and 2 left without wires have no parasitics here, so hold on them
-# counts their pins alone.
+# The nets that rounds 1 and 2 left without wires carry the placement estimate here
+# (eco_parasitics.tcl).
 
 # Hold
 repair_timing -hold -hold_margin 10

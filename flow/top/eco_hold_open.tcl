@@ -1,5 +1,5 @@
-# Top ECO round 10: hold repair at FF, with the changed nets left without wires for round 11,
-# which routes them with those of rounds 7 to 9
+# Top ECO round 10: hold repair at FF, with the changed nets left without wires for round 12,
+# which routes them with those of every other round
 #
 # SS is loaded as well, so that repair keeps setup there. Repair at FF alone (a first run of
 # this round, before round 9 existed) padded the framer's counter paths, whose capture flops sit
@@ -15,10 +15,7 @@ source flow/top/views.tcl
 source flow/top/settings.tcl
 set round $::env(ECO_ROUND)
 read_db $::env(ECO_INPUT)
-source flow/common/estimates.tcl
-foreach corner $corners {
-  read_spef -corner $corner $::env(ECO_SPEF)
-}
+source flow/top/eco_parasitics.tcl
 set_dont_use DFFHQNx3_ASAP7_75t_L
 set sdc_file flow/top/func.sdc
 set ::clock_tree_built 1
@@ -42,8 +39,8 @@ source flow/top/eco_common.tcl
 eco_start
 puts $report "\nhold before repair, worst of SS and FF: [format %.1f [sta::worst_slack -min]] ps"
 
-# The nets that rounds 7 and 8 left without wires have no parasitics here, so hold on them
-# counts their pins alone.
+# The nets that the rounds before left without wires carry the placement estimate here
+# (eco_parasitics.tcl).
 repair_timing -hold -hold_margin 10
 puts $report "hold after repair, worst of SS and FF: [format %.1f [sta::worst_slack -min]] ps"
 set changed [eco_finish $report]

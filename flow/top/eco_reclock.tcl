@@ -31,10 +31,7 @@ source flow/top/views.tcl
 source flow/top/settings.tcl
 set round $::env(ECO_ROUND)
 read_db $::env(ECO_INPUT)
-source flow/common/estimates.tcl
-foreach corner $corners {
-  read_spef -corner $corner $::env(ECO_SPEF)
-}
+source flow/top/eco_parasitics.tcl
 set sdc_file flow/top/func.sdc
 set ::clock_tree_built 1
 source flow/common/read_constraints.tcl
@@ -352,7 +349,7 @@ puts $report "after repair"
 foreach {label pattern} [list "clock generator" $generator_pins "reset copies" $step_loads "lane dividers" $sync_loads] {
   puts $report [format "  %-16s setup %8.1f  hold %8.1f" $label [worst max $pattern] [worst min $pattern]]
 }
-puts $report "(the merged and new nets have no parasitics until the routing round)"
+puts $report "(the merged and new nets carry the placement estimate until the routing round)"
 # Held only through repair: global_connect skips a cell marked so
 if {[llength $pads]} {
   unset_dont_touch [get_cells $pads]

@@ -1,4 +1,4 @@
-# Top ECO round 11: routing of the nets that rounds 1 to 10 left without wires
+# Top ECO round 12: routing of the nets that rounds 1 to 11 left without wires
 #
 # One detailed route takes the changes of every round. This follows the script of the former
 # routing rounds 4 and 6 (commit ab54083 and earlier): a net left without guides

@@ -20,8 +20,7 @@ source flow/top/views.tcl
 source flow/top/settings.tcl
 set round $::env(ECO_ROUND)
 read_db $::env(ECO_INPUT)
-source flow/common/estimates.tcl
-read_spef $::env(ECO_SPEF)
+source flow/top/eco_parasitics.tcl
 set sdc_file flow/top/shift.sdc
 set ::clock_tree_built 1
 source flow/common/read_constraints.tcl

@@ -9,8 +9,7 @@ source flow/top/views.tcl
 source flow/top/settings.tcl
 set round $::env(ECO_ROUND)
 read_db $::env(ECO_INPUT)
-source flow/common/estimates.tcl
-read_spef $::env(ECO_SPEF)
+source flow/top/eco_parasitics.tcl
 set_dont_use DFFHQNx3_ASAP7_75t_L
 set sdc_file flow/top/func.sdc
 set ::clock_tree_built 1

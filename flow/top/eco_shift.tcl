@@ -9,15 +9,14 @@
 # passes between clk_core and lane_q registers. Here each mux's scan input gets a delay chain:
 # a lane divider's to its lane's clk_core pin, the clk_h mux's to the register tree's mean sink.
 # The mux's scan input is unused in functional mode (scan_mode is 0 there), so functional
-# timing does not change. The new nets are left without wires for round 11 to route.
+# timing does not change. The new nets are left without wires for round 12 to route.
 
 set corners {SS}
 source flow/top/views.tcl
 source flow/top/settings.tcl
 set round $::env(ECO_ROUND)
 read_db $::env(ECO_INPUT)
-source flow/common/estimates.tcl
-read_spef $::env(ECO_SPEF)
+source flow/top/eco_parasitics.tcl
 set sdc_file flow/top/shift.sdc
 set ::clock_tree_built 1
 source flow/common/read_constraints.tcl
@@ -53,7 +52,7 @@ proc driver_inst {pin} {
 # Delay chains
 # BUFx4 stages ahead of the mux's scan input, each placed at the pin it drives, until the
 # measured pin is within 15 ps of its target. Each delay is read at the measured pin against
-# the chain's own input, since the net ahead of a new buffer loses its parasitics for it.
+# the chain's own input, since the net ahead of a new buffer is no longer the extracted one.
 set delay_index 0
 proc delay_ahead_of {pin} {
   global delay_index block dbu
