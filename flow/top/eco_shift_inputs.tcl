@@ -109,21 +109,21 @@ puts $report "shift-mode hold under $margin ps at [llength $ends] endpoints in t
 if {[llength $ends]} {
   puts $report "worst before: [lindex $ends 0 0] [format %.1f [lindex $ends 0 1]] ps"
 }
-puts $report "endpoint, hold before (ps), padded pin, its functional setup slack at SS before, pads, hold after"
+puts $report "endpoint, hold before (ps), padded pin, its functional setup slack at SS before, pads, hold after, status"
 
-set unmet {}
-foreach entry $ends {
-  lassign $entry end before
+# Pads one endpoint's worst path at its chosen pin until hold there reaches the margin, the pin's
+# functional setup slack is down to the amount kept, or a pad gains less than 1 ps (the worst
+# path has moved to another branch). Returns {status slack pin}, status one of met, moved,
+# register, setup.
+proc pad_worst_path {end} {
+  global block dbu margin keep pad_cell pad_index added report
   set path [worst_hold_path $end]
   if {$path eq "" || [set slack [get_property $path slack]] >= $margin} {
-    continue
+    return [list met [end_hold $end] ""]
   }
   set start [get_full_name [get_property $path startpoint]]
   if {[get_ports -quiet $start] eq ""} {
-    # A register launches this endpoint's worst path, so it is no path of this round
-    puts $report [format "%s %.1f  launched by %s, left" $end $slack $start]
-    lappend unmet [list $end $slack "launched by a register"]
-    continue
+    return [list register $slack $start]
   }
   # The path's cell inputs by their database names (escaped as in the fan-out list), the port
   # at its start left out
@@ -158,14 +158,15 @@ foreach entry $ends {
     set chosen $best
   }
   if {$chosen eq "" || [setup_left $path_pins $chosen] <= $keep} {
-    puts $report [format "%s %.1f  no pin on its path with functional setup slack to spare, left" $end $slack]
-    lappend unmet [list $end $slack "no functional setup slack on its path"]
-    continue
+    return [list setup $slack $chosen]
   }
   set setup_before [setup_left $path_pins $chosen]
   set count 0
-  while {[set now [end_hold $end]] < $margin} {
+  set now $slack
+  set status met
+  while {$now < $margin} {
     if {$count >= 40 || [setup_left $path_pins $chosen] <= $keep} {
+      set status setup
       break
     }
     set db_pin [$block findITerm $chosen]
@@ -183,15 +184,42 @@ foreach entry $ends {
       error "eco: pad [get_full_name $pad] at $chosen reads a delay of $delay ps"
     }
     set added($chosen) [expr {([info exists added($chosen)] ? $added($chosen) : 0.0) + $delay}]
+    set previous $now
+    set now [end_hold $end]
+    if {$now < $margin && $now - $previous < 1.0} {
+      set status moved
+      break
+    }
   }
-  set after [end_hold $end]
-  puts $report [format "%s %.1f  %s %.1f  %d  %.1f" $end $slack $chosen $setup_before $count $after]
-  if {$after < 0.0} {
-    lappend unmet [list $end $after "functional setup slack at $chosen used up"]
+  puts $report [format "%s %.1f  %s %.1f  %d  %.1f  %s" $end $slack $chosen $setup_before $count $now $status]
+  return [list $status $now $chosen]
+}
+
+set unmet {}
+foreach entry $ends {
+  set end [lindex $entry 0]
+  # A path that moves to another branch is taken up again, three times at most
+  for {set attempt 0} {$attempt < 3} {incr attempt} {
+    lassign [pad_worst_path $end] status slack pin
+    if {$status ne "moved"} {
+      break
+    }
+  }
+  switch $status {
+    met {}
+    register {
+      lappend unmet [list $end $slack "launched by the register $pin"]
+    }
+    setup {
+      lappend unmet [list $end $slack "no functional setup slack left on its path ($pin)"]
+    }
+    moved {
+      lappend unmet [list $end $slack "the worst path moved to another branch three times"]
+    }
   }
 }
 puts $report "pads: $pad_index, at [array size added] pins"
-puts $report "endpoints still under 0 ps: [llength $unmet]"
+puts $report "endpoints left under $margin ps: [llength $unmet]"
 foreach entry $unmet {
   puts $report "  [lindex $entry 0] [format %.1f [lindex $entry 1]] ps ([lindex $entry 2])"
 }
@@ -199,7 +227,7 @@ set still [lsort -real [lmap entry $ends {end_hold [lindex $entry 0]}]]
 if {[llength $still]} {
   puts $report "worst after, over the endpoints that missed: [format %.1f [lindex $still 0]] ps"
 }
-puts "eco: $pad_index shift hold pads, [llength $unmet] endpoints still under 0 ps"
+puts "eco: $pad_index shift hold pads, [llength $unmet] endpoints left under $margin ps"
 
 set changed [eco_finish $report]
 close $report
