@@ -53,7 +53,8 @@ if {[array size lane_insertion] != 3} {
 
 # Arrivals before any change
 # Every delay below is worked out from these. A buffer put ahead of a pin changes the net it
-# came from, which then carries the placement estimate in place of its extracted wire.
+# came from, which then has no wire parasitics for that pin, so later readings on those nets
+# would be early.
 set lane_insts [lsort -dictionary [lmap inst [$block getInsts] {
   expr {[[$inst getMaster] getName] eq "mdp_lane" ? [$inst getName] : [continue]}
 }]]

@@ -27,8 +27,8 @@ source flow/common/timing_report.tcl
 source flow/top/eco_common.tcl
 eco_start
 
-# The nets that rounds 1 and 2 left without wires carry the placement estimate here
-# (eco_parasitics.tcl).
+# The nets that rounds 1 and 2 left without wires have no wire parasitics here
+# (eco_parasitics.tcl), so hold on them counts their pins alone.
 
 # Hold
 repair_timing -hold -hold_margin 10

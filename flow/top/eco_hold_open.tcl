@@ -39,8 +39,8 @@ source flow/top/eco_common.tcl
 eco_start
 puts $report "\nhold before repair, worst of SS and FF: [format %.1f [sta::worst_slack -min]] ps"
 
-# The nets that the rounds before left without wires carry the placement estimate here
-# (eco_parasitics.tcl).
+# The nets that the rounds before left without wires have no wire parasitics here
+# (eco_parasitics.tcl), so hold on them counts their pins alone.
 repair_timing -hold -hold_margin 10
 puts $report "hold after repair, worst of SS and FF: [format %.1f [sta::worst_slack -min]] ps"
 set changed [eco_finish $report]

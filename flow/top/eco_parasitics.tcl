@@ -1,14 +1,16 @@
-# Parasitics of a top ECO round, sourced after read_db: the placement estimate for every net,
-# then the extraction of the round's input over it, at each corner in $corners.
+# Parasitics of a top ECO round, sourced after read_db: the extraction of the round's input, at
+# each corner in $corners.
 #
-# A net that an earlier round left without wires is not in the SPEF and keeps its estimate;
-# without the estimate it counts its pins' capacitance alone, and every round after the first
-# reads such nets (each round leaves its changes for the routing round). In a probe on the lane's
-# routed database with one buffer-driven net of ten loads cut open, its loads read a slew of
-# 32 ps on the SPEF alone and 119 ps with the estimate underneath, and every routed net keeps the
-# SPEF's values.
+# A net that an earlier round left without wires is not in the SPEF and counts its pins'
+# capacitance alone. In a probe on the lane's routed database with one buffer-driven net of ten
+# loads cut open, its loads read a slew of 32 ps on the SPEF alone and 119 ps with the placement
+# estimate underneath. The estimate can't stay underneath, though: run 16's round 1 with
+# estimate_parasitics -placement ahead of read_spef stopped at its first resize with EST-0104
+# (inconsistent parasitics state), since the database edits after the estimate (fillers
+# removed, pins reconnected) leave the estimator with nets to update that it may not update over
+# the SPEF. So the open nets stay without wires' parasitics until the routing round, and the
+# round after it reads them extracted.
 source flow/common/estimates.tcl
-estimate_parasitics -placement
 if {[llength $corners] > 1} {
   foreach corner $corners {
     read_spef -corner $corner $::env(ECO_SPEF)

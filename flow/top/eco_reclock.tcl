@@ -349,7 +349,7 @@ puts $report "after repair"
 foreach {label pattern} [list "clock generator" $generator_pins "reset copies" $step_loads "lane dividers" $sync_loads] {
   puts $report [format "  %-16s setup %8.1f  hold %8.1f" $label [worst max $pattern] [worst min $pattern]]
 }
-puts $report "(the merged and new nets carry the placement estimate until the routing round)"
+puts $report "(the merged and new nets have no wire parasitics until the routing round)"
 # Held only through repair: global_connect skips a cell marked so
 if {[llength $pads]} {
   unset_dont_touch [get_cells $pads]
