@@ -119,10 +119,12 @@ LANE_FINAL_FILES := $(addprefix $(LANE_FINAL)/mdp_lane,.odb .def .v $(LANE_CORNE
 # round follows. Round 2 left 26 slew misses at the far loads of long select nets, which its
 # repair_design estimated within the limit, so round 3 finds them on the extracted parasitics and
 # buffers or upsizes their drivers. Its detailed route rerouted parts of a 50-load net that it
-# had not touched, which then read 340 ps, so round 4 repeats it.
-LANE_ECO_ROUNDS := 1 2 3 4
+# had not touched, which then read 340 ps, so round 4 repeats it. The same scripts rebuilt on
+# another machine of the same kind (run 16) routed differently and missed sign-off by 0.2 ps of
+# setup at SS and two pins at 325 ps of slew, so rounds 5 and 6 repeat rounds 2 and 4.
+LANE_ECO_ROUNDS := 1 2 3 4 5 6
 LANE_ECO_INPUT = $(if $(filter 1,$1),$(LANE_BUILD)/routed.odb,$(LANE_BUILD)/eco$(shell expr $1 - 1).odb)
-LANE_ECO_SCRIPT = $(if $(filter 1 2,$1),flow/lane/eco.tcl,flow/lane/eco_slew.tcl)
+LANE_ECO_SCRIPT = $(if $(filter 1 2 5,$1),flow/lane/eco.tcl,flow/lane/eco_slew.tcl)
 
 .PHONY: lane-eco
 lane-eco: lane-route
