@@ -161,7 +161,8 @@ top-names: top-route
 # step and sync registers and the core reset synchroniser from the branches of their loads,
 # with delay pads for hold, round 9 repairs setup at SS, round 10 hold at FF, round 11 pads the
 # shift-mode hold misses from the functional inputs where functional setup allows, and round 12
-# routes. Rounds 4 and 6 were routing rounds, each a detailed route of the whole top (30 to 140
+# routes the whole top again from a new global route (routed into the kept wires, run 16's open
+# nets stood at about 3,400 violations). Rounds 4 and 6 were routing rounds, each a detailed route of the whole top (30 to 140
 # minutes a round); they are gone, and the numbers of the others are kept.
 TOP_ECO_ROUNDS := 1 2 3 5 7 8 9 10 11 12
 # Each round's input is the output of the round before it in the list
@@ -169,7 +170,7 @@ TOP_ECO_AFTER := 2:1 3:2 5:3 7:5 8:7 9:8 10:9 11:10 12:11
 TOP_ECO_INPUT = $(if $(filter 1,$1),$(TOP_BUILD)/routed_named.odb,$(TOP_BUILD)/eco$(patsubst $1:%,%,$(filter $1:%,$(TOP_ECO_AFTER))).odb)
 TOP_ECO_SCRIPT = $(word $1,flow/top/eco_clock.tcl flow/top/eco_balance.tcl flow/top/eco_hold.tcl - \
   flow/top/eco_shift.tcl - flow/top/eco_scan_source.tcl flow/top/eco_reclock.tcl \
-  flow/top/eco_setup.tcl flow/top/eco_hold_open.tcl flow/top/eco_shift_inputs.tcl flow/top/eco_route_open.tcl)
+  flow/top/eco_setup.tcl flow/top/eco_hold_open.tcl flow/top/eco_shift_inputs.tcl flow/top/eco_reroute.tcl)
 TOP_ECO_EXTRA = flow/top/eco_common.tcl flow/top/eco_parasitics.tcl flow/top/shift.sdc flow/top/eco_cone.tcl \
   flow/top/eco_func_slack.tcl
 TOP_ECO_DB := $(TOP_BUILD)/eco$(lastword $(TOP_ECO_ROUNDS)).odb
