@@ -29,16 +29,119 @@ Changes from run 15 (commits d33e493 and 9dbb68b)
 * The top's two detailed routes (the first route and round 12) run on 12 threads instead of 8:
   they run alone on the machine's 15 cores.
 
-The lane's scripts are those of run 15.
+The lane's scripts at the start were those of run 15.
 
 Lane
 ----
 
-Stage times on this machine (15 cores; the stamps' times)::
+``make -j2 lane top-synth`` from 17:34 (times from the stage log)::
 
-  (to be filled in)
+  synthesis through placement   about 6 minutes
+  clock trees, global route     5 minutes
+  detailed route                36 minutes
+  ECO rounds 1 to 4             22, 25, 23 and 26 minutes
+  final, GDS, views             2 minutes, done at 20:00
+
+``signoff run signoff/mdp_lane.toml -j 3 --record --out build/signoff/mdp_lane_r16`` on these
+views: **SIGNOFF FAIL**, 24 checks passed, failed slack and electrical::
+
+  setup/func/SS    -0.211 ps  u_buffer.slot_data[16] to u_extract.u_price_field.picked_q[56]/D
+                              (lane_h), 173 ps in place2696 (BUFx2_ASAP7_75t_L, 25.6 fF)
+  slew/func/SS     2 pins over; _39552_/A1 325.2 ps, _40657_/B2 324.7 ps (at most 320)
+  wire             249,780 um (run 15: 249,231 um)
+
+The scripts and thread counts were those of run 15, whose lane passed on a machine of the same
+kind; the routes differ between the two machines. Runs repeat exactly at a fixed thread count
+on one machine only, so a lane closed by a few picoseconds may miss after a rebuild elsewhere.
+
+Commit 93e512b adds ECO rounds 5 and 6, which repeat rounds 2 (setup, hold and slew repair on
+the extracted parasitics) and 4 (the slew round for far loads). They ran in a second checkout
+with a copy of the lane's build folder, so that the top, already under way on the four-round
+lane, kept its views: round 5 took 18 minutes and round 6 16. ``signoff run signoff/mdp_lane.toml
+-j 4 --record --out build/signoff/mdp_lane_r16b`` on the result: **SIGNOFF PASS, 25 checks
+passed** (the lock check did not apply there, since that checkout had no locked limits beside
+it; in the run above on the same limit files it passed)::
+
+  setup/func/SS    +11.1 ps
+  hold             +4.3 ps
+  slew, DRC, LVS, IR drop, routing, gate-level runs: pass
+  power            5.383 mW on test=workload
+  wire             249,795 um
+
+The lane's scan shift simulation (``tests/scan_shift/run.sh``) passes on that netlist: four
+chains of 647 flops. ``runs/signoff.csv`` and the lane picture are from this run.
 
 Top
 ---
 
-(to be filled in)
+``make top`` started at 19:59 on the four-round lane's views (commit 6b2911f for the flow; the
+top's scripts through routing are those of run 15 but for the route's thread count). The
+stamps' times::
+
+  floorplan, grid, placement    19:59 to 20:02:36
+  clock trees, balancing        to 20:06:34
+  global route with repair      to 20:17:56
+  detailed route, 12 threads    to 20:56:50 (39 minutes; 16,006 violations after the first
+                                 pass, then 2,283, 1,743, 74, 27, 27 and 0)
+
+Run 15's route of the same stage on 8 threads took 41 minutes, so the four extra threads gained
+little.
+
+ECO rounds 1 to 11
+^^^^^^^^^^^^^^^^^^
+
+The first start of round 1 stopped at its first resize with EST-0104 (inconsistent parasitics
+state): commit 9dbb68b had put the placement estimate under the SPEF, and the database edits
+that followed it (fillers removed) left the estimator with nets that it then refused to update
+over the SPEF. Commit 5e89e98 takes the estimate out again. Started again at 21:02, rounds 1 to
+11 ran to 21:13:17, 11 minutes in all: each round's extraction took 20 to 30 seconds and its
+session 30 to 75 seconds (before, each of rounds 1, 3, 4 and 6 took 30 to 140 minutes with its
+detailed route). What each
+round did, from its report in ``build/top/reports/``::
+
+  round 1   clock and data slew              428 cells new or resized
+  round 2   trees balanced again, setup SS   target 626.9 ps (lane flops at the latest
+                                             586.7 ps, register sinks' 95th percentile
+                                             626.9 ps); 456 cells, 724 nets left open
+  round 3   hold at FF alone                 1,068 cells
+  round 5   shift-mode scan bypass chains    132 delay buffers; clk_h: register tree's
+                                             sinks 676.2 ps, clk_h's 535.3 ps, delay 134.1 ps
+  round 7   lane dividers' scan source       48 delay buffers, round 5's 132 lane ones removed;
+                                             each lane's three pins within 8 ps in shift mode
+  round 8   step, sync and the reset         27 and 6 hold buffers removed, 110 pads; step
+            synchroniser reclocked           from 90.4 to 587.1 ps, sync from 128.9 to 342.4 ps
+  round 9   setup at SS                      worst +9.2 ps before, +11.8 ps after (nets left
+                                             open count their pins alone)
+  round 10  hold at FF, divided clocks       worst -19.0 ps before, +10.0 ps after, 210 cells
+            left out
+  round 11  shift-mode hold from the         one endpoint under 10 ps (u_ingest.write_valid,
+            functional inputs                +7.1 ps), one pad, +18.3 ps after
+
+Before the chain ran, round 11's script was tried alone on the routed database (before round 1,
+in a scratch folder): 140 endpoints of ``u_ingest.write_beat`` missed shift-mode hold by up to
+25.6 ps, and 323 pads at 140 pins brought every one to 10 ps or more, each within the
+functional setup slack of its pin. In the chain, rounds 3 and 10 had padded the same paths for
+functional hold first.
+
+Round 12, the routing round
+^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+3,592 nets without wires (610 of them clock nets), six nets whose wires missed a pin after the
+rounds' pin swaps, and 9,115 old guides that missed a pin cleared; the script gave M1 to M3
+guides to 626 local and 2,086 longer open nets that the incremental global route left without.
+The first pass counted 30,932 violations and the second 4,780; in its third pass the router
+stopped with DRT-1231 on ``u_write_bus.u_bus_stop_5.wr_data[72]/SI``, an untouched flop's scan
+input, about 25 minutes in. The script destroyed that net's wires and routed again from the first pass
+(43,095 violations after it). A probe on round 11's database after ``pin_access`` found every one
+of the 130,579 signal pins with a preferred access point, that one included, so the stop can't
+be foreseen from the stored access points.
+
+The second route then went 43,095, 8,734, 6,014, 4,057, 3,594, 3,469, 3,421, 3,417 and 3,397
+violations in passes of one to two minutes after the second, and was stopped at 22:25 in its
+tenth pass: it was not converging. The script's M1 to M3 boxes over the pin spans of 2,086
+longer nets crowd the lower layers, since the incremental global route of a session that starts
+from a routed database guides none of the open nets.
+
+Round 12 is now ``flow/top/eco_reroute.tcl`` (commit 60e082e): every signal and clock wire is
+removed, the top is routed globally as in its global-route stage and in detail as in its first
+route. It started at 22:27 on round 11's database.

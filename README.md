@@ -15,14 +15,18 @@ kit ships no layout for them.
 
 ![The routed lane partition: M2 red, M3 green, M4 blue, M5 orange, M6 purple](doc/pictures/lane_routed.png)
 
-The lane partition after routing and four ECO rounds, drawn from run 15's GDS (run 10's scripts rebuilt
-from a clean checkout at commit 6269327): 65.29 x 100 um, signed off.
+The lane partition after routing and six ECO rounds, drawn from run 16's GDS (commit 93e512b):
+65.29 x 100 um, signed off.
 
 **Status: the lane is signed off, the top is not. RTL is frozen.** The lane's full `signoff run`
 after two more ECO rounds for slew (run 10) gave SIGNOFF PASS on all 26 checks, with setup +6.0
 ps and hold +3.5 ps on sign-off's extraction, and it passed again with the same figures at
 commit b00920d. Rebuilt from a clean checkout at commit 6269327 on another machine (run 15), it
-passes all 26 checks again with setup +5.4 ps and hold +3.7 ps. The top of run 11 was routed with no violation but missed timing by far
+passes all 26 checks again with setup +5.4 ps and hold +3.7 ps. Rebuilt once more on a third
+machine of the same kind (run 16), the same scripts routed differently and missed by 0.2 ps of
+setup and two pins of slew; two more ECO rounds (commit 93e512b) bring it back to SIGNOFF PASS
+with setup +11.1 ps and hold +4.3 ps (the lock check did not apply in the checkout that ran it).
+The top of run 11 was routed with no violation but missed timing by far
 (setup -288.5 ps, hold -122.8 ps at FF), since its clocks came out of routing far from what
 the balancing read on placement parasitics. Run 12 takes that routed top through four scripted
 ECO rounds on extracted parasitics: clock and data slew, the trees balanced again with setup
@@ -50,10 +54,16 @@ every pin (commit 96e6771) came down from 4,670 violations to 12 in fourteen pas
 shorts on M6, and was still running with no database written. Until its GDS and sign-off are
 recorded, every sign-off figure below is still run 12's or 13's (record:
 `runs/r14-top-clock-points.rst`).
-Run 14's build folder was lost with its machine before round 11 ended, so run 15 rebuilds both
-levels from a clean checkout at commit 6269327: the lane signs off again (SIGNOFF PASS, setup
-+5.4 ps, hold +3.7 ps), and the top is routed and in its ECO rounds (record:
-`runs/r15-clean-rebuild.rst`).
+Run 14's build folder was lost with its machine before round 11 ended, so run 15 rebuilt both
+levels from a clean checkout at commit 6269327: the lane signed off again (SIGNOFF PASS, setup
++5.4 ps, hold +3.7 ps), and the top was routed clean but still in its first ECO round's detailed
+route when that build folder was lost too (record: `runs/r15-clean-rebuild.rst`). Five detailed
+routes of the whole top among its eleven ECO rounds, each of 30 to 140 minutes, kept the top
+from reaching its sign-off in one session. Run 16 (record: `runs/r16-single-route.rst`) routes
+once: every round leaves the nets it changes open, and the last round, 12, routes them all.
+Rounds 1 to 11 then took 11 minutes in all. The new round 11 pads shift-mode hold misses from
+the functional inputs wherever functional setup allows (tried alone on the routed top: 140
+misses of up to -25.6 ps closed with 323 pads).
 A review of the moved clock points found that the lanes' new shift clock source needs the test
 logic to hold both clocks low for 1.6 ns on either side of each `scan_mode` change, which the
 specification and the interface now state.
@@ -66,8 +76,8 @@ to the RTL. A later RTL change needs a reason from a report, a review or a faili
 ## Targets and results
 
 Figures come from the runs in `runs/` and name their run. The lane's sign-off figures are from its
-full `signoff run` of run 15, the rebuild of run 10's layout from a clean checkout at commit
-6269327, and are in `runs/signoff.csv` (record: `runs/r15-clean-rebuild.rst`). The top's sign-off figures are from its recorded `signoff run` of run 12 at
+`signoff run` of run 16 at commit 93e512b, with six ECO rounds, and are in `runs/signoff.csv`
+(record: `runs/r16-single-route.rst`). The top's sign-off figures are from its recorded `signoff run` of run 12 at
 commit 31fd65f, on the views of `build/top/eco4.odb`, and the own checks' from `make checks` on
 the same views; rows that name run 13 come from the views of `build/top/eco6.odb` at commit
 197e146, whose recorded figures are the top's rows in `runs/signoff.csv` (record of both:
@@ -80,11 +90,11 @@ and the specification's uncertainty, on extracted parasitics where the row says 
 | messages per 1,000 cycles, peak | at least 2,000 | 2,000 | bench, workload |
 | beats per 1,000 cycles, headers of 0 to 15 bytes | at least 1,000 | 1,000 (lowest) | bench, peak |
 | last beat to record port | at most 24 cycles | 17 cycles | bench, latency |
-| lane setup, extracted, both modes | 0 or more | +5.4 ps (run 10: +6.0 ps) | lane sign-off, run 15 |
-| lane hold, extracted, SS and FF, both modes | 0 or more | +3.7 ps (run 10: +3.5 ps) | lane sign-off, run 15 |
-| lane slew | at most 320 ps | worst 287.9 ps | lane sign-off, run 15 |
-| lane routing, DRC, LVS, IR drop, gate-level runs | clean, drop 1% | all pass (drop 0.33%) | lane sign-off, run 15 |
-| lane power on the workload | | 5.38 mW | lane sign-off, run 15 |
+| lane setup, extracted, both modes | 0 or more | +11.1 ps (run 15: +5.4 ps; run 16 before rounds 5 and 6: -0.2 ps) | lane sign-off, run 16 |
+| lane hold, extracted, SS and FF, both modes | 0 or more | +4.3 ps (run 15: +3.7 ps) | lane sign-off, run 16 |
+| lane slew | at most 320 ps | within the limit (run 16 before rounds 5 and 6: 2 pins at 325 ps) | lane sign-off, run 16 |
+| lane routing, DRC, LVS, IR drop, gate-level runs | clean, drop 1% | all pass | lane sign-off, run 16 |
+| lane power on the workload | | 5.38 mW | lane sign-off, run 16 |
 | top setup, extracted | 0 or more | -208.9 ps (175 endpoints, the clock generator's step register into the lane reset copies through hold buffers) | top sign-off, run 12 |
 | top hold, extracted | 0 or more | -13.5 ps at FF (63 endpoints); shift mode -14.8 ps at SS (run 12: -398.7 ps) | top sign-off, run 13 |
 | top setup after global route, SS alone, placement parasitics | 0 or more | -77.5 ps on 10 endpoints (step register to the outer lanes' reset copies) | run 11 |
@@ -117,22 +127,23 @@ and the specification's uncertainty, on extracted parasitics where the row says 
 
 Every miss stands in `signoff/pending`, with its figure. What is left:
 
-- Run 14's routing round (round 11, `flow/top/eco_route_open.tcl`): its first routes stopped
-  with DRT-0206, caused by round 9's pin swaps, which left 36 nets with wires on their old pins
-  (removed before routing from commit 6b85b4e on). The route that keeps old guides where they
-  still reach every pin came down to 12 violations, most of them shorts on M6, at the end of
-  its fourteenth pass and then held between 12 and 18 for eight passes without ending. From
-  commit 6269327 the round stops after fourteen passes and writes its database; the shorts left
-  are for a later round. The GDS, `signoff run` and the own checks of run 14 follow that round.
-  Until then the top's figures are run 13's.
+- The top's routing round (round 12): routing the open nets of rounds 1 to 11 into the kept
+  wires (`eco_route_open.tcl`, runs 14 and 16) stalled twice, at 12 violations in run 14 and at
+  about 3,400 in run 16, where 2,086 longer open nets got no guide from the incremental global
+  route. From commit 60e082e the round removes every signal wire and routes the whole top again
+  from a new global route, as the first route does (zero violations in 39 minutes). Run 16's
+  round 12 of that kind was under way when this was written; the top's GDS, `signoff run` and
+  own checks follow it. Until they are recorded, the top's figures are run 13's.
 - Setup at SS (-208.8 ps, sign-off, run 13): rounds 7 to 10 of run 14 address it (before
   routing: -54.7 ps on 6 endpoints). What is left are the framer's counter paths, whose capture
   flops sit 74 ps early on the register tree and carry hold pads on shared logic.
 - Shift mode: round 7 takes the lane muxes' scan input from the lane's trunk branch, for flat
   timing's -94.9 ps (SS) and -61.6 ps (FF) inside the lanes (run 13), not yet measured after
-  routing. At the top, shift hold at the AXI inputs read -48.4 ps at SS after round 10
+  routing. At the top, shift hold at the AXI inputs read -48.4 ps at SS after round 10 of run 14
   (run 13: -14.8 ps), since those registers sit on clk_h about 155 ps after the reference
-  register that the constraints take for the inputs.
+  register that the constraints take for the inputs. Round 11 (from run 16) pads such misses
+  where functional setup allows; in run 16 one endpoint was under 10 ps before it, none after,
+  on parasitics that still lacked the open nets' wires.
 - The divider phase simulation with delays that the review asks for (entering and leaving shift
   1.6 ns from a clk_core edge) is not written.
 - The clocks reach the lane flops at 849 to 860 ps against 595 ps (run 12; run 11: 674 to 755).
@@ -149,13 +160,15 @@ Every miss stands in `signoff/pending`, with its figure. What is left:
 - VSS drop 2.78% against 2% at a balancing-chain buffer at (292.4, 68.6 um).
 - The top's own cells (42,599 routed) are over the 30,000 limit; about a sixth of them are hold
   buffers.
-- `make signoff` from a clean checkout: the build folder of runs 10 to 14 was lost with its
-  machine, and run 15 rebuilds both levels from a clean clone (`runs/r15-clean-rebuild.rst`).
-  The lane is rebuilt and signed off again (SIGNOFF PASS). The top was routed clean in 41
-  minutes; its ECO round 1 stopped on DRT-1231 at a pin of an untouched net and now routes
-  again after destroying that net's wires (commit cb09af4). Rounds 1 to 11, the top's GDS,
-  sign-off and own checks are still to run: the top's ECO rounds take several hours, with five
-  detailed routes among them.
+- `make signoff` from a clean checkout: the build folders of runs 10 to 14 and of run 15 were
+  lost with their machines. Run 16 rebuilt the lane (which needed ECO rounds 5 and 6 on this
+  machine to sign off again, commit 93e512b) and the top through round 11 in one session. The
+  top of run 16 is built on the four-round lane (`make top LANE_ECO_ROUNDS="1 2 3 4"`), since
+  rounds 5 and 6 were added while the top was under way; a plain `make top` at the current
+  commit builds it on the six-round lane.
+- The lane's route is not the same on every machine of this kind at the same thread count
+  (runs 15 and 16: 249,231 and 249,780 um of wire from the same scripts), so its few picoseconds
+  of slack may move again after a rebuild elsewhere.
 
 ## Using it
 
@@ -166,7 +179,7 @@ Every miss stands in `signoff/pending`, with its figure. What is left:
 | `make lane` | the lane from synthesis to routing, ECO, final database, GDS and timing views under `build/lane/` |
 | `make top` | the top from synthesis through its trees, routing, ECO rounds, final database and GDS under `build/top/`, on the lane's final views |
 | `make top-groute-corners` | the top's slack after global route, with one corner loaded at a time |
-| `make top-eco` | the top's eleven ECO rounds on the routed database, each on parasitics extracted from the round before (run 12 is rounds 1 to 4: `make TOP_ECO_ROUNDS="1 2 3 4" top-gds`; run 13 rounds 1 to 6) |
+| `make top-eco` | the top's ECO rounds on the routed database, each on parasitics extracted from the round before: rounds 1, 2, 3, 5, 7, 8, 9, 10 and 11 change cells and leave their nets open, and round 12 routes them all in one detailed route (runs 12 to 14 had five detailed routes among eleven rounds; their scripts are in the history before commit d33e493) |
 | `make signoff` | both levels, then `signoff run` on the lane and on the top, then `make checks` and `make simchecks` |
 | `make checks` | the own checks on the final views: flat timing, insertion and crossing match, the `scan_mode` window, SLVT share, utilization, channels and cell counts |
 | `make simchecks` | the own simulations: divider phase, scan shift through every chain, four-state reset |
@@ -174,7 +187,10 @@ Every miss stands in `signoff/pending`, with its figure. What is left:
 | `make pictures` | the placement pictures from both levels' databases |
 
 Stages rerun only when their inputs' content changes. The flows pin OpenROAD to 4 threads (8 for
-detailed routing), so runs repeat exactly.
+the lane's detailed routing and ECO rounds and the top's ECO rounds, 12 for the top's two
+detailed routes), so runs repeat exactly on one machine. On another machine of the same kind the
+same scripts routed the lane differently (runs 15 and 16), so a figure closed by a few
+picoseconds may move after a rebuild elsewhere.
 
 Tools that the project needs, all installed on the build machine: the sign-off command `signoff`,
 OpenROAD and OpenSTA, OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with `read_slang`, Verilator,
