@@ -153,11 +153,24 @@ clock tree is built. Records of the runs that decided something are beside this 
    * - 15
      - lane and top, rebuilt from a clean checkout (the build folder of runs 10 to 14 was lost)
      - 6269327
-     - lane: signed off (SIGNOFF PASS, 26 checks); top: under way
+     - lane: signed off (SIGNOFF PASS, 26 checks); top: routed, first ECO round stopped by the lost build folder
      - lane +5.4 (sign-off, extracted)
      - 0
      - lane +3.7 (sign-off)
      - 0
+     - lane 0
+     - lane 3,247 (sign-off)
+
+   * - 16
+     - lane rebuilt with ECO rounds 5 and 6; top with one routing round for all ECO rounds
+     - 93e512b (lane), 60e082e (top)
+     - lane: signed off (SIGNOFF PASS, 25 checks; before rounds 5 and 6 SIGNOFF FAIL by 0.2 ps of
+       setup and two slew pins); top: rounds 1 to 11 in 11 minutes, round 12 under way
+     - lane +11.1 (sign-off, extracted); top +11.8 (round 9's session, SS alone, open nets
+       without wire parasitics)
+     - lane 0
+     - lane +4.3 (sign-off); top +10.0 (round 10's session)
+     - 0 (lane)
      - lane 0
      - lane 3,247 (sign-off)
 
