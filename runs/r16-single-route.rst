@@ -144,4 +144,13 @@ from a routed database guides none of the open nets.
 
 Round 12 is now ``flow/top/eco_reroute.tcl`` (commit 60e082e): every signal and clock wire is
 removed, the top is routed globally as in its global-route stage and in detail as in its first
-route. It started at 22:27 on round 11's database.
+route. It started at 22:27 on round 11's database (``make top LANE_ECO_ROUNDS="1 2 3 4"``, so
+that the top stays on the lane it was built on) and ended at 23:00:14, 32 minutes: wires of
+41,368 nets removed, global route with no overflow, and the detailed route went 15,082, 2,328,
+1,691, 68, 13, 8 and 0 violations. The final database (fill, 23:00:42) and the GDS with the lanes
+merged (23:01:40) followed. The final stage counts 41,991 cells of the top's own (run 13:
+42,907), 19 macros, 16,474 taps, 278,469 decaps and 31,518 fillers.
+
+From the top's routed database at 20:56 to its GDS took 2 hours 5 minutes, 1 hour 10 of them
+lost to the first round 12 (its DRT-1231 stop and the stalled second route) and 6 minutes to
+round 1's EST-0104 stop. Without those, the rounds and the one route take about 45 minutes.
