@@ -9,8 +9,8 @@ OpenROAD-flow-scripts synthesis and our own OpenROAD stages.
 
 ![The routed top: eight lanes in one row, the template SRAM pairs above them, the FIFO SRAMs at the south-west; M2 red, M3 green, M4 blue, M5 orange, M6 purple, M7 brown](doc/pictures/top_routed.png)
 
-The top level after routing and six ECO rounds (run 13), drawn from its GDS with the lanes'
-layouts: 681.26 x 227.07 um, 42,907 cells of its own, no routing or DRC violation. The SRAMs are empty cells, since the
+The top level after its ECO rounds and their routing round (run 16), drawn from its GDS with the
+lanes' layouts: 681.26 x 227.07 um, 41,991 cells of its own, routed with no violation. The SRAMs are empty cells, since the
 kit ships no layout for them.
 
 ![The routed lane partition: M2 red, M3 green, M4 blue, M5 orange, M6 purple](doc/pictures/lane_routed.png)
@@ -131,9 +131,9 @@ Every miss stands in `signoff/pending`, with its figure. What is left:
   wires (`eco_route_open.tcl`, runs 14 and 16) stalled twice, at 12 violations in run 14 and at
   about 3,400 in run 16, where 2,086 longer open nets got no guide from the incremental global
   route. From commit 60e082e the round removes every signal wire and routes the whole top again
-  from a new global route, as the first route does (zero violations in 39 minutes). Run 16's
-  round 12 of that kind was under way when this was written; the top's GDS, `signoff run` and
-  own checks follow it. Until they are recorded, the top's figures are run 13's.
+  from a new global route, as the first route does: in run 16 it reached zero violations in 32
+  minutes, and the GDS is written. The top's `signoff run` and own checks on it were under way
+  when this was written; until they are recorded, the top's sign-off figures are run 13's.
 - Setup at SS (-208.8 ps, sign-off, run 13): rounds 7 to 10 of run 14 address it (before
   routing: -54.7 ps on 6 endpoints). What is left are the framer's counter paths, whose capture
   flops sit 74 ps early on the register tree and carry hold pads on shared logic.
