@@ -154,3 +154,33 @@ merged (23:01:40) followed. The final stage counts 41,991 cells of the top's own
 From the top's routed database at 20:56 to its GDS took 2 hours 5 minutes, 1 hour 10 of them
 lost to the first round 12 (its DRT-1231 stop and the stalled second route) and 6 minutes to
 round 1's EST-0104 stop. Without those, the rounds and the one route take about 45 minutes.
+
+Own checks and simulations on run 16's top
+------------------------------------------
+
+``make checks LANE_ECO_ROUNDS="1 2 3 4"`` and ``make simchecks`` on the final views, 23:05 to
+23:20, beside the sign-off run::
+
+  flat_timing func SS    setup -306.6 ps over 4,382 endpoints (clk_core, the write bus's
+                         carried_lane into the bus stops), hold -52.6 ps over 25
+  flat_timing func FF    setup -3.2 ps on 1 endpoint, hold -128.9 ps over 492
+  flat_timing shift SS   hold -78.0 ps over 55 endpoints
+  flat_timing shift FF   hold -141.8 ps over 623 endpoints
+  clock insertion        clk_core at lane flops 745 to 755 ps against 595 (run 12: 849 to 860)
+  skew                   clk_core 813.7 ps, clk_h 146.5 ps, lane_q about 178 ps, lane_h 14.8 ps
+  crossing match         clk_core to clk_h at the top +312.8 ps, clk_h to clk_core -237.7 ps,
+                         clk_core to lane_h and lane_q about +135 ps in lane 0 (limit 50)
+  physical               the top's own cells 41,991 against the 30,000 limit
+  scan_mode window       pass at SS
+  simulations            scan shift through every chain of both levels, four-state reset
+                         (RTL and gate) and divider phase: pass
+
+Against run 13 (flat func SS setup -208.8 ps on 1,107 endpoints, shift hold -94.9 and -61.6 ps),
+the functional setup and the top's crossings are worse. The clock rounds balanced the trees on
+the wires of the first route, and round 12 then removed every wire and routed the top again, so
+the clock nets' new wires no longer carry the delays that the balancing read. The insertion at
+the lane flops came down by about 100 ps all the same. The ECO rounds need an incremental route
+that keeps the wires they were read on: an experiment of round 12 with the old script and a full
+global route in place of the incremental one (so that every open net gets guides) was started at
+23:16 in a scratch folder on round 11's database; all 3,592 open nets got guides from it, and its
+detailed route was under way at the end of this record.
