@@ -132,8 +132,14 @@ Every miss stands in `signoff/pending`, with its figure. What is left:
   about 3,400 in run 16, where 2,086 longer open nets got no guide from the incremental global
   route. From commit 60e082e the round removes every signal wire and routes the whole top again
   from a new global route, as the first route does: in run 16 it reached zero violations in 32
-  minutes, and the GDS is written. The top's `signoff run` and own checks on it were under way
-  when this was written; until they are recorded, the top's sign-off figures are run 13's.
+  minutes, and the GDS is written. But the clock rounds had balanced the trees on the first
+  route's wires, so after the new route `make checks` reads flat functional setup at -306.6 ps
+  (SS, 4,382 endpoints; run 13: -208.8 ps) and the clk_core to clk_h match at the top at
+  +312.8 ps, while the insertion at the lane flops came down to 745 to 755 ps (run 12: 849 to
+  860). The rounds need a route that keeps the wires they read: the old incremental script with
+  a full global route for the open nets' guides was being tried at the end of run 16. The
+  simulations (scan shift, four-state reset, divider phase) pass on run 16's netlists. The top's
+  recorded sign-off figures stay run 13's until run 16's sign-off run is recorded.
 - Setup at SS (-208.8 ps, sign-off, run 13): rounds 7 to 10 of run 14 address it (before
   routing: -54.7 ps on 6 endpoints). What is left are the framer's counter paths, whose capture
   flops sit 74 ps early on the register tree and carry hold pads on shared logic.
