@@ -77,10 +77,13 @@ to the RTL. A later RTL change needs a reason from a report, a review or a faili
 
 Figures come from the runs in `runs/` and name their run. The lane's sign-off figures are from its
 `signoff run` of run 16 at commit 93e512b, with six ECO rounds, and are in `runs/signoff.csv`
-(record: `runs/r16-single-route.rst`). The top's sign-off figures are from its recorded `signoff run` of run 12 at
-commit 31fd65f, on the views of `build/top/eco4.odb`, and the own checks' from `make checks` on
-the same views; rows that name run 13 come from the views of `build/top/eco6.odb` at commit
-197e146, whose recorded figures are the top's rows in `runs/signoff.csv` (record of both:
+(record: `runs/r16-single-route.rst`). Rows that name run 16 for the top come from its recorded
+`signoff run` at commit 4d10e6b (the top built at commit 60e082e with `LANE_ECO_ROUNDS="1 2 3
+4"`, on the lane before its rounds 5 and 6), whose figures are the top's rows in
+`runs/signoff.csv`, and from `make checks` on the same views (record:
+`runs/r16-single-route.rst`). Run 16's top routed its ECO rounds' changes by routing the whole
+top again, which undid the clock balancing, so its timing is worse than run 13's; run 12's and
+13's rows come from their recorded runs at commits 31fd65f and 197e146 (record:
 `runs/r12-top-eco.rst`). Slack is at SS (0.63 V, 100 C) with 5% OCV
 and the specification's uncertainty, on extracted parasitics where the row says so.
 
@@ -95,16 +98,16 @@ and the specification's uncertainty, on extracted parasitics where the row says 
 | lane slew | at most 320 ps | within the limit (run 16 before rounds 5 and 6: 2 pins at 325 ps) | lane sign-off, run 16 |
 | lane routing, DRC, LVS, IR drop, gate-level runs | clean, drop 1% | all pass | lane sign-off, run 16 |
 | lane power on the workload | | 5.38 mW | lane sign-off, run 16 |
-| top setup, extracted | 0 or more | -208.9 ps (175 endpoints, the clock generator's step register into the lane reset copies through hold buffers) | top sign-off, run 12 |
-| top hold, extracted | 0 or more | -13.5 ps at FF (63 endpoints); shift mode -14.8 ps at SS (run 12: -398.7 ps) | top sign-off, run 13 |
+| top setup, extracted | 0 or more | -306.6 ps (458 endpoints, the write bus after round 12's reroute); run 13: -208.8 ps (171 endpoints) | top sign-off, runs 16 and 13 |
+| top hold, extracted | 0 or more | -128.9 ps at FF, shift mode -141.8 ps at FF; run 13: -13.5 ps at FF, shift -14.8 ps at SS | top sign-off, runs 16 and 13 |
 | top setup after global route, SS alone, placement parasitics | 0 or more | -77.5 ps on 10 endpoints (step register to the outer lanes' reset copies) | run 11 |
 | top hold after global route, FF alone, placement parasitics | 0 or more | met | run 11 |
-| top DRC, routing, LVS, grid, equivalence, gate-level runs | clean | all pass (24 of 24 gate-level runs) | top sign-off, run 12 |
-| top IR drop, static | at most 2% | VDD passes, VSS 2.78% | top sign-off, run 12 |
-| top power on the workload | | 154.7 mW | top sign-off, run 12 |
-| flat timing across both levels | 0 or more | func: setup -208.8 ps (SS, 1,107 endpoints), hold -13.5 ps (FF); shift: hold -94.9 ps (SS), -61.6 ps (FF) | `make checks`, run 13 |
+| top DRC, routing, LVS, grid, equivalence, crossings, gate-level runs | clean | all pass (24 of 24 gate-level runs) | top sign-off, run 16 |
+| top IR drop, static | at most 2% | VDD passes, VSS 2.75% | top sign-off, run 16 |
+| top power on the workload | | 154.5 mW | top sign-off, run 16 |
+| flat timing across both levels | 0 or more | func: setup -306.6 ps (SS, 4,382 endpoints), hold -128.9 ps (FF); shift: hold -78.0 ps (SS), -141.8 ps (FF); run 13: setup -208.8 ps, shift hold -94.9 and -61.6 ps | `make checks`, runs 16 and 13 |
 | lane cells | estimate 25,000; limit 50,000, synthesis may hold 1.5 times | 26,134 synthesised (25,527 as sign-off counts), 25,001 routed | runs 4, 7 |
-| top's own cells | estimate 15,000; limit 30,000, synthesis may hold 1.5 times | 27,445 synthesised, 42,599 routed | `make checks`, run 12 |
+| top's own cells | estimate 15,000; limit 30,000, synthesis may hold 1.5 times | 27,426 synthesised, 41,991 routed | `make checks`, run 16 |
 | FIELDS_PER_CYCLE | 3 to 5, nearest 25,000 cells | 3 (4 gave 28,476 cells) | runs 1, 4 |
 | lane utilization | 52% | 53% routed (50.8% placed) | runs 4, 7 |
 | lane size | about 72 x 100 um, from cell area at 52% | 65.29 x 100 um | run 4 |
@@ -114,9 +117,9 @@ and the specification's uncertainty, on extracted parasitics where the row says 
 | routing layers | lane M2 to M6, top M2 to M7 | both routed within them, no violation | runs 7, 8 |
 | lane clock trees | within 30 ps, at most 300 ps | means 197.5 to 211.8 ps, largest 219.8 ps | run 6 |
 | clocks at each lane's pins | about 280 ps, within 10 ps | 526 to 529 ps (clk_core), the three within 10.1 to 13.0 ps, balancing stage | run 11 |
-| insertion at lane flops | 595 ps (clk_core), 714 ps (divided) | clk_core 849.3 to 859.7 ps; divided 845.7 to 856.8 ps | `make checks`, run 12 |
-| skew per clock | at most 100 ps | clk_core 826.4 ps (the clock generator's early registers among them), clk_h 123.3 ps, lane_q 180.7 ps, lane_h 14.6 ps | `make checks`, run 12 |
-| launch and capture match at lane crossings | at most 50 ps | top to lane and inside lanes within 33 ps; clk_h to lane_h in lanes 4 to 7 up to 121.2 ps; clk_core and clk_h at the top 144.0 ps | `make checks`, run 12 |
+| insertion at lane flops | 595 ps (clk_core), 714 ps (divided) | clk_core 745 to 755 ps (run 12: 849 to 860) | `make checks`, run 16 |
+| skew per clock | at most 100 ps | clk_core 813.7 ps (the clock generator's early registers among them), clk_h 146.5 ps, lane_q about 178 ps, lane_h 14.8 ps | `make checks`, run 16 |
+| launch and capture match at lane crossings | at most 50 ps | clk_core and clk_h at the top +312.8 ps; clk_core to lane_h and lane_q about +135 ps (run 12: top to lane within 33 ps, clk_core and clk_h 144.0 ps) | `make checks`, run 16 |
 | mutants caught | 85% of 30, 70% of 20 control | top 27 of 30 and 20 of 20; lane 29 of 30 and 20 of 20 (the function checks of both levels after the field-layout sweep in the bench's `short` run) | `make ci` |
 | line and branch coverage | 90% | top 100% of 791 lines and 298 branches; lane passes | `make ci` |
 | scan chains | through every flop but dividers and synchronisers | lane 646 to 647 flops a chain, top chains 32 to 35 of 1,250; all 40 shift through the final netlists | `make simchecks`, run 11 |
