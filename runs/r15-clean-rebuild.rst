@@ -59,3 +59,7 @@ wire already differed by 26 um). Rounds 1 and 3 now handle that stop as round 4'
 again, up to four times; round 1 also computes access points before routing, as round 3 did.
 Round 1 was started again at 16:47 on that commit. The rounds after it, the final database, GDS,
 the top's ``signoff run`` and the own checks follow, and are added here as they finish.
+
+The build folder of this run was lost with its machine while round 1 was routing, so no later
+stage of run 15's top ran. Run 16 (``runs/r16-single-route.rst``) rebuilt both levels and changed
+the top's ECO stage to one routing round.
