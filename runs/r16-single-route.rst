@@ -182,5 +182,11 @@ the clock nets' new wires no longer carry the delays that the balancing read. Th
 the lane flops came down by about 100 ps all the same. The ECO rounds need an incremental route
 that keeps the wires they were read on: an experiment of round 12 with the old script and a full
 global route in place of the incremental one (so that every open net gets guides) was started at
-23:16 in a scratch folder on round 11's database; all 3,592 open nets got guides from it, and its
-detailed route was under way at the end of this record.
+23:16 in a scratch folder on round 11's database (6 threads, beside the sign-off run); all 3,592
+open nets got guides from it. Its first pass counted 14,612 violations and its second 853
+(the route with the script's boxes: 30,932 and 4,780), and in its third pass it stopped on
+DRT-1231 at the same pin as before, ``u_write_bus.u_bus_stop_5.wr_data[72]/SI``, at 00:13. The
+script destroyed that net's wires and started the route again, which was still running at the
+end of this record. The stop comes at the same pin and pass in both scripts, so a next round 12
+should destroy that pin's net before its first route, as the script's list of such pins
+(``.noaccess`` beside its output) allows.
