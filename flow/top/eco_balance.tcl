@@ -1,4 +1,5 @@
 # Top ECO round 2: the clock trees balanced again on extracted parasitics, then setup repair
+# (run again as round 14, on round 12's new wires; added cells carry the round in their names)
 # The changed nets are left without wires for round 12, the routing round.
 
 set corners {SS}
@@ -153,14 +154,14 @@ proc chain_input {pin} {
   return $inst/A
 }
 proc delay_ahead_of {pin cell} {
-  global delay_index block dbu
+  global delay_index block dbu round
   if {$delay_index >= 3000} {
     error "eco: 3000 delay buffers placed and the arrivals are still apart"
   }
   lassign [[$block findITerm $pin] getAvgXY] found x y
   insert_buffer -buffer_cell $cell -load_pins [list $pin] \
     -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu + 0.27}]] \
-    -buffer_name clock_balance_${delay_index}_ -net_name clock_balance_net_${delay_index}_
+    -buffer_name clock_balance_${round}_${delay_index}_ -net_name clock_balance_net_${round}_${delay_index}_
   incr delay_index
 }
 proc add_delay {pin delay} {

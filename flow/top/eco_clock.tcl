@@ -1,4 +1,5 @@
 # Top ECO round 1 on the routed database: clock nets and data slew, on extracted parasitics
+# (run again as round 13, on round 12's new wires; added cells carry the round in their names)
 #
 # The changed nets are left without wires for round 12, which routes the changes of every round
 # at once. Run 15's round 1 spent 31 minutes in its own detailed route before it stopped, and the
@@ -94,10 +95,10 @@ puts $report "net, driver, loads, worst slew, action"
 
 set buffer_index 0
 proc clock_buffer {cell load_pins x y} {
-  global buffer_index
+  global buffer_index round
   lassign [free_point $x $y] x y
   insert_buffer -buffer_cell $cell -load_pins $load_pins -location [list $x $y] \
-    -buffer_name clock_eco_${buffer_index}_ -net_name clock_eco_net_${buffer_index}_
+    -buffer_name clock_eco_${round}_${buffer_index}_ -net_name clock_eco_net_${round}_${buffer_index}_
   incr buffer_index
 }
 

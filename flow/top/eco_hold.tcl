@@ -1,4 +1,4 @@
-# Top ECO round 3: hold at FF alone on extracted parasitics
+# Top ECO round 3: hold at FF alone on extracted parasitics (run again as round 15)
 #
 # The changed nets are left without wires for round 12, which routes the changes of every round
 # at once (run 12's round 3, with its own detailed route, took 139 minutes).

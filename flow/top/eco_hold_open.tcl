@@ -1,4 +1,5 @@
-# Top ECO round 10: hold repair at FF, with the changed nets left without wires for round 12,
+# Top ECO round 10 (run again as round 17): hold repair at FF, with the changed nets left
+# without wires for round 12,
 # which routes them with those of every other round
 #
 # SS is loaded as well, so that repair keeps setup there. Repair at FF alone (a first run of

@@ -9,7 +9,9 @@
 # routes it from there, as the top's first detailed route did (39 minutes to zero violations in
 # run 16). The nets that the rounds did not touch get new wires too, so the figures of the rounds'
 # sessions, read on the old wires, hold only as far as the new ones are like them; the sign-off
-# run reads the result.
+# run reads the result. Rounds 13 to 18 therefore repeat the clock, balancing, hold, setup and
+# shift-input rounds on this route's extracted wires, and round 19 routes their nets into these
+# wires (eco_route_open.tcl).
 
 source flow/top/settings.tcl
 set round $::env(ECO_ROUND)

@@ -1,5 +1,5 @@
 # Top ECO round 9: setup repair at SS alone, with the changed nets left without wires for the
-# routing round
+# routing round (run again as round 16)
 #
 # Round 8's pads are held. Repair may take out hold buffers of earlier rounds on the paths it
 # mends, and round 10 repairs hold after it.

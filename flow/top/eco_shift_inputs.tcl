@@ -1,4 +1,5 @@
-# Top ECO round 11: hold pads on the shift-mode paths from the functional inputs
+# Top ECO round 11: hold pads on the shift-mode paths from the functional inputs (run again as
+# round 18; added cells carry the round in their names)
 #
 # The shift constraints hold the functional inputs (in_*, rec_credit, axi_*) still, but give
 # them the tester's strobe, a minimum input delay of 0 from scan_clk's mean arrival at the
@@ -116,7 +117,7 @@ puts $report "endpoint, hold before (ps), padded pin, its functional setup slack
 # path has moved to another branch). Returns {status slack pin}, status one of met, moved,
 # register, setup.
 proc pad_worst_path {end} {
-  global block dbu margin keep pad_cell pad_index added report
+  global block dbu margin keep pad_cell pad_index added report round
   set path [worst_hold_path $end]
   if {$path eq "" || [set slack [get_property $path slack]] >= $margin} {
     return [list met [end_hold $end] ""]
@@ -173,7 +174,7 @@ proc pad_worst_path {end} {
     lassign [$db_pin getAvgXY] found x y
     insert_buffer -buffer_cell $pad_cell -load_pins [list $chosen] \
       -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu + 0.27}]] \
-      -buffer_name hold_shift_${pad_index}_ -net_name hold_shift_net_${pad_index}_
+      -buffer_name hold_shift_${round}_${pad_index}_ -net_name hold_shift_net_${round}_${pad_index}_
     incr pad_index
     incr count
     # The pad's delay at SS, late, as functional setup will see it
