@@ -9,12 +9,19 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Standard cells
-# M1 and M2 rails, M5 and M6 straps as in the lanes, and M7 straps over the whole die, which
-# also carry the top's supply pins.
+# M1 and M2 rails, M5 and M6 straps, and M7 straps over the whole die, which also carry the
+# top's supply pins.
+# M5 straps every 2.7 um, half the lanes' pitch. With 5.4 um, run 16's sign-off read a VSS drop
+# of 2.75% against the specification's 2% at the end of a row in the channel between lanes 2
+# and 3 (292.4, 68.6 um), where the row's rail runs 4.9 um past its last M2-to-M5 via beside a
+# BUFx24 clock buffer. An experiment on run 16's final database, with the grid laid again and
+# OpenROAD's own static analysis at default activity, read 1.31% there with 5.4 um and 0.44%
+# with 2.7 um. M5 carried 8.9% of the routing demand at global route, so the denser straps
+# cost little routing.
 define_pdn_grid -name core -voltage_domains CORE -pins $supply_pin_layer
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}
