@@ -164,20 +164,23 @@ top-names: top-route
 # routes the whole top again from a new global route (routed into the kept wires, run 16's open
 # nets stood at about 3,400 violations). Rounds 13 to 18 repeat rounds 1, 2, 3, 9, 10 and 11 on
 # round 12's extracted wires, since run 16's balancing, done before the full route, did not hold
-# on the new wires (clk_core to clk_h +312.8 ps at sign-off), and round 19 routes their nets into
-# round 12's wires after a full global route. Rounds 4 and 6 were routing rounds, each a detailed route of the whole top (30 to 140
+# on the new wires (clk_core to clk_h +312.8 ps at sign-off). Round 19 pads the shift-mode hold
+# misses at the output ports where functional setup allows, and round 20 routes the nets of
+# rounds 13 to 19 into round 12's wires after a full global route. Rounds 4 and 6 were routing rounds, each a detailed route of the whole top (30 to 140
 # minutes a round); they are gone, and the numbers of the others are kept.
-TOP_ECO_ROUNDS := 1 2 3 5 7 8 9 10 11 12 13 14 15 16 17 18 19
+TOP_ECO_ROUNDS := 1 2 3 5 7 8 9 10 11 12 13 14 15 16 17 18 19 20
 # Each round's input is the output of the round before it in the list
-TOP_ECO_AFTER := 2:1 3:2 5:3 7:5 8:7 9:8 10:9 11:10 12:11 13:12 14:13 15:14 16:15 17:16 18:17 19:18
+TOP_ECO_AFTER := 2:1 3:2 5:3 7:5 8:7 9:8 10:9 11:10 12:11 13:12 14:13 15:14 16:15 17:16 18:17 19:18 20:19
 TOP_ECO_INPUT = $(if $(filter 1,$1),$(TOP_BUILD)/routed_named.odb,$(TOP_BUILD)/eco$(patsubst $1:%,%,$(filter $1:%,$(TOP_ECO_AFTER))).odb)
 TOP_ECO_SCRIPT = $(word $1,flow/top/eco_clock.tcl flow/top/eco_balance.tcl flow/top/eco_hold.tcl - \
   flow/top/eco_shift.tcl - flow/top/eco_scan_source.tcl flow/top/eco_reclock.tcl \
   flow/top/eco_setup.tcl flow/top/eco_hold_open.tcl flow/top/eco_shift_inputs.tcl flow/top/eco_reroute.tcl \
   flow/top/eco_clock.tcl flow/top/eco_balance.tcl flow/top/eco_hold.tcl flow/top/eco_setup.tcl \
-  flow/top/eco_hold_open.tcl flow/top/eco_shift_inputs.tcl flow/top/eco_route_open.tcl)
+  flow/top/eco_hold_open.tcl flow/top/eco_shift_inputs.tcl flow/top/eco_shift_outputs.tcl \
+  flow/top/eco_route_open.tcl)
 TOP_ECO_EXTRA = flow/top/eco_common.tcl flow/top/eco_parasitics.tcl flow/top/shift.sdc flow/top/eco_cone.tcl \
-  flow/top/eco_func_slack.tcl $(if $(filter 19,$1),flow/top/eco_noaccess.txt)
+  flow/top/eco_func_slack.tcl $(if $(filter 19,$1),flow/top/eco_func_port_slack.tcl) \
+  $(if $(filter 20,$1),flow/top/eco_noaccess.txt)
 TOP_ECO_DB := $(TOP_BUILD)/eco$(lastword $(TOP_ECO_ROUNDS)).odb
 
 .PHONY: top-eco

@@ -10,7 +10,8 @@
 # run 16). The nets that the rounds did not touch get new wires too, so the figures of the rounds'
 # sessions, read on the old wires, hold only as far as the new ones are like them; the sign-off
 # run reads the result. Rounds 13 to 18 therefore repeat the clock, balancing, hold, setup and
-# shift-input rounds on this route's extracted wires, and round 19 routes their nets into these
+# shift-input rounds on this route's extracted wires, round 19 pads shift-mode output hold, and
+# round 20 routes their nets into these
 # wires (eco_route_open.tcl).
 
 source flow/top/settings.tcl

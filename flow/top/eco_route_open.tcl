@@ -1,4 +1,4 @@
-# Top ECO round 19: routing of the nets that rounds 13 to 18 left without wires, into the wires
+# Top ECO round 20: routing of the nets that rounds 13 to 19 left without wires, into the wires
 # of round 12's route, which are kept
 #
 # Round 12 routes the whole top again. Rounds 13 to 18 then repeat the clock, balancing, hold,
