@@ -165,8 +165,12 @@ top-names: top-route
 # nets stood at about 3,400 violations). Rounds 13 to 18 repeat rounds 1, 2, 3, 9, 10 and 11 on
 # round 12's extracted wires, since run 16's balancing, done before the full route, did not hold
 # on the new wires (clk_core to clk_h +312.8 ps at sign-off). Round 19 pads the shift-mode hold
-# misses at the output ports where functional setup allows, and round 20 routes the nets of
-# rounds 13 to 19 into round 12's wires after a full global route. Rounds 4 and 6 were routing rounds, each a detailed route of the whole top (30 to 140
+# misses at the output ports where functional setup allows, and round 20 routes the whole top
+# again, as round 12 does. Routing only the 5,023 nets that rounds 13 to 19 leave open into
+# round 12's wires, after a full global route (eco_route_open.tcl, in the history at commit
+# 7042c45), came down from 12,223 violations to 867 in two passes of run 17 and then stopped on
+# DRT-1231 at a pin whose net no round had changed, as it had in run 16's trial; a retry starts
+# the route from its first pass again. Rounds 4 and 6 were routing rounds, each a detailed route of the whole top (30 to 140
 # minutes a round); they are gone, and the numbers of the others are kept.
 TOP_ECO_ROUNDS := 1 2 3 5 7 8 9 10 11 12 13 14 15 16 17 18 19 20
 # Each round's input is the output of the round before it in the list
@@ -177,10 +181,9 @@ TOP_ECO_SCRIPT = $(word $1,flow/top/eco_clock.tcl flow/top/eco_balance.tcl flow/
   flow/top/eco_setup.tcl flow/top/eco_hold_open.tcl flow/top/eco_shift_inputs.tcl flow/top/eco_reroute.tcl \
   flow/top/eco_clock.tcl flow/top/eco_balance.tcl flow/top/eco_hold.tcl flow/top/eco_setup.tcl \
   flow/top/eco_hold_open.tcl flow/top/eco_shift_inputs.tcl flow/top/eco_shift_outputs.tcl \
-  flow/top/eco_route_open.tcl)
+  flow/top/eco_reroute.tcl)
 TOP_ECO_EXTRA = flow/top/eco_common.tcl flow/top/eco_parasitics.tcl flow/top/shift.sdc flow/top/eco_cone.tcl \
-  flow/top/eco_func_slack.tcl $(if $(filter 19,$1),flow/top/eco_func_port_slack.tcl) \
-  $(if $(filter 20,$1),flow/top/eco_noaccess.txt)
+  flow/top/eco_func_slack.tcl $(if $(filter 19,$1),flow/top/eco_func_port_slack.tcl)
 TOP_ECO_DB := $(TOP_BUILD)/eco$(lastword $(TOP_ECO_ROUNDS)).odb
 
 .PHONY: top-eco
