@@ -1,4 +1,5 @@
-# Top ECO round 12: the top routed again from its global route, with the cells of rounds 1 to 11
+# Top ECO rounds 12 and 20: the top routed again from its global route, with the cells of the
+# rounds before
 #
 # Rounds 1 to 11 leave 3,600 nets or so without wires (run 16). Routed into the kept wires of the
 # rest (eco_route_open.tcl, run 16's first round 12), they came down from 43,095 violations to
@@ -10,9 +11,10 @@
 # run 16). The nets that the rounds did not touch get new wires too, so the figures of the rounds'
 # sessions, read on the old wires, hold only as far as the new ones are like them; the sign-off
 # run reads the result. Rounds 13 to 18 therefore repeat the clock, balancing, hold, setup and
-# shift-input rounds on this route's extracted wires, round 19 pads shift-mode output hold, and
-# round 20 routes their nets into these
-# wires (eco_route_open.tcl).
+# shift-input rounds on round 12's extracted wires, round 19 pads shift-mode output hold, and
+# round 20 runs this script again. In run 17, routing only the nets of rounds 13 to 19 into round
+# 12's wires (eco_route_open.tcl, in the history at commit 7042c45) stopped on DRT-1231 in its
+# third pass, and round 20 with this script reached zero violations in 44 minutes.
 
 source flow/top/settings.tcl
 set round $::env(ECO_ROUND)
