@@ -165,7 +165,8 @@ clock tree is built. Records of the runs that decided something are beside this 
      - lane rebuilt with ECO rounds 5 and 6; top with one routing round for all ECO rounds
      - 93e512b (lane), 60e082e (top)
      - lane: signed off (SIGNOFF PASS, 25 checks; before rounds 5 and 6 SIGNOFF FAIL by 0.2 ps of
-       setup and two slew pins); top: rounds 1 to 11 in 11 minutes, round 12 under way
+       setup and two slew pins); top on the four-round lane: GDS and sign-off (SIGNOFF FAIL, 24
+       checks passed; setup -306.6 ps, hold -128.9 ps at FF after round 12's full reroute)
      - lane +11.1 (sign-off, extracted); top +11.8 (round 9's session, SS alone, open nets
        without wire parasitics)
      - lane 0
@@ -173,5 +174,19 @@ clock tree is built. Records of the runs that decided something are beside this 
      - 0 (lane)
      - lane 0
      - lane 3,247 (sign-off)
+
+   * - 17
+     - lane signed off in this checkout; top on the six-round lane, M5 straps every 2.7 um, the
+       clock and repair rounds again after the full reroute, shift output pads, a second full
+       reroute
+     - 4508de1
+     - lane: SIGNOFF PASS, 26 checks; top: GDS and sign-off (SIGNOFF FAIL, 24 checks passed;
+       failed only on two pending rows whose misses are gone; open slack, clocks, electrical)
+     - lane +11.1; top -139.1 (sign-off, extracted)
+     - top -11,220 (303 endpoints)
+     - lane +4.3; top -81.5 at FF, shift -89.2 at FF
+     - 0
+     - 0 (both levels)
+     - lane 3,247; top 5,760 (sign-off)
 
 Run 3 is a testbench run (peak throughput); its record is beside this file.

@@ -9,8 +9,9 @@ OpenROAD-flow-scripts synthesis and our own OpenROAD stages.
 
 ![The routed top: eight lanes in one row, the template SRAM pairs above them, the FIFO SRAMs at the south-west; M2 red, M3 green, M4 blue, M5 orange, M6 purple, M7 brown](doc/pictures/top_routed.png)
 
-The top level after its ECO rounds and their routing round (run 16), drawn from its GDS with the
-lanes' layouts: 681.26 x 227.07 um, 41,991 cells of its own, routed with no violation. The SRAMs are empty cells, since the
+The top level after its ECO rounds and their second routing round (run 17, commit 4508de1), drawn
+from its GDS with the lanes' layouts: 681.26 x 227.07 um, 45,622 cells of its own, routed with no
+violation. The SRAMs are empty cells, since the
 kit ships no layout for them.
 
 ![The routed lane partition: M2 red, M3 green, M4 blue, M5 orange, M6 purple](doc/pictures/lane_routed.png)
@@ -18,7 +19,27 @@ kit ships no layout for them.
 The lane partition after routing and six ECO rounds, drawn from run 16's GDS (commit 93e512b):
 65.29 x 100 um, signed off.
 
-**Status: the lane is signed off, the top is not. RTL is frozen.** The lane's full `signoff run`
+**Status: the lane is signed off, the top is not. RTL is frozen.**
+
+Run 17 (record: `runs/r17-second-route.rst`) is the latest. The lane's `signoff run` in this
+checkout gives SIGNOFF PASS on all 26 checks (setup +11.1 ps, hold +4.3 ps). The top, built on
+that lane at commit 4508de1, has its recorded `signoff run` at SIGNOFF FAIL with 24 checks
+passed. Its ir and levels checks failed only because their pending rows named misses that are
+now gone: the VSS drop is 1.71% with M5 straps every 2.7 um, and the top now sits on a signed-off
+lane. Those rows are removed. Slack, clocks and electrical stay open:
+
+- setup -139.1 ps at SS (run 16: -306.6 ps);
+- hold -81.5 ps at FF and shift hold -89.2 ps at FF (run 16: -128.9 and -141.8 ps);
+- 94 slew pins;
+- clk_core port skew 786.5 ps;
+- a clock pin slew of 115.2 ps at TT on 3 pins.
+
+DRC, LVS, routing, equivalence, crossings and all 24 gate-level runs pass. `make checks` and
+`make simchecks` ran on the same views. What changed is that the clock, balancing and repair
+rounds run again (rounds 13 to 18) on the wires of round 12's full reroute, round 19 pads
+shift-mode output hold, and round 20 routes the whole top once more.
+
+Earlier runs: the lane's full `signoff run`
 after two more ECO rounds for slew (run 10) gave SIGNOFF PASS on all 26 checks, with setup +6.0
 ps and hold +3.5 ps on sign-off's extraction, and it passed again with the same figures at
 commit b00920d. Rebuilt from a clean checkout at commit 6269327 on another machine (run 15), it
@@ -52,7 +73,7 @@ round 11 now removes such wires before routing (commit 6b85b4e). Two routes that
 every old guide stalled on M6 shorts, and the route that keeps old guides where they still reach
 every pin (commit 96e6771) came down from 4,670 violations to 12 in fourteen passes, 12 of them
 shorts on M6, and was still running with no database written. Until its GDS and sign-off are
-recorded, every sign-off figure below is still run 12's or 13's (record:
+recorded, the sign-off figures stayed run 12's or 13's (record:
 `runs/r14-top-clock-points.rst`).
 Run 14's build folder was lost with its machine before round 11 ended, so run 15 rebuilt both
 levels from a clean checkout at commit 6269327: the lane signed off again (SIGNOFF PASS, setup
@@ -76,15 +97,11 @@ to the RTL. A later RTL change needs a reason from a report, a review or a faili
 ## Targets and results
 
 Figures come from the runs in `runs/` and name their run. The lane's sign-off figures are from its
-`signoff run` of run 16 at commit 93e512b, with six ECO rounds, and are in `runs/signoff.csv`
-(record: `runs/r16-single-route.rst`). Rows that name run 16 for the top come from its recorded
-`signoff run` at commit 4d10e6b (the top built at commit 60e082e with `LANE_ECO_ROUNDS="1 2 3
-4"`, on the lane before its rounds 5 and 6), whose figures are the top's rows in
-`runs/signoff.csv`, and from `make checks` on the same views (record:
-`runs/r16-single-route.rst`). Run 16's top routed its ECO rounds' changes by routing the whole
-top again, which undid the clock balancing, so its timing is worse than run 13's; run 12's and
-13's rows come from their recorded runs at commits 31fd65f and 197e146 (record:
-`runs/r12-top-eco.rst`). Slack is at SS (0.63 V, 100 C) with 5% OCV
+`signoff run` of run 17 (lane of commit 93e512b, six ECO rounds; the same figures as run 16's
+second checkout), and the top's rows that name run 17 from its recorded `signoff run` at commit
+4508de1 and from `make checks` and `make simchecks` on the same views. Both levels' figures are
+in `runs/signoff.csv` (record: `runs/r17-second-route.rst`). Run 16's and older rows come from
+their records (`runs/r16-single-route.rst`, `runs/r12-top-eco.rst`). Slack is at SS (0.63 V, 100 C) with 5% OCV
 and the specification's uncertainty, on extracted parasitics where the row says so.
 
 | target | specification | measured | from |
@@ -93,88 +110,74 @@ and the specification's uncertainty, on extracted parasitics where the row says 
 | messages per 1,000 cycles, peak | at least 2,000 | 2,000 | bench, workload |
 | beats per 1,000 cycles, headers of 0 to 15 bytes | at least 1,000 | 1,000 (lowest) | bench, peak |
 | last beat to record port | at most 24 cycles | 17 cycles | bench, latency |
-| lane setup, extracted, both modes | 0 or more | +11.1 ps (run 15: +5.4 ps; run 16 before rounds 5 and 6: -0.2 ps) | lane sign-off, run 16 |
-| lane hold, extracted, SS and FF, both modes | 0 or more | +4.3 ps (run 15: +3.7 ps) | lane sign-off, run 16 |
-| lane slew | at most 320 ps | within the limit (run 16 before rounds 5 and 6: 2 pins at 325 ps) | lane sign-off, run 16 |
-| lane routing, DRC, LVS, IR drop, gate-level runs | clean, drop 1% | all pass | lane sign-off, run 16 |
-| lane power on the workload | | 5.38 mW | lane sign-off, run 16 |
-| top setup, extracted | 0 or more | -306.6 ps (458 endpoints, the write bus after round 12's reroute); run 13: -208.8 ps (171 endpoints) | top sign-off, runs 16 and 13 |
-| top hold, extracted | 0 or more | -128.9 ps at FF, shift mode -141.8 ps at FF; run 13: -13.5 ps at FF, shift -14.8 ps at SS | top sign-off, runs 16 and 13 |
+| lane setup, extracted, both modes | 0 or more | +11.1 ps (run 15: +5.4 ps; run 16 before rounds 5 and 6: -0.2 ps) | lane sign-off, run 17 |
+| lane hold, extracted, SS and FF, both modes | 0 or more | +4.3 ps (run 15: +3.7 ps) | lane sign-off, run 17 |
+| lane slew | at most 320 ps | within the limit (run 16 before rounds 5 and 6: 2 pins at 325 ps) | lane sign-off, run 17 |
+| lane routing, DRC, LVS, IR drop, gate-level runs | clean, drop 1% | all pass | lane sign-off, run 17 |
+| lane power on the workload | | 5.38 mW | lane sign-off, run 17 |
+| top setup, extracted | 0 or more | -139.1 ps (303 endpoints, the write bus); run 16: -306.6 ps; run 13: -208.8 ps | top sign-off, runs 17, 16 and 13 |
+| top hold, extracted | 0 or more | -81.5 ps at FF (192 endpoints), clk_phase output -85.0 ps at FF; shift mode -89.2 ps at FF, shift output hold -50.2 ps at FF (40 ports); run 16: -128.9 ps, shift -141.8 ps | top sign-off, runs 17 and 16 |
 | top setup after global route, SS alone, placement parasitics | 0 or more | -77.5 ps on 10 endpoints (step register to the outer lanes' reset copies) | run 11 |
 | top hold after global route, FF alone, placement parasitics | 0 or more | met | run 11 |
-| top DRC, routing, LVS, grid, equivalence, crossings, gate-level runs | clean | all pass (24 of 24 gate-level runs) | top sign-off, run 16 |
-| top IR drop, static | at most 2% | VDD passes, VSS 2.75% | top sign-off, run 16 |
-| top power on the workload | | 154.5 mW | top sign-off, run 16 |
-| flat timing across both levels | 0 or more | func: setup -306.6 ps (SS, 4,382 endpoints), hold -128.9 ps (FF); shift: hold -78.0 ps (SS), -141.8 ps (FF); run 13: setup -208.8 ps, shift hold -94.9 and -61.6 ps | `make checks`, runs 16 and 13 |
+| top DRC, routing, LVS, grid, equivalence, crossings, gate-level runs | clean | all pass (24 of 24 gate-level runs) | top sign-off, run 17 |
+| top IR drop, static | at most 2% | VDD 1.77%, VSS 1.71% (run 16: VSS 2.75%) | top sign-off, run 17 |
+| top power on the workload | | 157.0 mW | top sign-off, run 17 |
+| top slew | at most 320 ps, clock pins 60 ps | 94 data pins over at SS, worst 448.9 ps; 3 clock pins at 115.2 ps at TT | top sign-off, run 17 |
+| flat timing across both levels | 0 or more | func: setup -139.1 ps (SS, 2,881 endpoints), hold -81.5 ps (FF); shift: hold -20.7 ps (SS), -89.2 ps (FF); run 16: setup -306.6 ps, hold -128.9 ps | `make checks`, runs 17 and 16 |
 | lane cells | estimate 25,000; limit 50,000, synthesis may hold 1.5 times | 26,134 synthesised (25,527 as sign-off counts), 25,001 routed | runs 4, 7 |
-| top's own cells | estimate 15,000; limit 30,000, synthesis may hold 1.5 times | 27,426 synthesised, 41,991 routed | `make checks`, run 16 |
+| top's own cells | estimate 15,000; limit 30,000, synthesis may hold 1.5 times | 27,426 synthesised, 45,622 routed | `make checks`, run 17 |
 | FIELDS_PER_CYCLE | 3 to 5, nearest 25,000 cells | 3 (4 gave 28,476 cells) | runs 1, 4 |
 | lane utilization | 52% | 53% routed (50.8% placed) | runs 4, 7 |
 | lane size | about 72 x 100 um, from cell area at 52% | 65.29 x 100 um | run 4 |
 | top outline | about 3:1 | 681.26 x 227.07 um (3.00:1) | run 8 |
 | channels between lanes | at most 12 um | 11.994 um, all seven | `make checks`, run 12 |
-| SLVT share | at most 28% | lane 9.0%, top 7.9% | runs 7, 12 |
+| SLVT share | at most 28% | lane 9.0%, top 8.1% | runs 7, 17 |
 | routing layers | lane M2 to M6, top M2 to M7 | both routed within them, no violation | runs 7, 8 |
 | lane clock trees | within 30 ps, at most 300 ps | means 197.5 to 211.8 ps, largest 219.8 ps | run 6 |
 | clocks at each lane's pins | about 280 ps, within 10 ps | 526 to 529 ps (clk_core), the three within 10.1 to 13.0 ps, balancing stage | run 11 |
-| insertion at lane flops | 595 ps (clk_core), 714 ps (divided) | clk_core 745 to 755 ps (run 12: 849 to 860) | `make checks`, run 16 |
-| skew per clock | at most 100 ps | clk_core 813.7 ps (the clock generator's early registers among them), clk_h 146.5 ps, lane_q about 178 ps, lane_h 14.8 ps | `make checks`, run 16 |
-| launch and capture match at lane crossings | at most 50 ps | clk_core and clk_h at the top +312.8 ps; clk_core to lane_h and lane_q about +135 ps (run 12: top to lane within 33 ps, clk_core and clk_h 144.0 ps) | `make checks`, run 16 |
+| insertion at lane flops | 595 ps (clk_core), 714 ps (divided) | clk_core 933.8 to 982.3 ps, lane means (run 16: 745 to 755) | `make checks`, run 17 |
+| skew per clock | at most 100 ps | clk_core 1,032.5 ps (the clock generator's early registers among them), lane_q 178 to 216 ps; clk_h 87.1 ps and lane_h 14.8 ps pass | `make checks`, run 17 |
+| launch and capture match at lane crossings | at most 50 ps | the three lane clocks within 25.2 ps in every lane; clk_core to lane_h and lane_q within 50 ps in lanes 0 to 3, up to +210.7 ps in lanes 4 to 7; clk_h to lane_h up to -141.9 ps; clk_core and clk_h at the top +164.9 ps (run 16: +312.8 ps) | `make checks`, run 17 |
 | mutants caught | 85% of 30, 70% of 20 control | top 27 of 30 and 20 of 20; lane 29 of 30 and 20 of 20 (the function checks of both levels after the field-layout sweep in the bench's `short` run) | `make ci` |
 | line and branch coverage | 90% | top 100% of 791 lines and 298 branches; lane passes | `make ci` |
-| scan chains | through every flop but dividers and synchronisers | lane 646 to 647 flops a chain, top chains 32 to 35 of 1,250; all 40 shift through the final netlists | `make simchecks`, run 11 |
-| divider phase, four-state reset | in phase after rst_n and scan shift; no unknown control output | pass on the RTL and the final netlists | `make simchecks`, run 11 |
-| clocks low 1.6 ns around each `scan_mode` change | every bypass mux switches between low inputs, and every register behind `scan_mode` meets setup and hold | at least 721.6 ps to spare at SS and 949.7 ps at FF on run 13's views, which predate the lanes' new scan source | `make checks`, run 13 |
+| scan chains | through every flop but dividers and synchronisers | lane 646 to 647 flops a chain, top chains 32 to 35 of 1,250; all 40 shift through the final netlists | `make simchecks`, run 17 |
+| divider phase, four-state reset | in phase after rst_n and scan shift; no unknown control output | pass on the RTL and the final netlists | `make simchecks`, run 17 |
+| clocks low 1.6 ns around each `scan_mode` change | every bypass mux switches between low inputs, and every register behind `scan_mode` meets setup and hold | at least 608.7 ps to spare at SS and 964.8 ps at FF | `make checks`, run 17 |
 
 ## Open items
 
-Every miss stands in `signoff/pending`, with its figure. What is left:
+Every miss stands in `signoff/pending`, with its figure. What is left after run 17:
 
-- The top's routing round (round 12): routing the open nets of rounds 1 to 11 into the kept
-  wires (`eco_route_open.tcl`, runs 14 and 16) stalled twice, at 12 violations in run 14 and at
-  about 3,400 in run 16, where 2,086 longer open nets got no guide from the incremental global
-  route. From commit 60e082e the round removes every signal wire and routes the whole top again
-  from a new global route, as the first route does: in run 16 it reached zero violations in 32
-  minutes, and the GDS is written. But the clock rounds had balanced the trees on the first
-  route's wires, so after the new route `make checks` reads flat functional setup at -306.6 ps
-  (SS, 4,382 endpoints; run 13: -208.8 ps) and the clk_core to clk_h match at the top at
-  +312.8 ps, while the insertion at the lane flops came down to 745 to 755 ps (run 12: 849 to
-  860). The rounds need a route that keeps the wires they read: the old incremental script with
-  a full global route for the open nets' guides was being tried at the end of run 16. The
-  simulations (scan shift, four-state reset, divider phase) pass on run 16's netlists. The top's
-  recorded sign-off figures stay run 13's until run 16's sign-off run is recorded.
-- Setup at SS (-208.8 ps, sign-off, run 13): rounds 7 to 10 of run 14 address it (before
-  routing: -54.7 ps on 6 endpoints). What is left are the framer's counter paths, whose capture
-  flops sit 74 ps early on the register tree and carry hold pads on shared logic.
-- Shift mode: round 7 takes the lane muxes' scan input from the lane's trunk branch, for flat
-  timing's -94.9 ps (SS) and -61.6 ps (FF) inside the lanes (run 13), not yet measured after
-  routing. At the top, shift hold at the AXI inputs read -48.4 ps at SS after round 10 of run 14
-  (run 13: -14.8 ps), since those registers sit on clk_h about 155 ps after the reference
-  register that the constraints take for the inputs. Round 11 (from run 16) pads such misses
-  where functional setup allows; in run 16 one endpoint was under 10 ps before it, none after,
-  on parasitics that still lacked the open nets' wires.
+- The routing round gives wires to nets that the rounds before it measured open, so the figures
+  move between the rounds' sessions and sign-off. Round 16 read setup at -90.9 ps, and sign-off
+  read -139.1 ps. Round 19 read no shift-mode output hold miss, and sign-off read 40 ports at FF
+  (-50.2 ps). Round 14's balancing read the register sinks about 200 ps later than round 2
+  aimed for, since round 2's delay chains got their wires only in round 12's route. A round
+  after the last route needs a route that keeps the other wires. Both trials of such a route
+  stopped on DRT-1231 in their third pass, at a pin whose net no round had changed: run 16's
+  trial and run 17's first round 20 (`eco_route_open.tcl`, in the history at commit 7042c45). A
+  retry starts the route from its first pass again. So round 20 routes the whole top again, as
+  round 12 does (44 minutes to zero violations in run 17).
+- Setup at SS: -139.1 ps on 303 endpoints, the write bus's carried_lane registers into the bus
+  stops. They launch at 960 ps on a late register-tree leaf, and the data path takes about
+  700 ps.
+- Hold at FF: -81.5 ps, the clock generator's phase[0] into sync, 192 endpoints. clk_phase
+  output hold: -85.0 ps. Shift hold at FF: -89.2 ps, from the store's tpl_slot into entry SI.
+  Round 18 left 27 shift-mode input holds of up to -23.0 ps into u_ingest.write_beat, with no
+  functional setup slack on their paths.
+- Slew: 94 data pins over 320 ps at SS (worst 448.9 ps). Three clock pins read 115.2 ps at TT
+  against 60 ps.
+- Insertion at the lane flops: 933.8 to 982.3 ps against 595 ps. Three tree designs have missed
+  it, since the register tree needs six levels across the 681 um die and the lanes are matched
+  to it. The second balancing added about 200 ps. Port skew of clk_core: 786.5 ps. Crossing
+  match: clk_core against clk_h at the top +164.9 ps, clk_h to lane_h up to -141.9 ps,
+  clk_core to the lanes of lanes 4 to 7 up to +210.7 ps.
+- The top's own cells: 45,622 routed, against the 30,000 limit.
 - The divider phase simulation with delays that the review asks for (entering and leaving shift
   1.6 ns from a clk_core edge) is not written.
-- The clocks reach the lane flops at 849 to 860 ps against 595 ps (run 12; run 11: 674 to 755).
-  Three tree designs have missed it: the register tree needs six levels across the 681 um die,
-  and the lanes are matched to it, since both ends of every crossing must come within 50 ps.
-  Run 12's repeaters on the routed trunks made the register tree later still, and its balancing
-  delayed the lanes to match. The next full top build should set the clock wires' estimate to
-  their routed resistance (about 29 ohm/um), so that the trees need no repeater ECO.
-- Crossing match: top to lane now within 33 ps, but clk_h to lane_h in lanes 4 to 7 misses by up
-  to 121.2 ps, and clk_core against clk_h at the top by 144.0 ps.
-- The clk_phase register stays on the clock generator's early branch, so its port skew remains
-  (682.8 ps at SS).
-- Slew: 33 pins over 320 ps at SS (512 in run 11), worst 459.7 ps.
-- VSS drop 2.78% against 2% at a balancing-chain buffer at (292.4, 68.6 um).
-- The top's own cells (42,599 routed) are over the 30,000 limit; about a sixth of them are hold
-  buffers.
-- `make signoff` from a clean checkout: the build folders of runs 10 to 14 and of run 15 were
-  lost with their machines. Run 16 rebuilt the lane (which needed ECO rounds 5 and 6 on this
-  machine to sign off again, commit 93e512b) and the top through round 11 in one session. The
-  top of run 16 is built on the four-round lane (`make top LANE_ECO_ROUNDS="1 2 3 4"`), since
-  rounds 5 and 6 were added while the top was under way; a plain `make top` at the current
-  commit builds it on the six-round lane.
+- `make signoff` from a clean checkout in one session: run 17 reused the lane's build folder
+  from run 16's second checkout (every lane stage was up to date) and rebuilt the top, from its
+  grid on, in about 3 hours 25 minutes, with one detailed route stopped and replaced.
 - The lane's route is not the same on every machine of this kind at the same thread count
   (runs 15 and 16: 249,231 and 249,780 um of wire from the same scripts), so its few picoseconds
   of slack may move again after a rebuild elsewhere.
@@ -188,7 +191,7 @@ Every miss stands in `signoff/pending`, with its figure. What is left:
 | `make lane` | the lane from synthesis to routing, ECO, final database, GDS and timing views under `build/lane/` |
 | `make top` | the top from synthesis through its trees, routing, ECO rounds, final database and GDS under `build/top/`, on the lane's final views |
 | `make top-groute-corners` | the top's slack after global route, with one corner loaded at a time |
-| `make top-eco` | the top's ECO rounds on the routed database, each on parasitics extracted from the round before: rounds 1, 2, 3, 5, 7, 8, 9, 10 and 11 change cells and leave their nets open, and round 12 routes them all in one detailed route (runs 12 to 14 had five detailed routes among eleven rounds; their scripts are in the history before commit d33e493) |
+| `make top-eco` | the top's ECO rounds on the routed database, each on parasitics extracted from the round before: rounds 1, 2, 3, 5, 7, 8, 9, 10 and 11 change cells and leave their nets open, round 12 routes the whole top again, rounds 13 to 18 repeat rounds 1, 2, 3, 9, 10 and 11 on its wires, round 19 pads shift-mode output hold, and round 20 routes the whole top once more (runs 12 to 14 had five detailed routes among eleven rounds; their scripts are in the history before commit d33e493) |
 | `make signoff` | both levels, then `signoff run` on the lane and on the top, then `make checks` and `make simchecks` |
 | `make checks` | the own checks on the final views: flat timing, insertion and crossing match, the `scan_mode` window, SLVT share, utilization, channels and cell counts |
 | `make simchecks` | the own simulations: divider phase, scan shift through every chain, four-state reset |
