@@ -115,6 +115,10 @@ electrical. DRC, LVS, routing, equivalence, crossings, grid and 24 of 24 gate-le
 ``make simchecks``: divider phase, four-state reset and the scan shift through all 40 chains
 pass.
 
+With the two rows removed (commit 00207ae), ``signoff run --only levels`` and ``--only ir`` on the
+same layout, each with its own ``--out``, pass: levels 1 of 1 item, ir 2 of 2. The full run was
+not repeated.
+
 What is left
 ------------
 
