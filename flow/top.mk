@@ -166,24 +166,31 @@ top-names: top-route
 # round 12's extracted wires, since run 16's balancing, done before the full route, did not hold
 # on the new wires (clk_core to clk_h +312.8 ps at sign-off). Round 19 pads the shift-mode hold
 # misses at the output ports where functional setup allows, and round 20 routes the whole top
-# again, as round 12 does. Routing only the 5,023 nets that rounds 13 to 19 leave open into
+# again, as round 12 does. Round 21 works on round 20's extracted wires and routes what it
+# changes in its own session into the kept wires: hold pads for the shift-mode misses and for the
+# divided clocks' functional misses at FF (each listed by a session of its own), slew repair,
+# and functional hold repair at SS and FF. Round 22 swaps LVT and RVT cells on the setup misses'
+# paths at SS to their SLVT twins where hold allows; the twins share the layout, so no wire
+# changes. Routing only the 5,023 nets that rounds 13 to 19 leave open into
 # round 12's wires, after a full global route (eco_route_open.tcl, in the history at commit
 # 7042c45), came down from 12,223 violations to 867 in two passes of run 17 and then stopped on
 # DRT-1231 at a pin whose net no round had changed, as it had in run 16's trial; a retry starts
 # the route from its first pass again. Rounds 4 and 6 were routing rounds, each a detailed route of the whole top (30 to 140
 # minutes a round); they are gone, and the numbers of the others are kept.
-TOP_ECO_ROUNDS := 1 2 3 5 7 8 9 10 11 12 13 14 15 16 17 18 19 20
+TOP_ECO_ROUNDS := 1 2 3 5 7 8 9 10 11 12 13 14 15 16 17 18 19 20 21 22
 # Each round's input is the output of the round before it in the list
-TOP_ECO_AFTER := 2:1 3:2 5:3 7:5 8:7 9:8 10:9 11:10 12:11 13:12 14:13 15:14 16:15 17:16 18:17 19:18 20:19
+TOP_ECO_AFTER := 2:1 3:2 5:3 7:5 8:7 9:8 10:9 11:10 12:11 13:12 14:13 15:14 16:15 17:16 18:17 19:18 20:19 21:20 22:21
 TOP_ECO_INPUT = $(if $(filter 1,$1),$(TOP_BUILD)/routed_named.odb,$(TOP_BUILD)/eco$(patsubst $1:%,%,$(filter $1:%,$(TOP_ECO_AFTER))).odb)
 TOP_ECO_SCRIPT = $(word $1,flow/top/eco_clock.tcl flow/top/eco_balance.tcl flow/top/eco_hold.tcl - \
   flow/top/eco_shift.tcl - flow/top/eco_scan_source.tcl flow/top/eco_reclock.tcl \
   flow/top/eco_setup.tcl flow/top/eco_hold_open.tcl flow/top/eco_shift_inputs.tcl flow/top/eco_reroute.tcl \
   flow/top/eco_clock.tcl flow/top/eco_balance.tcl flow/top/eco_hold.tcl flow/top/eco_setup.tcl \
   flow/top/eco_hold_open.tcl flow/top/eco_shift_inputs.tcl flow/top/eco_shift_outputs.tcl \
-  flow/top/eco_reroute.tcl)
+  flow/top/eco_reroute.tcl flow/top/eco_post_route.tcl flow/top/eco_vt_setup.tcl)
 TOP_ECO_EXTRA = flow/top/eco_common.tcl flow/top/eco_parasitics.tcl flow/top/shift.sdc flow/top/eco_cone.tcl \
-  flow/top/eco_func_slack.tcl $(if $(filter 19,$1),flow/top/eco_func_port_slack.tcl)
+  flow/top/eco_func_slack.tcl $(if $(filter 19,$1),flow/top/eco_func_port_slack.tcl) \
+  $(if $(filter 21,$1),flow/top/eco_hold_list.tcl) \
+  $(if $(filter 22,$1),flow/top/eco_pin_hold.tcl)
 TOP_ECO_DB := $(TOP_BUILD)/eco$(lastword $(TOP_ECO_ROUNDS)).odb
 
 .PHONY: top-eco
