@@ -4,12 +4,12 @@
 # ECO_LIST_MODE names the list:
 #   shift    shift mode at SS and FF (one clock, scan_clk, so the corners may share a session):
 #            every endpoint whose hold misses the margin at either corner;
-#   divided  functional mode at FF alone: every endpoint whose worst hold path a divided clock
-#            launches or captures, and the clk_phase port. With SS loaded beside FF, a divided
-#            clock takes the slow corner's latency up to its divider at FF as well, so the
-#            post-route round, which loads both, leaves these paths out of its own repair.
-# Writes one line an endpoint to ECO_HOLD_LIST: the pin or port, its worst hold slack in ps, and
-# the clocks that launch and capture that path.
+#   func     functional mode at FF alone, with the scan inputs' paths timed as in the flow's
+#            repair rounds: every endpoint whose hold misses the margin. With SS loaded beside
+#            FF, a divided clock takes the slow corner's latency up to its divider at FF as
+#            well, so the post-route round, which loads both, can't read these itself.
+# Writes one line an endpoint to ECO_HOLD_LIST: the pin or port, its worst hold slack in ps, the
+# clocks that launch and capture that path, and the cell inputs along it from its start.
 
 set mode $::env(ECO_LIST_MODE)
 switch $mode {
@@ -17,12 +17,12 @@ switch $mode {
     set corners {SS FF}
     set sdc_file flow/top/shift.sdc
   }
-  divided {
+  func {
     set corners {FF}
     set sdc_file flow/top/func.sdc
   }
   default {
-    error "eco: ECO_LIST_MODE is $mode, not shift or divided"
+    error "eco: ECO_LIST_MODE is $mode, not shift or func"
   }
 }
 set margin 10.0
@@ -33,14 +33,9 @@ source flow/top/eco_parasitics.tcl
 set ::clock_tree_built 1
 source flow/common/read_constraints.tcl
 set_propagated_clock [all_clocks]
-
-set divided [get_clocks -quiet {clk_h lane_h_* lane_q_*}]
-if {$mode eq "divided" && [llength $divided] != 17} {
-  error "eco: [llength $divided] divided clocks found, against clk_h and sixteen lane clocks"
-}
-set divided_names {}
-foreach clock $divided {
-  lappend divided_names [get_full_name $clock]
+if {$mode eq "func"} {
+  unset_case_analysis [get_ports scan_en]
+  set_false_path -setup -from [get_ports scan_en]
 }
 
 proc clock_name {clock} {
@@ -60,11 +55,15 @@ foreach path $paths {
   set launch [clock_name [get_property $path startpoint_clock]]
   set capture [clock_name [get_property $path endpoint_clock]]
   set name [get_full_name $pin]
-  if {$mode eq "divided" && $name ne "clk_phase" \
-      && $launch ni $divided_names && $capture ni $divided_names} {
-    continue
+  # The first point is the launch register's clock pin, or an input port
+  set inputs {}
+  foreach point [lrange [get_property $path points] 1 end] {
+    set pin [get_property $point pin]
+    if {[get_ports -quiet [get_full_name $pin]] eq "" && [get_property $pin direction] eq "input"} {
+      lappend inputs [get_full_name $pin]
+    }
   }
-  puts $fh [list $name [format %.2f $slack] $launch $capture]
+  puts $fh [list $name [format %.2f $slack] $launch $capture $inputs]
   incr count
 }
 close $fh

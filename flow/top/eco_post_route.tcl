@@ -11,16 +11,20 @@
 # and runs the detailed router on the database that keeps all other wires.
 #
 # The edits, in order:
-# 1. Hold pads at the endpoints of two lists written by sessions of their own
+# 1. Hold pads for the endpoints of two lists written by sessions of their own
 #    (eco_hold_list.tcl): shift-mode hold misses at SS and FF, and functional hold misses at FF
-#    on paths that a divided clock launches or captures, with the clk_phase port. This session
-#    loads SS and FF together, which would give a divided clock the slow latency up to its
-#    divider at FF as well. A pad is added at the endpoint pin (at a port: at the input of the
-#    port's output buffer) until the pads' delay at FF covers the miss and the margin, as long as
-#    functional setup at SS at that pin, read here after each pad, keeps 20 ps.
+#    alone. This session loads SS and FF together, which would give a divided clock the slow
+#    latency up to its divider at FF as well. Pads go on the worst hold path, at the input
+#    nearest the endpoint whose functional setup slack at SS can take them, and are added until
+#    their delay at FF covers the miss and the margin, as long as functional setup at SS at that
+#    pin, read here after each pad, keeps 20 ps. In run 18's first round 21, which padded only
+#    the endpoint pins of the shift misses and the divided clocks' misses, 111 endpoints (mostly
+#    the framer counters' D pins in shift mode) stopped there on setup.
 # 2. repair_design, for the slew misses (94 pins over 320 ps at SS in run 17).
-# 3. Functional hold repair at SS and FF with a 10 ps margin, on the paths between undivided
-#    clocks, as round 10 does.
+# 3. Functional hold repair at SS and FF with a 10 ps margin for what is left, on the paths
+#    between undivided clocks and at endpoints whose functional setup at SS keeps 20 ps. In
+#    run 18's first round 21, repair padded u_clock_gen.sync's D pin, whose setup at SS was
+#    -16.7 ps on the reset path, and took it to -229.8 ps.
 #
 # The router can stop on a pin of an untouched net that it finds without an access point
 # (DRT-1231; run 17's first round 20 stopped so on u_ingest.write_beat[46]/SE). The wires of
@@ -59,7 +63,7 @@ set keep 20.0
 set pad_cell BUFx2_ASAP7_75t_R
 set max_pads 12
 set lists {}
-foreach mode {shift divided} {
+foreach mode {shift func} {
   set list_file $reports/eco_round${round}_${mode}_hold.txt
   file delete $list_file
   exec env ECO_LIST_MODE=$mode ECO_HOLD_LIST=$list_file openroad -exit -no_init -threads 4 \
@@ -73,7 +77,7 @@ foreach mode {shift divided} {
     if {$line eq ""} {
       continue
     }
-    if {[llength $line] != 4 || ![string is double -strict [lindex $line 1]]} {
+    if {[llength $line] != 5 || ![string is double -strict [lindex $line 1]]} {
       error "eco: unparsed line in $list_file: $line"
     }
     lappend lists [list $mode {*}$line]
@@ -83,7 +87,7 @@ foreach mode {shift divided} {
   puts $report "$mode hold list: $count endpoints under $margin ps"
 }
 
-proc end_setup {name} {
+proc pin_setup {name} {
   set object [get_ports -quiet $name]
   if {$object eq ""} {
     set object [get_pins $name]
@@ -91,27 +95,32 @@ proc end_setup {name} {
   set value [get_property $object slack_max]
   return [expr {[string is double -strict $value] && abs($value) < 1e6 ? $value : 1e9}]
 }
-# The database name of the pin that takes the pads for an endpoint: the endpoint pin itself, or
-# at a port the input of the buffer that drives it. Empty where there is none.
-proc pad_pin {name} {
-  global block
-  set port [get_ports -quiet $name]
-  if {$port ne ""} {
-    set bterm [$block findBTerm $name]
-    if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
-      return ""
-    }
-    set driver [[$bterm getNet] getFirstOutput]
-    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
-      return ""
-    }
-    return "[[$driver getInst] getName]/A"
-  }
+proc db_pin_name {name} {
   set iterm [sta::sta_to_db_pin [get_pins $name]]
   if {$iterm eq "" || $iterm eq "NULL"} {
     error "eco: no database pin for $name"
   }
   return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+# From the endpoint back along the worst hold path, the first cell input whose functional setup
+# slack at SS can take the pads, the amount kept plus 2.5 times the need at FF (a pad is about
+# twice as slow at SS); where none can, the input with the most setup slack. The endpoint pin
+# itself comes first, and at a port the input of its output buffer.
+proc pad_point {inputs need} {
+  global keep
+  set best ""
+  set best_slack -1e9
+  foreach pin [lreverse $inputs] {
+    set slack [pin_setup $pin]
+    if {$slack >= $keep + 2.5 * $need} {
+      return $pin
+    }
+    if {$slack > $best_slack} {
+      set best $pin
+      set best_slack $slack
+    }
+  }
+  return $best
 }
 proc remove_pad {pad chosen} {
   global block
@@ -128,23 +137,25 @@ proc remove_pad {pad chosen} {
 # The worst entry of an endpoint that stands on both lists decides its pads
 set needed [dict create]
 foreach entry $lists {
-  lassign $entry mode name slack launch capture
+  lassign $entry mode name slack launch capture inputs
   set need [expr {$margin - $slack}]
   if {![dict exists $needed $name] || [lindex [dict get $needed $name] 0] < $need} {
-    dict set needed $name [list $need $mode $slack]
+    dict set needed $name [list $need $mode $slack $inputs]
   }
 }
-puts $report "\nendpoint, list, hold (ps), pad pin, functional setup at SS before (ps), pads, pad delay at FF (ps), setup after, status"
+puts $report "\nendpoint, list, hold (ps), pad pin, its functional setup at SS before (ps), pads, pad delay at FF (ps), setup after, status"
 set pad_index 0
 set unmet {}
+set last_delay 0.0
 foreach name [dict keys $needed] {
-  lassign [dict get $needed $name] need mode slack
-  set chosen [pad_pin $name]
-  if {$chosen eq ""} {
-    lappend unmet [list $name $slack "no buffer drives the port"]
+  lassign [dict get $needed $name] need mode slack inputs
+  set point [pad_point $inputs $need]
+  if {$point eq ""} {
+    lappend unmet [list $name $slack "no cell input on its worst hold path"]
     continue
   }
-  set setup_before [end_setup $name]
+  set chosen [db_pin_name $point]
+  set setup_before [pin_setup $point]
   set added 0.0
   set count 0
   set status met
@@ -160,16 +171,24 @@ foreach name [dict keys $needed] {
       -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu + 0.27}]] \
       -buffer_name $pad -net_name hold_post_net_${round}_${pad_index}_
     incr pad_index
-    set inst [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [get_pins $chosen]] \
+    set inst [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [get_pins $point]] \
       -filter "direction == output"]]
     set pad [get_full_name $inst]
-    # The pad's early delay, which FF gives in this session
+    # The pad's early delay, which FF gives in this session. A pin that no functional path
+    # passes has no arrival, and the pad before it stands in.
     set delay [expr {[get_property [get_pins $pad/Y] arrival_min_rise] \
       - [get_property [get_pins $pad/A] arrival_min_rise]}]
-    if {![string is double -strict $delay] || $delay <= 0.0 || $delay > 200.0} {
+    if {![string is double -strict $delay] || abs($delay) > 1e6} {
+      if {$last_delay <= 0.0} {
+        error "eco: pad $pad at $chosen has no arrival, and no pad before it gave a delay"
+      }
+      set delay $last_delay
+    } elseif {$delay <= 0.0 || $delay > 200.0} {
       error "eco: pad $pad at $chosen reads an early delay of $delay ps"
+    } else {
+      set last_delay $delay
     }
-    if {[end_setup $name] < $keep} {
+    if {[pin_setup $point] < $keep} {
       remove_pad $pad $chosen
       set status setup
       break
@@ -177,7 +196,7 @@ foreach name [dict keys $needed] {
     incr count
     set added [expr {$added + $delay}]
   }
-  set setup_after [end_setup $name]
+  set setup_after [pin_setup $point]
   puts $report [format "%s %s %.1f  %s %.1f  %d  %.1f  %.1f  %s" $name $mode $slack $chosen \
     $setup_before $count $added $setup_after $status]
   switch $status {
@@ -185,7 +204,7 @@ foreach name [dict keys $needed] {
       lappend unmet [list $name $slack "$max_pads pads, [format %.1f $added] ps at FF"]
     }
     setup {
-      lappend unmet [list $name $slack "functional setup at SS would fall under $keep ps after [format %.1f $added] ps at FF"]
+      lappend unmet [list $name $slack "functional setup at SS at $chosen would fall under $keep ps after [format %.1f $added] ps at FF"]
     }
   }
 }
@@ -201,13 +220,27 @@ set before [llength [$block getInsts]]
 repair_design
 puts $report "\nrepair_design: [expr {[llength [$block getInsts]] - $before}] cells added"
 
-# 3. Functional hold between undivided clocks
-# clk_phase and the divided clocks' paths were padded in step 1 from the FF-alone list.
+# 3. Functional hold between undivided clocks, where setup allows
 set_false_path -hold -to [get_ports clk_phase]
 set divided [get_clocks {clk_h lane_h_* lane_q_*}]
 set_false_path -hold -from $divided
 set_false_path -hold -to $divided
-puts $report "hold before repair, worst of SS and FF: [format %.1f [sta::worst_slack -min]] ps"
+# The endpoints are collected first: an exception made while the path list is read leaves its
+# entries dangling (run 18's second round 21 stopped on a segmentation fault there).
+set tight {}
+foreach path [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
+    -slack_max $margin] {
+  set end [get_full_name [get_property $path endpoint]]
+  if {[get_ports -quiet $end] eq ""} {
+    lappend tight $end
+  }
+}
+set tight [lmap end $tight {expr {[pin_setup $end] < $keep ? $end : [continue]}}]
+foreach end $tight {
+  set_false_path -hold -to [get_pins $end]
+}
+set tight [llength $tight]
+puts $report "hold before repair, worst of SS and FF: [format %.1f [sta::worst_slack -min]] ps; $tight endpoints under the margin left out for their setup"
 repair_timing -hold -hold_margin $margin
 puts $report "hold after repair, worst of SS and FF: [format %.1f [sta::worst_slack -min]] ps"
 puts $report "setup after repair, SS: [format %.1f [sta::worst_slack -max]] ps"
