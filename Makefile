@@ -41,6 +41,7 @@ signoff: lane top
 	signoff run signoff/lakeshore_mdp.toml --out build/signoff/lakeshore_mdp || failed=1; \
 	$(MAKE) --no-print-directory checks || failed=1; \
 	$(MAKE) --no-print-directory simchecks || failed=1; \
+	$(MAKE) --no-print-directory simchecks-selftest-timed || failed=1; \
 	exit $$failed
 
 # The own checks, each on its bad inputs

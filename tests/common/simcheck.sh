@@ -1,8 +1,8 @@
 # Steps shared by the simulation checks, sourced by each run.sh after it sets check and variant.
 # Every step that can't finish ends the check with FAIL and writes the report.
 
-work=build/simchecks/${check}_${variant}
-report=build/checks/${check}_${variant}.txt
+work=${work:-build/simchecks/${check}_${variant}}
+report=${report:-build/checks/${check}_${variant}.txt}
 mkdir -p "$work" build/checks
 rm -f "$report" "$work/result.txt"
 : > "$work/notes.txt"

@@ -1,4 +1,5 @@
-// Divider phase after rst_n and after scan shift, on the RTL or the top's netlist
+// Divider phase after rst_n and after scan shift, on the RTL or the top's netlist, or with
+// TIMED on the netlist with SDF delays
 `timescale 1ns/1ps
 
 module divider_phase_tb;
@@ -8,6 +9,15 @@ module divider_phase_tb;
   localparam int  CLOCKS      = 17;
   localparam int  MAX_EDGES   = 512;
   localparam int  WINDOWS     = 4;
+
+`ifdef TIMED
+  // Clocks low for SCAN_MODE_BEFORE ns before each scan_mode change and SCAN_MODE_AFTER ns after it
+  localparam real MODE_BEFORE = `SCAN_MODE_BEFORE;
+  localparam real MODE_AFTER  = `SCAN_MODE_AFTER;
+  localparam real TOLERANCE   = 0.05;
+  localparam int  ISOLATED    = 8;
+  localparam real ISOLATED_GAP = 5.0;
+`endif
 
   logic         clk_core   = 1'b0;
   logic         scan_clk   = 1'b0;
@@ -76,6 +86,8 @@ module divider_phase_tb;
   // rises in the same time step finds the stamp of its own edge.
   int               edges = 0;
   realtime          edge_time = -1.0;
+  realtime          edge_at [MAX_EDGES];
+  realtime          last_fall_time = -1.0;
   realtime          scan_fall_time = -1.0;
   logic [CLOCKS-1:0] rose [MAX_EDGES];
   logic             marked [MAX_EDGES];
@@ -98,6 +110,11 @@ module divider_phase_tb;
     end
   end
 
+`ifdef SDF_FILE
+  initial $sdf_annotate(`SDF_FILE, dut);
+`endif
+
+`ifndef TIMED
   for (genvar clock = 0; clock < CLOCKS; clock++) begin : g_watch
     always @(posedge divided[clock]) begin
       if ($realtime == scan_fall_time) begin
@@ -116,6 +133,51 @@ module divider_phase_tb;
       marked[edges] = clk_phase === 1'b1;
     end
   end
+`else
+  // Timed rises, sorted out at the end
+  // With delays a divided clock rises up to a period after its clk_core edge, so every rise is
+  // kept with the stage of the run that it came in. A rise belongs to the window edge whose time
+  // plus the clock's latency it matches within TOLERANCE. The latencies are measured on edges
+  // far apart, where no rise can be taken for another edge's.
+  localparam int   OTHER = 0;
+  localparam int   WINDOW = 1;
+  localparam int   GAP = 2;
+  localparam int   ENTRY = 3;
+  localparam int   SHIFT = 4;
+  localparam int   EXIT = 5;
+  localparam int   ISOLATED_EDGES = 6;
+  int               stage = OTHER;
+  int               edge_window [MAX_EDGES];
+  realtime          rise_time [CLOCKS * MAX_EDGES];
+  int               rise_stage [CLOCKS * MAX_EDGES];
+  int               rises [CLOCKS];
+  realtime          phase_time [MAX_EDGES];
+  logic             phase_value [MAX_EDGES];
+  int               phase_changes = 0;
+  realtime          latency [CLOCKS];
+  realtime          phase_up = -1.0;
+  realtime          phase_down = -1.0;
+
+  for (genvar clock = 0; clock < CLOCKS; clock++) begin : g_watch
+    initial rises[clock] = 0;
+
+    always @(posedge divided[clock]) begin
+      if (rises[clock] < MAX_EDGES) begin
+        rise_time[clock * MAX_EDGES + rises[clock]] = $realtime;
+        rise_stage[clock * MAX_EDGES + rises[clock]] = stage;
+      end
+      rises[clock]++;
+    end
+  end
+
+  always @(clk_phase) begin
+    if (phase_changes < MAX_EDGES) begin
+      phase_time[phase_changes] = $realtime;
+      phase_value[phase_changes] = clk_phase === 1'b1;
+    end
+    phase_changes++;
+  end
+`endif
 
   always begin
     wait (core_running);
@@ -127,31 +189,47 @@ module divider_phase_tb;
       end
       edges++;
       edge_time = $realtime;
+      edge_at[edges] = $realtime;
+`ifdef TIMED
+      edge_window[edges] = current_window;
+`endif
       clk_core  = 1'b1;
       #(CORE_PERIOD / 2);
       clk_core  = 1'b0;
+      last_fall_time = $realtime;
     end
   end
 
+  // With TIMED a burst ends on its last falling edge, so that scan_mode can follow it exactly
+  // MODE_BEFORE later.
   task automatic run_core(input int cycles);
     core_running = 1'b1;
     repeat (cycles) @(negedge clk_core);
     core_running = 1'b0;
+`ifndef TIMED
     #(CORE_PERIOD);
+`endif
   endtask
 
   task automatic open_window();
     current_window = windows;
     window_first[windows] = edges + 1;
+`ifdef TIMED
+    stage = WINDOW;
+`endif
   endtask
 
   task automatic close_window();
     window_last[windows] = edges;
     windows++;
     current_window = -1;
+`ifdef TIMED
+    stage = GAP;
+`endif
   endtask
 
   // Scan shift with both clocks low at every scan_mode change
+`ifndef TIMED
   task automatic shift(input int pulses, input logic reset_at_exit);
     #(SCAN_PERIOD);
     scan_mode = 1'b1;
@@ -170,6 +248,171 @@ module divider_phase_tb;
     scan_mode = 1'b0;
     #(SCAN_PERIOD);
   endtask
+`else
+  // Entered MODE_BEFORE after the burst's last falling edge, left MODE_BEFORE after the last
+  // scan_clk pulse, and each first clock edge after a change rises MODE_AFTER after it
+  task automatic shift(input int pulses, input logic reset_at_exit);
+    if (last_fall_time + MODE_BEFORE > $realtime) begin
+      #(last_fall_time + MODE_BEFORE - $realtime);
+    end
+    stage     = ENTRY;
+    scan_mode = 1'b1;
+    scan_en   = 1'b1;
+    #(MODE_AFTER);
+    stage = SHIFT;
+    for (int pulse = 0; pulse < pulses; pulse++) begin
+      if (pulse > 0) begin
+        #(SCAN_PERIOD / 2);
+      end
+      scan_clk = 1'b1;
+      #(SCAN_PERIOD / 2) scan_clk = 1'b0;
+    end
+    #(MODE_BEFORE / 2) scan_en = 1'b0;
+    if (reset_at_exit) begin
+      rst_n = 1'b0;
+    end
+    #(MODE_BEFORE / 2);
+    stage     = EXIT;
+    scan_mode = 1'b0;
+    #(MODE_AFTER - CORE_PERIOD / 2);
+  endtask
+
+  // Edges far apart after the first window, for each clock's latency from the clk_core pin
+  task automatic isolated_edges();
+    #(ISOLATED_GAP);
+    stage = ISOLATED_EDGES;
+    repeat (ISOLATED) begin
+      run_core(1);
+      #(ISOLATED_GAP);
+    end
+    stage = OTHER;
+  endtask
+
+  // The window edge that a rise belongs to, or 0
+  function automatic int owner(input int clock, input realtime time_value);
+    realtime offset;
+    for (int edge_index = 1; edge_index <= edges; edge_index++) begin
+      offset = time_value - edge_at[edge_index] - latency[clock];
+      if (offset <= TOLERANCE && offset >= -TOLERANCE) begin
+        return edge_window[edge_index] >= 0 ? edge_index : 0;
+      end
+    end
+    return 0;
+  endfunction
+
+  // Latencies from the isolated edges, then every rise sorted
+  function automatic int sort_rises();
+    int failures;
+    int edge_index;
+    realtime low;
+    realtime high;
+    realtime delay;
+    failures = 0;
+    for (int clock = 0; clock < CLOCKS; clock++) begin
+      if (rises[clock] > MAX_EDGES || phase_changes > MAX_EDGES) begin
+        $display("latency %-8s more than %0d rises or clk_phase changes", clock_name(clock), MAX_EDGES);
+        return failures + 1;
+      end
+    end
+    for (int clock = 0; clock < CLOCKS; clock++) begin
+      low = -1.0;
+      high = -1.0;
+      for (int rise = 0; rise < rises[clock]; rise++) begin
+        if (rise_stage[clock * MAX_EDGES + rise] == ISOLATED_EDGES) begin
+          delay = rise_time[clock * MAX_EDGES + rise] - last_edge_before(rise_time[clock * MAX_EDGES + rise]);
+          low = (low < 0 || delay < low) ? delay : low;
+          high = (delay > high) ? delay : high;
+        end
+      end
+      latency[clock] = low;
+      if (low < 0 || high - low > TOLERANCE) begin
+        $display("latency %-8s unmeasured or spread from %0.3f to %0.3f ns", clock_name(clock), low, high);
+        failures++;
+      end
+    end
+    for (int change = 0; change < phase_changes; change++) begin
+      if (phase_time[change] > edge_at[window_last[0] + 1]) begin
+        delay = phase_time[change] - last_edge_before(phase_time[change]);
+        if (phase_value[change] && phase_up < 0) begin
+          phase_up = delay;
+        end else if (!phase_value[change] && phase_up >= 0 && phase_down < 0) begin
+          phase_down = delay;
+        end
+      end
+    end
+    if (phase_up < 0 || phase_down < 0) begin
+      $display("latency clk_phase unmeasured");
+      failures++;
+    end
+    $display("latency from the clk_core pin, ns: clk_h %0.3f, lane_h %0.3f to %0.3f, lane_q %0.3f to %0.3f, clk_phase rise %0.3f, fall %0.3f",
+      latency[0], lowest(1), highest(1), lowest(2), highest(2), phase_up, phase_down);
+
+    for (int clock = 0; clock < CLOCKS; clock++) begin
+      for (int rise = 0; rise < rises[clock]; rise++) begin
+        edge_index = owner(clock, rise_time[clock * MAX_EDGES + rise]);
+        if (edge_index > 0) begin
+          if (rose[edge_index][clock]) begin
+            stray[clock]++;
+          end
+          rose[edge_index][clock] = 1'b1;
+        end else if (rise_stage[clock * MAX_EDGES + rise] == EXIT) begin
+          scan_fall_rises[clock]++;
+        end else if (rise_stage[clock * MAX_EDGES + rise] == WINDOW || rise_stage[clock * MAX_EDGES + rise] == GAP || rise_stage[clock * MAX_EDGES + rise] == ENTRY) begin
+          stray[clock]++;
+        end
+      end
+    end
+
+    // clk_phase as a neighbour takes it, half a period after it settles
+    for (int edge_index = 1; edge_index <= edges; edge_index++) begin
+      marked[edge_index] = phase_at(edge_at[edge_index] + (phase_up + phase_down) / 2 + CORE_PERIOD / 2);
+    end
+    return failures;
+  endfunction
+
+  function automatic realtime last_edge_before(input realtime time_value);
+    realtime found;
+    found = -1.0;
+    for (int edge_index = 1; edge_index <= edges && edge_at[edge_index] <= time_value; edge_index++) begin
+      found = edge_at[edge_index];
+    end
+    return found;
+  endfunction
+
+  function automatic logic phase_at(input realtime time_value);
+    logic value;
+    value = 1'b0;
+    for (int change = 0; change < phase_changes && phase_time[change] <= time_value; change++) begin
+      value = phase_value[change];
+    end
+    return value;
+  endfunction
+
+  function automatic string clock_name(input int clock);
+    if (clock == 0) begin
+      return "clk_h";
+    end
+    return $sformatf("lane_%s_%0d", (clock % 2) ? "h" : "q", (clock - 1) / 2);
+  endfunction
+
+  function automatic realtime lowest(input int first);
+    realtime value;
+    value = latency[first];
+    for (int clock = first; clock < CLOCKS; clock += 2) begin
+      value = (latency[clock] < value) ? latency[clock] : value;
+    end
+    return value;
+  endfunction
+
+  function automatic realtime highest(input int first);
+    realtime value;
+    value = latency[first];
+    for (int clock = first; clock < CLOCKS; clock += 2) begin
+      value = (latency[clock] > value) ? latency[clock] : value;
+    end
+    return value;
+  endfunction
+`endif
 
   // Checks of one window
   // A marked edge has every divided clock rising, the edge two later clk_h and every lane_h,
@@ -233,6 +476,12 @@ module divider_phase_tb;
 
   initial begin
     int failures;
+`ifdef TIMED
+    if (MODE_AFTER < CORE_PERIOD / 2) begin
+      $display("DIVIDER PHASE FAIL: the wait after a scan_mode change must be at least %0.1f ns", CORE_PERIOD / 2);
+      $finish;
+    end
+`endif
 
     // Power-on reset, released between edges
     // The clock generator leaves reset at the second edge after rst_n rises, which puts the
@@ -246,6 +495,9 @@ module divider_phase_tb;
     open_window();
     run_core(48);
     close_window();
+`ifdef TIMED
+    isolated_edges();
+`endif
 
     // Shift, then capture cycles in multiples of four
     window_name[1] = "after shift 1";
@@ -275,6 +527,10 @@ module divider_phase_tb;
 
     // Verdict per window, then one line per divider
     failures = 0;
+`ifdef TIMED
+    #(ISOLATED_GAP);
+    failures += sort_rises();
+`endif
     $display("window                      edges  clk_phase marks  first mark at edge  uneven gaps");
     for (int window = 0; window < WINDOWS; window++) begin
       judge(window);
