@@ -14,12 +14,11 @@
 # 1. Hold pads for the endpoints of two lists written by sessions of their own
 #    (eco_hold_list.tcl): shift-mode hold misses at SS and FF, and functional hold misses at FF
 #    alone. This session loads SS and FF together, which would give a divided clock the slow
-#    latency up to its divider at FF as well. Pads go on the worst hold path, at the input
-#    nearest the endpoint whose functional setup slack at SS can take them, and are added until
-#    their delay at FF covers the miss and the margin, as long as functional setup at SS at that
-#    pin, read here after each pad, keeps 20 ps. In run 18's first round 21, which padded only
-#    the endpoint pins of the shift misses and the divided clocks' misses, 111 endpoints (mostly
-#    the framer counters' D pins in shift mode) stopped there on setup.
+#    latency up to its divider at FF as well. Pads go on the worst hold path, from the endpoint
+#    pin backwards, each pin taking pads while functional setup at SS there, read here after
+#    each pad, keeps 20 ps, until their delay at FF covers the miss and the margin. Run 18, which
+#    padded only the endpoint pins of the shift misses and the divided clocks' misses, left 111
+#    endpoints (mostly the framer counters' D pins in shift mode) short on setup.
 # 2. repair_design, for the slew misses (94 pins over 320 ps at SS in run 17).
 # 3. Functional hold repair at SS and FF with a 10 ps margin for what is left, on the paths
 #    between undivided clocks and at endpoints whose functional setup at SS keeps 20 ps. In
@@ -102,26 +101,6 @@ proc db_pin_name {name} {
   }
   return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
-# From the endpoint back along the worst hold path, the first cell input whose functional setup
-# slack at SS can take the pads, the amount kept plus 2.5 times the need at FF (a pad is about
-# twice as slow at SS); where none can, the input with the most setup slack. The endpoint pin
-# itself comes first, and at a port the input of its output buffer.
-proc pad_point {inputs need} {
-  global keep
-  set best ""
-  set best_slack -1e9
-  foreach pin [lreverse $inputs] {
-    set slack [pin_setup $pin]
-    if {$slack >= $keep + 2.5 * $need} {
-      return $pin
-    }
-    if {$slack > $best_slack} {
-      set best $pin
-      set best_slack $slack
-    }
-  }
-  return $best
-}
 proc remove_pad {pad chosen} {
   global block
   set buffer [$block findInst $pad]
@@ -143,33 +122,23 @@ foreach entry $lists {
     dict set needed $name [list $need $mode $slack $inputs]
   }
 }
-puts $report "\nendpoint, list, hold (ps), pad pin, its functional setup at SS before (ps), pads, pad delay at FF (ps), setup after, status"
+puts $report "\nendpoint, list, hold (ps), padded pins with their pads, pad delay at FF (ps), status"
 set pad_index 0
 set unmet {}
 set last_delay 0.0
-foreach name [dict keys $needed] {
-  lassign [dict get $needed $name] need mode slack inputs
-  set point [pad_point $inputs $need]
-  if {$point eq ""} {
-    lappend unmet [list $name $slack "no cell input on its worst hold path"]
-    continue
-  }
+# Pads one pin while the need lasts and its functional setup at SS keeps the amount kept.
+# Returns the delay added at FF and the pads placed.
+proc pad_at {point need} {
+  global block dbu keep max_pads pad_cell pad_index round last_delay
   set chosen [db_pin_name $point]
-  set setup_before [pin_setup $point]
   set added 0.0
   set count 0
-  set status met
-  while {$added < $need} {
-    if {$count >= $max_pads} {
-      set status pads
-      break
-    }
+  while {$added < $need && $count < $max_pads} {
     set db_pin [$block findITerm $chosen]
     lassign [$db_pin getAvgXY] found x y
-    set pad hold_post_${round}_${pad_index}_
     insert_buffer -buffer_cell $pad_cell -load_pins [list $chosen] \
       -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu + 0.27}]] \
-      -buffer_name $pad -net_name hold_post_net_${round}_${pad_index}_
+      -buffer_name hold_post_${round}_${pad_index}_ -net_name hold_post_net_${round}_${pad_index}_
     incr pad_index
     set inst [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [get_pins $point]] \
       -filter "direction == output"]]
@@ -190,22 +159,41 @@ foreach name [dict keys $needed] {
     }
     if {[pin_setup $point] < $keep} {
       remove_pad $pad $chosen
-      set status setup
       break
     }
     incr count
     set added [expr {$added + $delay}]
   }
-  set setup_after [pin_setup $point]
-  puts $report [format "%s %s %.1f  %s %.1f  %d  %.1f  %.1f  %s" $name $mode $slack $chosen \
-    $setup_before $count $added $setup_after $status]
-  switch $status {
-    pads {
-      lappend unmet [list $name $slack "$max_pads pads, [format %.1f $added] ps at FF"]
+  return [list $added $count]
+}
+
+# Each endpoint is padded from its own pin back along its worst hold path: a pad nearer the
+# endpoint delays every path into it, one further back only the worst. In run 19, which padded
+# only the first input with setup slack for the whole need, the reset branch into clk_phase took
+# the pads and the phase_zero path was left at -57.8 ps at FF. Inputs whose setup at SS can't
+# take one pad at SS (about 28 ps) are passed over.
+foreach name [dict keys $needed] {
+  lassign [dict get $needed $name] need mode slack inputs
+  set left $need
+  set placed {}
+  foreach point [lreverse $inputs] {
+    if {$left <= 0.0} {
+      break
     }
-    setup {
-      lappend unmet [list $name $slack "functional setup at SS at $chosen would fall under $keep ps after [format %.1f $added] ps at FF"]
+    if {[pin_setup $point] < $keep + 28.0} {
+      continue
     }
+    lassign [pad_at $point $left] added count
+    if {$count} {
+      lappend placed "[db_pin_name $point]:$count"
+      set left [expr {$left - $added}]
+    }
+  }
+  set status [expr {$left <= 0.0 ? "met" : "setup"}]
+  puts $report [format "%s %s %.1f  %s  %.1f  %s" $name $mode $slack [join $placed ,] \
+    [expr {$need - $left}] $status]
+  if {$left > 0.0} {
+    lappend unmet [list $name $slack "[format %.1f [expr {$need - $left}]] ps at FF of [format %.1f $need] placed before functional setup at SS ran out along the path"]
   }
 }
 puts $report "hold pads: $pad_index"
