@@ -406,7 +406,9 @@ simulation was run for it.
        ``scan_mode`` reach the muxes and the phase logic before the first clk_core edge." The same
        rule goes into "lakeshore-mdp interface" (Scan mode).
      - the scan_mode window check in ``make checks``: static timing of the rule on the final
-       netlists at SS and FF, at every bypass mux and every register that samples ``scan_mode``
+       netlists at SS and FF, at every bypass mux and every register that samples ``scan_mode``;
+       and the timed divider phase simulation in ``make simchecks``, which enters shift right
+       after a capture burst with the routed top's delays at SS and FF
    * - W2
      - Leaving shift late in clk_core's low phase. ``scan_mode`` falls 10 ps before clk_core rises,
        as the rule allows. The phase counter, clocked 56 ps after the pin at FF, takes that edge

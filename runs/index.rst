@@ -188,5 +188,35 @@ clock tree is built. Records of the runs that decided something are beside this 
      - 0
      - 0 (both levels)
      - lane 3,247; top 5,760 (sign-off)
+   * - 18
+     - top: round 21 (hold pads at endpoint pins, slew and hold repair, routed into the kept wires) and round 22 (SLVT swaps) on run 17's round 20
+     - 0562da6
+     - top sign-off: SIGNOFF OPEN, 26 checks passed; open slack, clocks, electrical
+     - top -79.6 (sign-off, extracted)
+     - top -3,179 (74 endpoints)
+     - top -41.9 at FF, shift -16.9 at FF
+     - round 21's incremental global route: not reported
+     - 0
+     - top 5,850 (sign-off)
+   * - 19
+     - top: round 21 pads further back along the worst hold path, lists every functional miss at FF, keeps repair off setup-tight endpoints
+     - ee76791
+     - top sign-off: SIGNOFF OPEN, 26 checks passed; open slack, clocks, electrical
+     - top -79.5 (sign-off, extracted)
+     - top -3,175 (74 endpoints)
+     - top -28.7 at FF, clk_phase -57.8, shift -42.3 at FF
+     - round 21's incremental global route: not reported
+     - 0
+     - top 5,859 (sign-off)
+   * - 20
+     - top: round 21 pads each miss from its endpoint pin back along its worst path
+     - 288ee88
+     - top sign-off: SIGNOFF OPEN, 26 checks passed; open slack, clocks, electrical
+     - top -79.9 (sign-off, extracted)
+     - top -3,175 (73 endpoints)
+     - top -42.8 at FF, shift -13.0 at FF; TT and SS pass
+     - round 21's incremental global route: not reported
+     - 0
+     - top 5,856 (sign-off)
 
 Run 3 is a testbench run (peak throughput); its record is beside this file.

@@ -9,10 +9,10 @@ OpenROAD-flow-scripts synthesis and our own OpenROAD stages.
 
 ![The routed top: eight lanes in one row, the template SRAM pairs above them, the FIFO SRAMs at the south-west; M2 red, M3 green, M4 blue, M5 orange, M6 purple, M7 brown](doc/pictures/top_routed.png)
 
-The top level after its ECO rounds and their second routing round (run 17, commit 4508de1), drawn
-from its GDS with the lanes' layouts: 681.26 x 227.07 um, 45,622 cells of its own, routed with no
-violation. The SRAMs are empty cells, since the
-kit ships no layout for them.
+The top level after its ECO rounds, two full routes and the two rounds on the routed wires (run
+20, commit 288ee88), drawn from its GDS with the lanes' layouts: 681.26 x 227.07 um, 46,928
+cells of its own, routed with no violation. The SRAMs are empty cells, since the kit ships no
+layout for them.
 
 ![The routed lane partition: M2 red, M3 green, M4 blue, M5 orange, M6 purple](doc/pictures/lane_routed.png)
 
@@ -21,23 +21,28 @@ The lane partition after routing and six ECO rounds, drawn from run 16's GDS (co
 
 **Status: the lane is signed off, the top is not. RTL is frozen.**
 
-Run 17 (record: `runs/r17-second-route.rst`) is the latest. The lane's `signoff run` in this
-checkout gives SIGNOFF PASS on all 26 checks (setup +11.1 ps, hold +4.3 ps). The top, built on
-that lane at commit 4508de1, has its recorded `signoff run` at SIGNOFF FAIL with 24 checks
-passed. Its ir and levels checks failed only because their pending rows named misses that are
-now gone: the VSS drop is 1.71% with M5 straps every 2.7 um, and the top now sits on a signed-off
-lane. Those rows are removed. Slack, clocks and electrical stay open:
+Run 20 (record: `runs/r18-post-route-rounds.rst`, which holds runs 18 to 20) is the latest.
+The lane's `signoff run` of run 17 gives SIGNOFF PASS on all 26 checks (setup +11.1 ps, hold
++4.3 ps), and the lane has not changed since. The top's recorded `signoff run` at commit 288ee88
+is SIGNOFF OPEN with 26 checks passed: every miss stands under a pending row, and slack, clocks
+and electrical are open:
 
-- setup -139.1 ps at SS (run 16: -306.6 ps);
-- hold -81.5 ps at FF and shift hold -89.2 ps at FF (run 16: -128.9 and -141.8 ps);
-- 94 slew pins;
-- clk_core port skew 786.5 ps;
-- a clock pin slew of 115.2 ps at TT on 3 pins.
+- setup -79.9 ps at SS on 73 endpoints, the functional inputs into u_ingest.write_beat and the
+  framer's slot grant (run 17: -139.1 ps on 303);
+- hold -42.8 ps at FF on 17 endpoints, all in the clock generator and the lane dividers (run 17:
+  -81.5 ps on 192); hold at TT and SS passes;
+- shift-mode hold -13.0 ps at FF on 13 endpoints, the functional inputs into
+  u_ingest.write_beat (run 17: -89.2 ps on 274); no shift-mode output hold miss;
+- clk_phase: output hold -0.4 ps at FF and output setup -0.06 ps at SS;
+- 53 slew pins at SS (run 17: 94);
+- clk_core port skew 786.9 ps, and a clock pin slew of 115.2 ps at TT on 3 pins.
 
-DRC, LVS, routing, equivalence, crossings and all 24 gate-level runs pass. `make checks` and
-`make simchecks` ran on the same views. What changed is that the clock, balancing and repair
-rounds run again (rounds 13 to 18) on the wires of round 12's full reroute, round 19 pads
-shift-mode output hold, and round 20 routes the whole top once more.
+DRC, LVS, routing, IR drop, equivalence, crossings and all 24 gate-level runs pass. What changed
+is that two rounds now follow the last full route. Round 21 pads the hold misses and repairs
+slew on round 20's extraction, and routes what it changed into the kept wires in its own
+session, with no DRT-1231 stop in three runs. Round 22 swaps cells on the setup misses' paths to
+SLVT, which changes no wire. `make checks` and `make simchecks` ran on run 20's views, the new
+timed divider phase simulation at SS and FF among them.
 
 Earlier runs: the lane's full `signoff run`
 after two more ECO rounds for slew (run 10) gave SIGNOFF PASS on all 26 checks, with setup +6.0
@@ -89,6 +94,12 @@ A review of the moved clock points found that the lanes' new shift clock source 
 logic to hold both clocks low for 1.6 ns on either side of each `scan_mode` change, which the
 specification and the interface now state.
 
+Run 17 (record: `runs/r17-second-route.rst`) built the top on the signed-off lane, repeated the
+clock, balancing and repair rounds on the wires of a full reroute (rounds 13 to 18), padded
+shift-mode output hold (round 19) and routed the whole top again (round 20). Its sign-off at
+commit 4508de1 read setup at -139.1 ps and hold at -81.5 ps at FF, against -90.9 ps and
+-18.8 ps in the rounds' own sessions, since the last route gave new wires to every net.
+
 RTL freeze: the RTL is frozen as of commit 63875fc, its last change, and the freeze is declared
 at the commit that carries this line. The lane's die is 65.29 x 100 um and the top's outline
 681.26 x 227.07 um. Run 12's misses ask for changes to the layout and the clock network, not
@@ -98,10 +109,11 @@ to the RTL. A later RTL change needs a reason from a report, a review or a faili
 
 Figures come from the runs in `runs/` and name their run. The lane's sign-off figures are from its
 `signoff run` of run 17 (lane of commit 93e512b, six ECO rounds; the same figures as run 16's
-second checkout), and the top's rows that name run 17 from its recorded `signoff run` at commit
-4508de1 and from `make checks` and `make simchecks` on the same views. Both levels' figures are
-in `runs/signoff.csv` (record: `runs/r17-second-route.rst`). Run 16's and older rows come from
-their records (`runs/r16-single-route.rst`, `runs/r12-top-eco.rst`). Slack is at SS (0.63 V, 100 C) with 5% OCV
+second checkout). The top's rows that name run 20 come from its recorded `signoff run` at commit
+288ee88 and from `make checks` and `make simchecks` on the same views (record:
+`runs/r18-post-route-rounds.rst`). Both levels' latest figures are in `runs/signoff.csv`. Rows
+that name run 17 or older come from those runs' records (`runs/r17-second-route.rst`,
+`runs/r16-single-route.rst`, `runs/r12-top-eco.rst`). Slack is at SS (0.63 V, 100 C) with 5% OCV
 and the specification's uncertainty, on extracted parasitics where the row says so.
 
 | target | specification | measured | from |
@@ -115,69 +127,64 @@ and the specification's uncertainty, on extracted parasitics where the row says 
 | lane slew | at most 320 ps | within the limit (run 16 before rounds 5 and 6: 2 pins at 325 ps) | lane sign-off, run 17 |
 | lane routing, DRC, LVS, IR drop, gate-level runs | clean, drop 1% | all pass | lane sign-off, run 17 |
 | lane power on the workload | | 5.38 mW | lane sign-off, run 17 |
-| top setup, extracted | 0 or more | -139.1 ps (303 endpoints, the write bus); run 16: -306.6 ps; run 13: -208.8 ps | top sign-off, runs 17, 16 and 13 |
-| top hold, extracted | 0 or more | -81.5 ps at FF (192 endpoints), clk_phase output -85.0 ps at FF; shift mode -89.2 ps at FF, shift output hold -50.2 ps at FF (40 ports); run 16: -128.9 ps, shift -141.8 ps | top sign-off, runs 17 and 16 |
+| top setup, extracted | 0 or more | -79.9 ps (73 endpoints, the functional inputs into u_ingest.write_beat and the framer's slot grant); clk_phase output setup -0.06 ps; run 17: -139.1 ps; run 16: -306.6 ps | top sign-off, runs 20, 17 and 16 |
+| top hold, extracted | 0 or more | -42.8 ps at FF (17 endpoints, the clock generator and lane dividers), TT and SS pass, clk_phase output -0.4 ps at FF; shift mode -13.0 ps at FF (13 endpoints), no output hold miss; run 17: -81.5 ps (192 endpoints), shift -89.2 ps | top sign-off, runs 20 and 17 |
 | top setup after global route, SS alone, placement parasitics | 0 or more | -77.5 ps on 10 endpoints (step register to the outer lanes' reset copies) | run 11 |
 | top hold after global route, FF alone, placement parasitics | 0 or more | met | run 11 |
-| top DRC, routing, LVS, grid, equivalence, crossings, gate-level runs | clean | all pass (24 of 24 gate-level runs) | top sign-off, run 17 |
-| top IR drop, static | at most 2% | VDD 1.77%, VSS 1.71% (run 16: VSS 2.75%) | top sign-off, run 17 |
-| top power on the workload | | 157.0 mW | top sign-off, run 17 |
-| top slew | at most 320 ps, clock pins 60 ps | 94 data pins over at SS, worst 448.9 ps; 3 clock pins at 115.2 ps at TT | top sign-off, run 17 |
-| flat timing across both levels | 0 or more | func: setup -139.1 ps (SS, 2,881 endpoints), hold -81.5 ps (FF); shift: hold -20.7 ps (SS), -89.2 ps (FF); run 16: setup -306.6 ps, hold -128.9 ps | `make checks`, runs 17 and 16 |
+| top DRC, routing, LVS, grid, equivalence, crossings, gate-level runs | clean | all pass (24 of 24 gate-level runs) | top sign-off, run 20 |
+| top IR drop, static | at most 2% | VDD 1.77%, VSS 1.71% (run 16: VSS 2.75%) | top sign-off, runs 17 and 20 |
+| top power on the workload | | 157.3 mW | top sign-off, run 20 |
+| top slew | at most 320 ps, clock pins 60 ps | 53 data pins over at SS, worst 427.0 ps (run 17: 94, 448.9 ps); 3 clock pins at 115.2 ps at TT | top sign-off, run 20 |
+| flat timing across both levels | 0 or more | func: setup -99.5 ps (SS, 1,151 endpoints), hold -42.8 ps (FF); shift: hold -11.4 ps (SS), -23.7 ps (FF); run 17: setup -139.1 ps, hold -81.5 ps | `make checks`, runs 20 and 17 |
 | lane cells | estimate 25,000; limit 50,000, synthesis may hold 1.5 times | 26,134 synthesised (25,527 as sign-off counts), 25,001 routed | runs 4, 7 |
-| top's own cells | estimate 15,000; limit 30,000, synthesis may hold 1.5 times | 27,426 synthesised, 45,622 routed | `make checks`, run 17 |
+| top's own cells | estimate 15,000; limit 30,000, synthesis may hold 1.5 times | 27,426 synthesised, 46,928 routed | `make checks`, run 20 |
 | FIELDS_PER_CYCLE | 3 to 5, nearest 25,000 cells | 3 (4 gave 28,476 cells) | runs 1, 4 |
 | lane utilization | 52% | 53% routed (50.8% placed) | runs 4, 7 |
 | lane size | about 72 x 100 um, from cell area at 52% | 65.29 x 100 um | run 4 |
 | top outline | about 3:1 | 681.26 x 227.07 um (3.00:1) | run 8 |
 | channels between lanes | at most 12 um | 11.994 um, all seven | `make checks`, run 12 |
-| SLVT share | at most 28% | lane 9.0%, top 8.1% | runs 7, 17 |
+| SLVT share | at most 28% | lane 9.0%, top 10.2% (round 22's swaps; run 17: 8.1%) | runs 7, 20 |
 | routing layers | lane M2 to M6, top M2 to M7 | both routed within them, no violation | runs 7, 8 |
 | lane clock trees | within 30 ps, at most 300 ps | means 197.5 to 211.8 ps, largest 219.8 ps | run 6 |
 | clocks at each lane's pins | about 280 ps, within 10 ps | 526 to 529 ps (clk_core), the three within 10.1 to 13.0 ps, balancing stage | run 11 |
-| insertion at lane flops | 595 ps (clk_core), 714 ps (divided) | clk_core 933.8 to 982.3 ps, lane means (run 16: 745 to 755) | `make checks`, run 17 |
-| skew per clock | at most 100 ps | clk_core 1,032.5 ps (the clock generator's early registers among them), lane_q 178 to 216 ps; clk_h 87.1 ps and lane_h 14.8 ps pass | `make checks`, run 17 |
-| launch and capture match at lane crossings | at most 50 ps | the three lane clocks within 25.2 ps in every lane; clk_core to lane_h and lane_q within 50 ps in lanes 0 to 3, up to +210.7 ps in lanes 4 to 7; clk_h to lane_h up to -141.9 ps; clk_core and clk_h at the top +164.9 ps (run 16: +312.8 ps) | `make checks`, run 17 |
+| insertion at lane flops | 595 ps (clk_core), 714 ps (divided) | clk_core 934.4 to 982.2 ps, lane means (run 16: 745 to 755) | `make checks`, run 20 |
+| skew per clock | at most 100 ps | clk_core 1,032.4 ps (the clock generator's early registers among them), lane_q 178 to 216 ps; clk_h 87.0 ps and lane_h 14.8 ps pass | `make checks`, run 20 |
+| launch and capture match at lane crossings | at most 50 ps | the three lane clocks within 25.2 ps in every lane; clk_core to lane_h and lane_q within 50 ps in lanes 0 to 3, up to +210.7 ps in lanes 4 to 7; clk_h to lane_h down to -140.2 ps; clk_core and clk_h at the top +163.2 ps (run 16: +312.8 ps) | `make checks`, run 20 |
 | mutants caught | 85% of 30, 70% of 20 control | top 27 of 30 and 20 of 20; lane 29 of 30 and 20 of 20 (the function checks of both levels after the field-layout sweep in the bench's `short` run) | `make ci` |
 | line and branch coverage | 90% | top 100% of 791 lines and 298 branches; lane passes | `make ci` |
-| scan chains | through every flop but dividers and synchronisers | lane 646 to 647 flops a chain, top chains 32 to 35 of 1,250; all 40 shift through the final netlists | `make simchecks`, run 17 |
-| divider phase, four-state reset | in phase after rst_n and scan shift; no unknown control output | pass on the RTL and the final netlists | `make simchecks`, run 17 |
-| clocks low 1.6 ns around each `scan_mode` change | every bypass mux switches between low inputs, and every register behind `scan_mode` meets setup and hold | at least 608.7 ps to spare at SS and 964.8 ps at FF | `make checks`, run 17 |
+| scan chains | through every flop but dividers and synchronisers | lane 646 to 647 flops a chain, top chains 32 to 35 of 1,250; all 40 shift through the final netlists | `make simchecks`, run 20 |
+| divider phase, four-state reset | in phase after rst_n and scan shift; no unknown control output | pass on the RTL and the final netlists; with the routed top's delays at SS and FF and the clocks low 1.6 ns around each `scan_mode` change, all nine dividers in phase (lane clocks 0.733 to 0.791 ns after the clk_core pin at SS) | `make simchecks`, run 20 |
+| clocks low 1.6 ns around each `scan_mode` change | every bypass mux switches between low inputs, and every register behind `scan_mode` meets setup and hold | at least 550.9 ps to spare at SS and 1,115.0 ps at FF; the timed divider simulation passes at both corners | `make checks` and `make simchecks`, run 20 |
 
 ## Open items
 
-Every miss stands in `signoff/pending`, with its figure. What is left after run 17:
+Every miss stands in `signoff/pending`, with its figure. What is left after run 20:
 
-- The routing round gives wires to nets that the rounds before it measured open, so the figures
-  move between the rounds' sessions and sign-off. Round 16 read setup at -90.9 ps, and sign-off
-  read -139.1 ps. Round 19 read no shift-mode output hold miss, and sign-off read 40 ports at FF
-  (-50.2 ps). Round 14's balancing read the register sinks about 200 ps later than round 2
-  aimed for, since round 2's delay chains got their wires only in round 12's route. A round
-  after the last route needs a route that keeps the other wires. Both trials of such a route
-  stopped on DRT-1231 in their third pass, at a pin whose net no round had changed: run 16's
-  trial and run 17's first round 20 (`eco_route_open.tcl`, in the history at commit 7042c45). A
-  retry starts the route from its first pass again. So round 20 routes the whole top again, as
-  round 12 does (44 minutes to zero violations in run 17).
-- Setup at SS: -139.1 ps on 303 endpoints, the write bus's carried_lane registers into the bus
-  stops. They launch at 960 ps on a late register-tree leaf, and the data path takes about
-  700 ps.
-- Hold at FF: -81.5 ps, the clock generator's phase[0] into sync, 192 endpoints. clk_phase
-  output hold: -85.0 ps. Shift hold at FF: -89.2 ps, from the store's tpl_slot into entry SI.
-  Round 18 left 27 shift-mode input holds of up to -23.0 ps into u_ingest.write_beat, with no
-  functional setup slack on their paths.
-- Slew: 94 data pins over 320 ps at SS (worst 448.9 ps). Three clock pins read 115.2 ps at TT
-  against 60 ps.
-- Insertion at the lane flops: 933.8 to 982.3 ps against 595 ps. Three tree designs have missed
+- Setup at SS: -79.9 ps on 73 endpoints. The worst are the functional inputs into
+  u_ingest.write_beat. Their paths carry the pads that shift-mode input hold needs (the inputs'
+  minimum delay is 0 from scan_clk's mean arrival), and their registers sit on a register-tree
+  leaf that the port budget does not match (port skew below). The rest are the framer's slot
+  grant from framed[13]. Round 22 swapped every LVT and RVT cell on these paths whose hold
+  allowed it.
+- Hold at FF: -42.8 ps on 17 endpoints, all in the clock generator (phase into step and sync)
+  and from the clock reset synchroniser into lane dividers 2 to 5. These registers hang on the
+  tree's early branches, and their paths have no functional setup to spare at SS for more pads.
+  Shift-mode hold at FF: -13.0 ps on 13 endpoints, the functional inputs into
+  u_ingest.write_beat, for the same reason as their setup.
+- clk_phase misses output hold by 0.4 ps at FF and output setup by 0.06 ps at SS. Round 21 read
+  20 ps of setup left there in its own session, before its pads got wires.
+- Slew: 53 data pins over 320 ps at SS (worst 427.0 ps), on the write bus's long nets. Round
+  21's `repair_design` found 47 misses in its session. Three clock pins read 115.2 ps at TT
+  against 60 ps, on a register-tree leaf that also drives a branch buffer and a load cell.
+- Insertion at the lane flops: 934.4 to 982.2 ps against 595 ps. Three tree designs have missed
   it, since the register tree needs six levels across the 681 um die and the lanes are matched
-  to it. The second balancing added about 200 ps. Port skew of clk_core: 786.5 ps. Crossing
-  match: clk_core against clk_h at the top +164.9 ps, clk_h to lane_h up to -141.9 ps,
-  clk_core to the lanes of lanes 4 to 7 up to +210.7 ps.
-- The top's own cells: 45,622 routed, against the 30,000 limit.
-- The divider phase simulation with delays that the review asks for (entering and leaving shift
-  1.6 ns from a clk_core edge) is not written.
+  to it. Port skew of clk_core: 786.9 ps. Crossing match: clk_core against clk_h at the top
+  +163.2 ps, clk_h to lane_h down to -140.2 ps, clk_core to the lanes of lanes 4 to 7 up to
+  +210.7 ps.
+- The top's own cells: 46,928 routed, against the 30,000 limit.
 - `make signoff` from a clean checkout in one session: run 17 reused the lane's build folder
   from run 16's second checkout (every lane stage was up to date) and rebuilt the top, from its
-  grid on, in about 3 hours 25 minutes, with one detailed route stopped and replaced.
+  grid on, in about 3 hours 25 minutes; rounds 21 and 22 add about 35 minutes.
 - The lane's route is not the same on every machine of this kind at the same thread count
   (runs 15 and 16: 249,231 and 249,780 um of wire from the same scripts), so its few picoseconds
   of slack may move again after a rebuild elsewhere.
@@ -191,15 +198,15 @@ Every miss stands in `signoff/pending`, with its figure. What is left after run 
 | `make lane` | the lane from synthesis to routing, ECO, final database, GDS and timing views under `build/lane/` |
 | `make top` | the top from synthesis through its trees, routing, ECO rounds, final database and GDS under `build/top/`, on the lane's final views |
 | `make top-groute-corners` | the top's slack after global route, with one corner loaded at a time |
-| `make top-eco` | the top's ECO rounds on the routed database, each on parasitics extracted from the round before: rounds 1, 2, 3, 5, 7, 8, 9, 10 and 11 change cells and leave their nets open, round 12 routes the whole top again, rounds 13 to 18 repeat rounds 1, 2, 3, 9, 10 and 11 on its wires, round 19 pads shift-mode output hold, and round 20 routes the whole top once more (runs 12 to 14 had five detailed routes among eleven rounds; their scripts are in the history before commit d33e493) |
-| `make signoff` | both levels, then `signoff run` on the lane and on the top, then `make checks` and `make simchecks` |
+| `make top-eco` | the top's ECO rounds on the routed database, each on parasitics extracted from the round before: rounds 1, 2, 3, 5, 7, 8, 9, 10 and 11 change cells and leave their nets open, round 12 routes the whole top again, rounds 13 to 18 repeat rounds 1, 2, 3, 9, 10 and 11 on its wires, round 19 pads shift-mode output hold, round 20 routes the whole top once more, round 21 pads hold and repairs slew on round 20's wires and routes its changes into the kept wires, and round 22 swaps cells on the setup misses' paths to SLVT (runs 12 to 14 had five detailed routes among eleven rounds; their scripts are in the history before commit d33e493) |
+| `make signoff` | both levels, then `signoff run` on the lane and on the top, then `make checks`, `make simchecks` and the timed divider check's self-test, which needs the routed top |
 | `make checks` | the own checks on the final views: flat timing, insertion and crossing match, the `scan_mode` window, SLVT share, utilization, channels and cell counts |
-| `make simchecks` | the own simulations: divider phase, scan shift through every chain, four-state reset |
+| `make simchecks` | the own simulations: divider phase (zero-delay, and with the routed top's delays at SS and FF), scan shift through every chain, four-state reset |
 | `make selftests` | each own check on its bad input under `tests/cases/`, where it must fail |
 | `make pictures` | the placement pictures from both levels' databases |
 
 Stages rerun only when their inputs' content changes. The flows pin OpenROAD to 4 threads (8 for
-the lane's detailed routing and ECO rounds and the top's ECO rounds, 12 for the top's two
+the lane's detailed routing and ECO rounds and the top's ECO rounds, 12 for the top's
 detailed routes), so runs repeat exactly on one machine. On another machine of the same kind the
 same scripts routed the lane differently (runs 15 and 16), so a figure closed by a few
 picoseconds may move after a rebuild elsewhere.
