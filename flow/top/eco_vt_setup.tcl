@@ -14,7 +14,8 @@
 #    takes delay from every hold path through it, so a cell is swapped only where its output's
 #    hold slack in both modes keeps the hold guard of 20 ps.
 # 3. Swaps each such LVT or RVT cell to its SLVT twin.
-# A pass after the first sees the paths that the swaps before it left missing. The report gives
+# A pass after the first sees the paths that the swaps before it left missing. A last pass swaps
+# the drivers of the nets that miss the slew limit at SS, under the same hold guard. The report gives
 # setup before and after each pass and the worst endpoints left, and the round stops if the
 # SLVT share would pass the specification's 28%.
 
@@ -167,6 +168,58 @@ for {set pass 1} {$pass <= $max_passes} {incr pass} {
   incr swapped $pass_swapped
   puts $report "pass $pass: $pass_swapped cells swapped, setup at SS [format %.1f [sta::worst_slack -max]] ps"
 }
+# Slew: the drivers of the nets whose pins miss the slew limit at SS
+# A faster driver gives a sharper edge on the same wire. Run 20's sign-off read 53 pins over
+# 320 ps at SS; 7 of the 9 worst nets had an LVT or RVT driver.
+proc slew_violators {} {
+  tee -quiet -variable text {report_check_types -max_slew -violators}
+  set pins {}
+  foreach line [split $text \n] {
+    if {[regexp {^(\S+)\s+[-0-9.e]+\s+[-0-9.e]+\s+[-0-9.e]+\s+\(VIOLATED\)} $line -> name]} {
+      lappend pins $name
+    } elseif {[string match *VIOLATED* $line]} {
+      error "eco: unparsed line of the slew report: $line"
+    }
+  }
+  return [lsort -unique $pins]
+}
+set violators [slew_violators]
+set drivers [dict create]
+foreach name $violators {
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} {
+    continue
+  }
+  foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+    set driver_name [get_full_name $driver]
+    if {[info exists decided($driver_name)]} {
+      continue
+    }
+    set inst [[sta::sta_to_db_pin $driver] getInst]
+    set twin [slvt_twin [[$inst getMaster] getName]]
+    if {$twin ne ""} {
+      dict set drivers $driver_name [list $inst $twin]
+    }
+  }
+}
+puts $report "slew: [llength $violators] pins over the limit at SS, [dict size $drivers] LVT or RVT drivers not yet decided"
+if {[dict size $drivers]} {
+  set hold [candidate_hold $drivers slew]
+  set slew_swapped 0
+  dict for {name entry} $drivers {
+    set decided($name) 1
+    lassign $entry inst twin
+    if {[dict get $hold $name] < $hold_guard} {
+      incr guarded
+      continue
+    }
+    $inst swapMaster $twin
+    incr slew_swapped
+  }
+  incr swapped $slew_swapped
+  puts $report "slew: $slew_swapped drivers swapped, [llength [slew_violators]] pins over the limit at SS after"
+}
+
 set share [slvt_share]
 set setup_after [sta::worst_slack -max]
 puts $report "cells swapped to SLVT: $swapped; left as they were for a hold slack under $hold_guard ps: $guarded"
