@@ -218,5 +218,15 @@ clock tree is built. Records of the runs that decided something are beside this 
      - round 21's incremental global route: not reported
      - 0
      - top 5,856 (sign-off)
+   * - 21
+     - top: round 22 also swaps the slow drivers of the nets over the slew limit
+     - b172f36
+     - top sign-off: SIGNOFF OPEN, 26 checks passed; open slack, clocks, electrical
+     - top -79.9 (sign-off, extracted)
+     - top -3,175 (73 endpoints)
+     - top -42.8 at FF, shift -13.0 at FF; TT and SS pass
+     - round 21 as run 20
+     - 0
+     - top 5,856 (sign-off)
 
 Run 3 is a testbench run (peak throughput); its record is beside this file.

@@ -1,4 +1,4 @@
-Runs 18 to 20: repair rounds on the routed wires, routed into the kept wires
+Runs 18 to 21: repair rounds on the routed wires, routed into the kept wires
 =============================================================================
 
 Run 17 routed the whole top twice, and every repair round before each route measured the nets it
@@ -150,16 +150,27 @@ checks passed, slack, clocks and electrical open under their pending rows::
 lane clocks 0.733 to 0.791 ns after the clk_core pin; FF: 0.435 to 0.493 ns), and its self-test
 with a 0.4 ns wait fails as it must (103 misses).
 
+Run 21 (commit b172f36)
+-----------------------
+
+Round 22 also reads the pins over the slew limit at SS once its setup passes are done, and swaps
+their nets' LVT and RVT drivers to SLVT under the same hold guard: 53 pins, 22 drivers swapped,
+33 pins left in its session. Round 21 did not run again. Sign-off
+(``--out build/signoff/lakeshore_mdp_r21``): **SIGNOFF OPEN**, 26 checks passed, every timing
+figure as in run 20, slew at SS 33 pins (worst 427.0 ps at place19729/A, whose driver is a
+BUFx6f SLVT already), 26 at TT and 24 at FF, SLVT share 10.3%, 157.3 mW. ``make checks`` and
+``make simchecks`` on run 21's views give run 20's figures.
+
 The three runs side by side (sign-off, worst and endpoint count)::
 
-                         run 17          run 18          run 19          run 20
+                         run 17          run 18          run 19          run 20/21
   setup SS               -139.1 / 303    -79.6 / 74      -79.5 / 74      -79.9 / 73
   hold FF                -81.5 / 192     -41.9 / 12      -28.7 / 19      -42.8 / 17
   hold TT                -55.5           -7.0            pass            pass
   clk_phase output hold  -85.0           -0.7            -57.8           -0.4
   shift hold FF          -89.2 / 274     -16.9 / 13      -42.3 / 14      -13.0 / 13
   shift output hold      -50.2 / 40      pass            -49.7 / 1       pass
-  slew pins at SS        94              61              53              53
+  slew pins at SS        94              61              53              53 / 33
   cells                  45,622          46,849          46,970          46,928
 
 What is left
@@ -171,8 +182,9 @@ What is left
 * The hold misses at FF are all in the clock generator and the lane dividers, on the tree's early
   branches, with no setup left on their paths for pads.
 * clk_phase stands within a picosecond of both limits.
-* The slew misses on the write bus's long nets and the three clock pins are not repaired; round
-  21's ``repair_design`` reads fewer misses in its session than sign-off does.
+* 33 slew misses on the write bus's long nets and the three clock pins are left; round 21's
+  ``repair_design`` reads fewer misses in its session than sign-off does, and the worst nets
+  have SLVT drivers.
 * Round 21 reads setup at -316.4 ps in its own session after its edits, in all three runs, while
   round 22 reads -134.6 ps once the changes are routed and extracted. A net that the edits split
   keeps its old parasitics in that session; the figure was not traced further.

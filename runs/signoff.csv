@@ -13,7 +13,7 @@ lakeshore_mdp,exceptions,8
 lakeshore_mdp,hold_slack_ns,-0.04278
 lakeshore_mdp,max_delays_ns,0.8
 lakeshore_mdp,period_ns,0.8
-lakeshore_mdp,power_mw,157.287
+lakeshore_mdp,power_mw,157.291
 lakeshore_mdp,setup_slack_ns,-0.079866
 lakeshore_mdp,synth_cells,27426
 lakeshore_mdp,timed_endpoints,29065
