@@ -7,17 +7,25 @@
 # top's SLVT share was 8.1% in run 17, against the specification's 28%.
 #
 # The round, in functional mode at SS alone, in up to four passes:
-# 1. Lists the cells on the data paths of every endpoint whose setup misses the margin (the ten
-#    worst paths to each) that no pass has decided yet.
-# 2. Reads the hold slack of those cells' output pins from two sessions of their own
-#    (eco_pin_hold.tcl): functional mode at FF alone, and shift mode at SS and FF. A faster cell
-#    takes delay from every hold path through it, so a cell is swapped only where its output's
-#    hold slack in both modes keeps the hold guard of 20 ps.
-# 3. Swaps each such LVT or RVT cell to its SLVT twin.
-# A pass after the first sees the paths that the swaps before it left missing. A last pass swaps
-# the drivers of the nets that miss the slew limit at SS, under the same hold guard. The report gives
+# 1. Proposes swaps: endpoint by endpoint from the worst, the LVT and RVT cells on its ten worst
+#    paths that no pass has decided, the slowest first, each swapped here for a trial until the
+#    endpoint keeps the margin of 10 ps. Hold pads (cells named hold*) are proposed only from
+#    the third pass on.
+# 2. Checks them for hold in two sessions of their own (eco_pin_hold.tcl), functional mode at FF
+#    alone and then shift mode at SS and FF, on this session's database without the trials. A
+#    faster cell takes delay from every hold path through it, so each swap is made there on top
+#    of the swaps accepted before it and kept only if its output's hold slack still keeps the
+#    guard of 10 ps, the margin of the hold repair in round 21.
+# 3. Makes the swaps that both sessions accepted.
+# A pass after the first proposes for the endpoints that still miss. A last pass proposes the
+# drivers of the nets that miss the slew limit at SS, under the same check. The report gives
 # setup before and after each pass and the worst endpoints left, and the round stops if the
 # SLVT share would pass the specification's 28%.
+#
+# In run 20 the round read each cell's hold slack once before any swap and swapped every cell
+# whose reading kept a guard of 20 ps, on every missing path at once. On the path into
+# u_clock_gen.step, where setup at SS read -3.8 ps, all 40 hold pads read +21.3 ps at FF and were
+# swapped, and sign-off read that path's hold at FF at -42.8 ps and its setup at SS at +299 ps.
 
 set corners {SS}
 source flow/top/views.tcl
@@ -37,8 +45,13 @@ file mkdir $reports
 set report [open $reports/eco_round${round}.rpt w]
 
 set margin 10.0
-set hold_guard 20.0
+set hold_guard 10.0
 set max_passes 4
+# Hold pads are proposed from the pass after this one on. A pad stands where hold was short, so
+# swapping it gives back the hold it was put there for; a logic cell on the same path mostly
+# has hold to spare. In a trial with pads proposed from the first pass, 137 of 481 proposals
+# failed the functional check, nearly all of them pads.
+set pad_passes 2
 set slvt_limit 0.28
 
 # SLVT twin of a master, or "" where it has none or is SLVT already
@@ -75,99 +88,170 @@ set setup_before [sta::worst_slack -max]
 puts $report "setup at SS before the swaps: [format %.1f $setup_before] ps"
 puts $report "SLVT share before the swaps: [format %.1f [expr {100.0 * [slvt_share]}]]%"
 
-# Cells on the data paths of the misses, not yet decided: returns {pin {inst twin}} pairs
-# A path's points run from its launch register's clock pin to the endpoint, so no cell of the
-# clock network is among them.
-proc new_candidates {} {
+# Proposals of a pass, in the SS session. The data of the missing paths (the ten worst to each
+# endpoint under the margin) is collected first, since a swap leaves the path objects stale.
+# Then, endpoint by endpoint from the worst, the undecided LVT and RVT cells on its paths are
+# swapped for a trial, the slowest at SS first, until that endpoint keeps the margin: an
+# endpoint that an earlier one's swaps already mended takes none. Run 20's round swapped every
+# cell on every missing path at once (1,069 in its first pass). A path's points run from its
+# launch register's clock pin to the endpoint, so no cell of the clock network is among them.
+# Returns the proposals, each {pin twin inst master}, with the trial swaps still made.
+proc endpoint_setup {name} {
+  set object [get_ports -quiet $name]
+  if {$object eq ""} {
+    set object [get_pins $name]
+  }
+  set value [get_property $object slack_max]
+  return [expr {[string is double -strict $value] && abs($value) < 1e6 ? $value : 1e9}]
+}
+proc propose {allow_pads} {
   global margin decided
   set paths [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 10 \
     -slack_max $margin]
-  set candidates [dict create]
   set ends [dict create]
   foreach path $paths {
-    dict set ends [get_full_name [get_property $path endpoint]] 1
+    set end [get_full_name [get_property $path endpoint]]
+    set slack [get_property $path slack]
+    set cells {}
+    set last ""
     foreach point [get_property $path points] {
       set pin [get_property $point pin]
-      if {[get_ports -quiet [get_full_name $pin]] ne "" || [get_property $pin direction] ne "output"} {
-        continue
-      }
+      set arrival [get_property $point arrival]
       set name [get_full_name $pin]
+      if {[get_ports -quiet $name] eq "" && [get_property $pin direction] eq "output" \
+          && $last ne ""} {
+        lappend cells [list $name [expr {$arrival - $last}]]
+      }
+      set last $arrival
+    }
+    if {![dict exists $ends $end]} {
+      dict set ends $end [list $slack {}]
+    }
+    dict set ends $end [list [lindex [dict get $ends $end] 0] \
+      [concat [lindex [dict get $ends $end] 1] $cells]]
+  }
+  set order [lsort -real -index 1 [lmap end [dict keys $ends] {
+    list $end [lindex [dict get $ends $end] 0]}]]
+  set proposals {}
+  foreach entry $order {
+    set end [lindex $entry 0]
+    if {[endpoint_setup $end] >= $margin} {
+      continue
+    }
+    foreach cell [lsort -real -decreasing -index 1 [lindex [dict get $ends $end] 1]] {
+      set name [lindex $cell 0]
       if {[info exists decided($name)]} {
         continue
       }
-      set inst [[sta::sta_to_db_pin $pin] getInst]
-      set twin [slvt_twin [[$inst getMaster] getName]]
-      if {$twin ne ""} {
-        dict set candidates $name [list $inst $twin]
+      set inst [[sta::sta_to_db_pin [get_pins $name]] getInst]
+      if {!$allow_pads && [string match hold* [$inst getName]]} {
+        continue
+      }
+      set decided($name) 1
+      set master [$inst getMaster]
+      set twin [slvt_twin [$master getName]]
+      if {$twin eq ""} {
+        continue
+      }
+      $inst swapMaster $twin
+      lappend proposals [list $name $twin $inst $master]
+      if {[endpoint_setup $end] >= $margin} {
+        break
       }
     }
   }
-  return [list [dict size $ends] [llength $paths] $candidates]
+  return [list [dict size $ends] [llength $paths] $proposals]
 }
 
-# Hold slack of the candidates' outputs, the worse of the two modes, from sessions of their own
-proc candidate_hold {candidates pass} {
-  global reports round
-  set pin_file $reports/eco_round${round}_pass${pass}_pins.txt
-  set fh [open $pin_file w]
-  puts $fh [join [dict keys $candidates] \n]
+# Hold check of proposals in sessions of their own (eco_pin_hold.tcl), on this session's database
+# without the trial swaps: functional mode at FF alone first, then shift mode at SS and FF on
+# what the first accepted. Each swap there counts every swap accepted before it. The accepted
+# swaps are then made here. Returns the counts proposed, accepted in functional mode and
+# accepted in both.
+proc check_swaps {proposals label} {
+  global reports round hold_guard
+  foreach proposal $proposals {
+    lassign $proposal name twin inst master
+    $inst swapMaster $master
+  }
+  set current $::env(TOP_BUILD)/eco/round${round}_${label}.odb
+  write_db $current
+  set list_file $reports/eco_round${round}_${label}_swaps.txt
+  set fh [open $list_file w]
+  puts $fh [join [lmap proposal $proposals {list [lindex $proposal 0] [[lindex $proposal 1] getName]}] \n]
   close $fh
-  set hold [dict create]
+  set counts {}
   foreach mode {func shift} {
-    set hold_file $reports/eco_round${round}_pass${pass}_${mode}_hold.txt
-    file delete $hold_file
-    exec env ECO_PIN_MODE=$mode ECO_PINS=$pin_file ECO_PIN_HOLD=$hold_file openroad -exit -no_init \
-      -threads 4 -log $::env(TOP_BUILD)/logs/eco${round}_pass${pass}_${mode}_hold.log \
-      flow/top/eco_pin_hold.tcl
-    if {![file exists $hold_file]} {
-      error "eco: the $mode hold session wrote no $hold_file"
+    set result_file $reports/eco_round${round}_${label}_${mode}_hold.txt
+    file delete $result_file
+    exec env ECO_PIN_MODE=$mode ECO_INPUT=$current ECO_SWAPS=$list_file ECO_SWAP_GUARD=$hold_guard \
+      ECO_SWAP_RESULT=$result_file openroad -exit -no_init -threads 4 \
+      -log $::env(TOP_BUILD)/logs/eco${round}_${label}_${mode}_hold.log flow/top/eco_pin_hold.tcl
+    if {![file exists $result_file]} {
+      error "eco: the $mode hold session wrote no $result_file"
     }
-    set fh [open $hold_file]
-    set count 0
+    set fh [open $result_file]
+    set lines [split [string trim [read $fh]] \n]
+    close $fh
+    set accepted {}
+    set read 0
+    foreach line $lines {
+      if {[llength $line] != 5 || [lindex $line 4] ni {accepted rejected}} {
+        error "eco: unparsed line in $result_file: $line"
+      }
+      incr read
+      if {[lindex $line 4] eq "accepted"} {
+        lappend accepted [list [lindex $line 0] [lindex $line 1]]
+      }
+    }
+    set listed [llength [split [string trim [exec cat $list_file]] \n]]
+    if {$read != $listed} {
+      error "eco: $read of $listed swaps read from $result_file"
+    }
+    lappend counts [llength $accepted]
+    # The shift session checks only what the functional one accepted
+    set list_file $reports/eco_round${round}_${label}_${mode}_accepted.txt
+    set fh [open $list_file w]
+    puts $fh [join $accepted \n]
+    close $fh
+    if {![llength $accepted]} {
+      if {$mode eq "func"} {
+        lappend counts 0
+      }
+      break
+    }
+  }
+  file delete $current
+  set db [ord::get_db]
+  if {[lindex $counts end] > 0} {
+    set fh [open $list_file]
     foreach line [split [string trim [read $fh]] \n] {
-      if {[llength $line] != 2 || ![dict exists $candidates [lindex $line 0]]} {
-        error "eco: unparsed line in $hold_file: $line"
-      }
-      lassign $line name value
-      set value [expr {$value eq "none" ? 1e9 : $value}]
-      if {![dict exists $hold $name] || $value < [dict get $hold $name]} {
-        dict set hold $name $value
-      }
-      incr count
+      lassign $line name twin_name
+      set inst [[sta::sta_to_db_pin [get_pins $name]] getInst]
+      $inst swapMaster [$db findMaster $twin_name]
     }
     close $fh
-    if {$count != [dict size $candidates]} {
-      error "eco: $count of [dict size $candidates] pins read from $hold_file"
-    }
   }
-  return $hold
+  return [list [llength $proposals] {*}$counts]
 }
 
-# Passes: each takes the cells on the paths that still miss, so that a path whose worst cells
-# are swapped shows the next ones
+# Passes: each proposes for the endpoints that still miss, so that a path whose first swaps are
+# refused or fall short shows the next cells
 set swapped 0
-set guarded 0
+set refused 0
 for {set pass 1} {$pass <= $max_passes} {incr pass} {
-  lassign [new_candidates] end_count path_count candidates
-  puts $report "pass $pass: $end_count endpoints under $margin ps, $path_count paths, [dict size $candidates] LVT or RVT cells on them not yet decided"
-  if {![dict size $candidates]} {
+  lassign [propose [expr {$pass > $pad_passes}]] end_count path_count proposals
+  puts $report "pass $pass: $end_count endpoints under $margin ps, $path_count paths, [llength $proposals] swaps proposed"
+  if {![llength $proposals]} {
     break
   }
-  set hold [candidate_hold $candidates $pass]
-  set pass_swapped 0
-  dict for {name entry} $candidates {
-    set decided($name) 1
-    lassign $entry inst twin
-    if {[dict get $hold $name] < $hold_guard} {
-      incr guarded
-      continue
-    }
-    $inst swapMaster $twin
-    incr pass_swapped
-  }
-  incr swapped $pass_swapped
-  puts $report "pass $pass: $pass_swapped cells swapped, setup at SS [format %.1f [sta::worst_slack -max]] ps"
+  puts $report "pass $pass: setup at SS with every proposal made: [format %.1f [sta::worst_slack -max]] ps"
+  lassign [check_swaps $proposals pass$pass] proposed func_count both_count
+  incr swapped $both_count
+  incr refused [expr {$proposed - $both_count}]
+  puts $report "pass $pass: $func_count accepted at FF in functional mode, $both_count in shift mode too; setup at SS [format %.1f [sta::worst_slack -max]] ps"
 }
+
 # Slew: the drivers of the nets whose pins miss the slew limit at SS
 # A faster driver gives a sharper edge on the same wire. Run 20's sign-off read 53 pins over
 # 320 ps at SS; 7 of the 9 worst nets had an LVT or RVT driver.
@@ -184,7 +268,7 @@ proc slew_violators {} {
   return [lsort -unique $pins]
 }
 set violators [slew_violators]
-set drivers [dict create]
+set drivers {}
 foreach name $violators {
   set pin [get_pins -quiet $name]
   if {$pin eq ""} {
@@ -195,34 +279,26 @@ foreach name $violators {
     if {[info exists decided($driver_name)]} {
       continue
     }
+    set decided($driver_name) 1
     set inst [[sta::sta_to_db_pin $driver] getInst]
-    set twin [slvt_twin [[$inst getMaster] getName]]
+    set master [$inst getMaster]
+    set twin [slvt_twin [$master getName]]
     if {$twin ne ""} {
-      dict set drivers $driver_name [list $inst $twin]
+      lappend drivers [list $driver_name $twin $inst $master]
     }
   }
 }
-puts $report "slew: [llength $violators] pins over the limit at SS, [dict size $drivers] LVT or RVT drivers not yet decided"
-if {[dict size $drivers]} {
-  set hold [candidate_hold $drivers slew]
-  set slew_swapped 0
-  dict for {name entry} $drivers {
-    set decided($name) 1
-    lassign $entry inst twin
-    if {[dict get $hold $name] < $hold_guard} {
-      incr guarded
-      continue
-    }
-    $inst swapMaster $twin
-    incr slew_swapped
-  }
-  incr swapped $slew_swapped
-  puts $report "slew: $slew_swapped drivers swapped, [llength [slew_violators]] pins over the limit at SS after"
+puts $report "slew: [llength $violators] pins over the limit at SS, [llength $drivers] LVT or RVT drivers not yet decided"
+if {[llength $drivers]} {
+  lassign [check_swaps $drivers slew] proposed func_count both_count
+  incr swapped $both_count
+  incr refused [expr {$proposed - $both_count}]
+  puts $report "slew: $func_count accepted at FF in functional mode, $both_count in shift mode too; [llength [slew_violators]] pins over the limit at SS after"
 }
 
 set share [slvt_share]
 set setup_after [sta::worst_slack -max]
-puts $report "cells swapped to SLVT: $swapped; left as they were for a hold slack under $hold_guard ps: $guarded"
+puts $report "cells swapped to SLVT: $swapped; refused by the hold checks: $refused"
 puts $report "setup at SS after the swaps: [format %.1f $setup_after] ps"
 puts $report "SLVT share after the swaps: [format %.1f [expr {100.0 * $share}]]%"
 set left [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 0]
