@@ -61,29 +61,35 @@ set margin 10.0
 set keep 20.0
 set pad_cell BUFx2_ASAP7_75t_R
 set max_pads 12
-set lists {}
-foreach mode {shift func} {
-  set list_file $reports/eco_round${round}_${mode}_hold.txt
-  file delete $list_file
-  exec env ECO_LIST_MODE=$mode ECO_HOLD_LIST=$list_file openroad -exit -no_init -threads 4 \
-    -log $::env(TOP_BUILD)/logs/eco${round}_${mode}_hold.log flow/top/eco_hold_list.tcl
-  if {![file exists $list_file]} {
-    error "eco: the $mode hold session wrote no $list_file"
-  }
-  set fh [open $list_file]
-  set count 0
-  foreach line [split [string trim [read $fh]] \n] {
-    if {$line eq ""} {
-      continue
+# Runs the two list sessions on a database and returns their entries, each {mode line...}
+proc hold_lists {input suffix} {
+  global reports round margin report
+  set lists {}
+  foreach mode {shift func} {
+    set list_file $reports/eco_round${round}_${mode}_hold${suffix}.txt
+    file delete $list_file
+    exec env ECO_LIST_MODE=$mode ECO_INPUT=$input ECO_HOLD_LIST=$list_file openroad -exit -no_init \
+      -threads 4 -log $::env(TOP_BUILD)/logs/eco${round}_${mode}_hold${suffix}.log \
+      flow/top/eco_hold_list.tcl
+    if {![file exists $list_file]} {
+      error "eco: the $mode hold session wrote no $list_file"
     }
-    if {[llength $line] != 5 || ![string is double -strict [lindex $line 1]]} {
-      error "eco: unparsed line in $list_file: $line"
+    set fh [open $list_file]
+    set count 0
+    foreach line [split [string trim [read $fh]] \n] {
+      if {$line eq ""} {
+        continue
+      }
+      if {[llength $line] != 5 || ![string is double -strict [lindex $line 1]]} {
+        error "eco: unparsed line in $list_file: $line"
+      }
+      lappend lists [list $mode {*}$line]
+      incr count
     }
-    lappend lists [list $mode {*}$line]
-    incr count
+    close $fh
+    puts $report "$mode hold list$suffix: $count endpoints under $margin ps"
   }
-  close $fh
-  puts $report "$mode hold list: $count endpoints under $margin ps"
+  return $lists
 }
 
 proc pin_setup {name} {
@@ -113,18 +119,7 @@ proc remove_pad {pad chosen} {
   $load connect $input
 }
 
-# The worst entry of an endpoint that stands on both lists decides its pads
-set needed [dict create]
-foreach entry $lists {
-  lassign $entry mode name slack launch capture inputs
-  set need [expr {$margin - $slack}]
-  if {![dict exists $needed $name] || [lindex [dict get $needed $name] 0] < $need} {
-    dict set needed $name [list $need $mode $slack $inputs]
-  }
-}
-puts $report "\nendpoint, list, hold (ps), padded pins with their pads, pad delay at FF (ps), status"
 set pad_index 0
-set unmet {}
 set last_delay 0.0
 # Pads one pin while the need lasts and its functional setup at SS keeps the amount kept.
 # Returns the delay added at FF and the pads placed.
@@ -167,41 +162,69 @@ proc pad_at {point need} {
   return [list $added $count]
 }
 
-# Each endpoint is padded from its own pin back along its worst hold path: a pad nearer the
-# endpoint delays every path into it, one further back only the worst. In run 19, which padded
-# only the first input with setup slack for the whole need, the reset branch into clk_phase took
-# the pads and the phase_zero path was left at -57.8 ps at FF. Inputs whose setup at SS can't
-# take one pad at SS (about 28 ps) are passed over.
-foreach name [dict keys $needed] {
-  lassign [dict get $needed $name] need mode slack inputs
-  set left $need
-  set placed {}
-  foreach point [lreverse $inputs] {
-    if {$left <= 0.0} {
-      break
-    }
-    if {[pin_setup $point] < $keep + 28.0} {
-      continue
-    }
-    lassign [pad_at $point $left] added count
-    if {$count} {
-      lappend placed "[db_pin_name $point]:$count"
-      set left [expr {$left - $added}]
+# Two iterations. The first pads the worst path of each listed endpoint; once it has, another
+# path into the same endpoint can be the worst. In run 20 round 21 padded u_clock_gen.sync's
+# D pin on the path from phase[0] (-81.5 ps, 98.6 ps of pads), and sign-off then read -32.4 ps
+# on the path from phase[1]. The second iteration lists again from a database written with the
+# first iteration's pads (their nets unrouted, so counted without wires) and pads what is left.
+set iterations 2
+for {set iteration 1} {$iteration <= $iterations} {incr iteration} {
+  if {$iteration == 1} {
+    set lists [hold_lists $::env(ECO_INPUT) ""]
+  } else {
+    set padded_db $::env(TOP_BUILD)/eco/round${round}_padded.odb
+    write_db $padded_db
+    set lists [hold_lists $padded_db _$iteration]
+    file delete $padded_db
+  }
+  puts $report "\npads, iteration $iteration"
+  # The worst entry of an endpoint that stands on both lists decides its pads
+  set needed [dict create]
+  foreach entry $lists {
+    lassign $entry mode name slack launch capture inputs
+    set need [expr {$margin - $slack}]
+    if {![dict exists $needed $name] || [lindex [dict get $needed $name] 0] < $need} {
+      dict set needed $name [list $need $mode $slack $inputs]
     }
   }
-  set status [expr {$left <= 0.0 ? "met" : "setup"}]
-  puts $report [format "%s %s %.1f  %s  %.1f  %s" $name $mode $slack [join $placed ,] \
-    [expr {$need - $left}] $status]
-  if {$left > 0.0} {
-    lappend unmet [list $name $slack "[format %.1f [expr {$need - $left}]] ps at FF of [format %.1f $need] placed before functional setup at SS ran out along the path"]
+  puts $report "\nendpoint, list, hold (ps), padded pins with their pads, pad delay at FF (ps), status"
+  set unmet {}
+  # Each endpoint is padded from its own pin back along its worst hold path: a pad nearer the
+  # endpoint delays every path into it, one further back only the worst. In run 19, which padded
+  # only the first input with setup slack for the whole need, the reset branch into clk_phase took
+  # the pads and the phase_zero path was left at -57.8 ps at FF. Inputs whose setup at SS can't
+  # take one pad at SS (about 28 ps) are passed over.
+  foreach name [dict keys $needed] {
+    lassign [dict get $needed $name] need mode slack inputs
+    set left $need
+    set placed {}
+    foreach point [lreverse $inputs] {
+      if {$left <= 0.0} {
+        break
+      }
+      if {[pin_setup $point] < $keep + 28.0} {
+        continue
+      }
+      lassign [pad_at $point $left] added count
+      if {$count} {
+        lappend placed "[db_pin_name $point]:$count"
+        set left [expr {$left - $added}]
+      }
+    }
+    set status [expr {$left <= 0.0 ? "met" : "setup"}]
+    puts $report [format "%s %s %.1f  %s  %.1f  %s" $name $mode $slack [join $placed ,] \
+      [expr {$need - $left}] $status]
+    if {$left > 0.0} {
+      lappend unmet [list $name $slack "[format %.1f [expr {$need - $left}]] ps at FF of [format %.1f $need] placed before functional setup at SS ran out along the path"]
+    }
   }
+  puts $report "hold pads: $pad_index"
+  puts $report "endpoints not fully padded: [llength $unmet]"
+  foreach entry $unmet {
+    puts $report "  [lindex $entry 0] [format %.1f [lindex $entry 1]] ps ([lindex $entry 2])"
+  }
+  puts "eco: $pad_index hold pads from the lists, [llength $unmet] endpoints not fully padded"
 }
-puts $report "hold pads: $pad_index"
-puts $report "endpoints not fully padded: [llength $unmet]"
-foreach entry $unmet {
-  puts $report "  [lindex $entry 0] [format %.1f [lindex $entry 1]] ps ([lindex $entry 2])"
-}
-puts "eco: $pad_index hold pads from the lists, [llength $unmet] endpoints not fully padded"
 
 # 2. Slew
 set before [llength [$block getInsts]]
