@@ -6,9 +6,10 @@
 #          slow corner's latency up to its divider at FF);
 #   shift  shift mode at SS and FF (one clock, scan_clk, so the corners may share a session).
 # Reads one proposed swap a line from ECO_SWAPS, in the order the round proposes them: the
-# cell's output pin and the master it would take. Each swap is made here in turn, on top of
-# every swap accepted before it, and kept only if the hold slack at that output pin, the worst
-# of every hold path through the cell, still keeps ECO_SWAP_GUARD ps; otherwise it is undone.
+# cell's pin and the master it would take. Each swap is made here in turn, on top of
+# every swap accepted before it, and kept only if the worst hold slack over the cell's pins (every
+# hold path through it, or launched or captured by it) still keeps ECO_SWAP_GUARD ps; otherwise
+# it is undone.
 # A cell that no constrained path passes is accepted. Writes one line a proposal to
 # ECO_SWAP_RESULT: the pin, the master, the hold slack there before and after (ps, or "none")
 # and "accepted" or "rejected".
@@ -49,12 +50,18 @@ if {$mode eq "func"} {
 }
 
 set db [ord::get_db]
+# The worst hold slack over every pin of the cell that owns a pin: for a logic cell that is the
+# paths through it; for a register, those it launches and those it captures at D, SI and SE.
 proc pin_hold {pin} {
-  set value [get_property $pin slack_min]
-  if {![string is double -strict $value] || abs($value) > 1e6} {
-    return none
+  set worst none
+  foreach cell_pin [get_pins -of_objects [get_cells -of_objects $pin]] {
+    set value [get_property $cell_pin slack_min]
+    if {[string is double -strict $value] && abs($value) < 1e6 \
+        && ($worst eq "none" || $value < $worst)} {
+      set worst $value
+    }
   }
-  return $value
+  return $worst
 }
 
 set fh [open $::env(ECO_SWAPS)]

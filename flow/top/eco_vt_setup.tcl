@@ -90,11 +90,14 @@ puts $report "SLVT share before the swaps: [format %.1f [expr {100.0 * [slvt_sha
 
 # Proposals of a pass, in the SS session. The data of the missing paths (the ten worst to each
 # endpoint under the margin) is collected first, since a swap leaves the path objects stale.
+# A path's points run from its launch register's output to the endpoint; the launch and
+# capture registers are candidates as well (run 22's round left SDFHx1_ASAP7_75t_L registers at
+# both ends of its worst path, since it took only the cells between them).
 # Then, endpoint by endpoint from the worst, the undecided LVT and RVT cells on its paths are
 # swapped for a trial, the slowest at SS first, until that endpoint keeps the margin: an
 # endpoint that an earlier one's swaps already mended takes none. Run 20's round swapped every
-# cell on every missing path at once (1,069 in its first pass). A path's points run from its
-# launch register's clock pin to the endpoint, so no cell of the clock network is among them.
+# cell on every missing path at once (1,069 in its first pass). No cell of the clock network is
+# among the points.
 # Returns the proposals, each {pin twin inst master}, with the trial swaps still made.
 proc endpoint_setup {name} {
   set object [get_ports -quiet $name]
@@ -103,6 +106,18 @@ proc endpoint_setup {name} {
   }
   set value [get_property $object slack_max]
   return [expr {[string is double -strict $value] && abs($value) < 1e6 ? $value : 1e9}]
+}
+# Rising arrival at SS of the clock pin (CLK in every register of the kit) of the register that
+# drives a pin, or the pin's own arrival less 50 ps where it has none
+proc launch_clock_arrival {pin} {
+  set clock_pin [get_pins -quiet "[get_full_name [get_cells -of_objects $pin]]/CLK"]
+  if {$clock_pin ne ""} {
+    set value [get_property $clock_pin arrival_max_rise]
+    if {[string is double -strict $value] && abs($value) < 1e6} {
+      return $value
+    }
+  }
+  return [expr {[get_property $pin arrival_max_rise] - 50.0}]
 }
 proc propose {allow_pads} {
   global margin decided
@@ -118,17 +133,40 @@ proc propose {allow_pads} {
       set pin [get_property $point pin]
       set arrival [get_property $point arrival]
       set name [get_full_name $pin]
-      if {[get_ports -quiet $name] eq "" && [get_property $pin direction] eq "output" \
-          && $last ne ""} {
-        lappend cells [list $name [expr {$arrival - $last}]]
+      if {[get_ports -quiet $name] eq "" && [get_property $pin direction] eq "output"} {
+        if {$last ne ""} {
+          lappend cells [list $name [expr {$arrival - $last}]]
+        } else {
+          # The first point is the launch register's output: its delay counts from its clock,
+          # read once every path is read (a query here can leave the path objects stale)
+          lappend cells [list $name launch $arrival]
+        }
       }
       set last $arrival
+    }
+    # The capture register, whose setup time a faster twin shortens, last of the path's cells
+    set end_pin [get_property $path endpoint]
+    if {[get_ports -quiet [get_full_name $end_pin]] eq ""} {
+      lappend cells [list [get_full_name $end_pin] 0.0]
     }
     if {![dict exists $ends $end]} {
       dict set ends $end [list $slack {}]
     }
     dict set ends $end [list [lindex [dict get $ends $end] 0] \
       [concat [lindex [dict get $ends $end] 1] $cells]]
+  }
+  # The launch registers' delays, now that the paths are read
+  foreach end [dict keys $ends] {
+    lassign [dict get $ends $end] slack cells
+    set resolved {}
+    foreach cell $cells {
+      if {[lindex $cell 1] eq "launch"} {
+        lassign $cell name - arrival
+        set cell [list $name [expr {$arrival - [launch_clock_arrival [get_pins $name]]}]]
+      }
+      lappend resolved $cell
+    }
+    dict set ends $end [list $slack $resolved]
   }
   set order [lsort -real -index 1 [lmap end [dict keys $ends] {
     list $end [lindex [dict get $ends $end] 0]}]]
