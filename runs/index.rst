@@ -228,5 +228,25 @@ clock tree is built. Records of the runs that decided something are beside this 
      - round 21 as run 20
      - 0
      - top 5,856 (sign-off)
+   * - 22
+     - top: round 22 checks each swap for hold on top of the ones before it, and proposes only what an endpoint needs
+     - 51e832f
+     - top sign-off: SIGNOFF OPEN, 26 checks passed; open slack, clocks, electrical
+     - top -84.2 (sign-off, extracted)
+     - top -3,886 (89 endpoints)
+     - top -32.4 at FF (2 endpoints), shift -13.0 at FF; TT and SS pass
+     - round 21 as run 20
+     - 0
+     - top 5,856 (sign-off)
+   * - 23
+     - top: round 21 pads twice; round 22 takes the launch and capture registers too
+     - 34689b0
+     - top sign-off: SIGNOFF OPEN, 26 checks passed; open slack, clocks, electrical
+     - top -76.2 (sign-off, extracted)
+     - top -2,944 (71 endpoints)
+     - top -9.8 at FF (1 endpoint, an SRAM data pin), shift -13.0 at FF; TT and SS pass
+     - round 21's incremental global route: not reported
+     - 0
+     - top 5,857 (sign-off)
 
 Run 3 is a testbench run (peak throughput); its record is beside this file.

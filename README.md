@@ -10,7 +10,7 @@ OpenROAD-flow-scripts synthesis and our own OpenROAD stages.
 ![The routed top: eight lanes in one row, the template SRAM pairs above them, the FIFO SRAMs at the south-west; M2 red, M3 green, M4 blue, M5 orange, M6 purple, M7 brown](doc/pictures/top_routed.png)
 
 The top level after its ECO rounds, two full routes and the two rounds on the routed wires (run
-21, commit b172f36), drawn from its GDS with the lanes' layouts: 681.26 x 227.07 um, 46,928
+23, commit 34689b0), drawn from its GDS with the lanes' layouts: 681.26 x 227.07 um, 46,951
 cells of its own, routed with no violation. The SRAMs are empty cells, since the kit ships no
 layout for them.
 
@@ -21,29 +21,30 @@ The lane partition after routing and six ECO rounds, drawn from run 16's GDS (co
 
 **Status: the lane is signed off, the top is not. RTL is frozen.**
 
-Run 21 (record: `runs/r18-post-route-rounds.rst`, which holds runs 18 to 21) is the latest.
+Run 23 (record: `runs/r22-hold-checked-swaps.rst`, which holds runs 22 and 23) is the latest.
 The lane's `signoff run` of run 17 gives SIGNOFF PASS on all 26 checks (setup +11.1 ps, hold
-+4.3 ps), and the lane has not changed since. The top's recorded `signoff run` at commit b172f36
++4.3 ps), and the lane has not changed since. The top's recorded `signoff run` at commit 34689b0
 is SIGNOFF OPEN with 26 checks passed: every miss stands under a pending row, and slack, clocks
 and electrical are open:
 
-- setup -79.9 ps at SS on 73 endpoints, the functional inputs into u_ingest.write_beat and the
-  framer's slot grant (run 17: -139.1 ps on 303);
-- hold -42.8 ps at FF on 17 endpoints, all in the clock generator and the lane dividers (run 17:
-  -81.5 ps on 192); hold at TT and SS passes;
+- setup -76.2 ps at SS on 71 endpoints, the functional inputs into u_ingest.write_beat and the
+  framer's slot grant (run 21: -79.9 ps on 73; run 17: -139.1 ps on 303);
+- hold -9.8 ps at FF on 1 endpoint, an SRAM data pin (u_store_0.u_sram_high, wd_in[50]) (run
+  21: -42.8 ps on 17; run 17: -81.5 ps on 192); hold at TT and SS passes;
 - shift-mode hold -13.0 ps at FF on 13 endpoints, the functional inputs into
   u_ingest.write_beat (run 17: -89.2 ps on 274); no shift-mode output hold miss;
-- clk_phase: output hold -0.4 ps at FF and output setup -0.06 ps at SS;
+- clk_phase: output hold -0.7 ps at FF; its output setup passes;
 - 33 slew pins at SS (run 17: 94);
-- clk_core port skew 786.9 ps, and a clock pin slew of 115.2 ps at TT on 3 pins.
+- clk_core port skew 787.0 ps, and a clock pin slew of 115.3 ps at TT on 3 pins.
 
-DRC, LVS, routing, IR drop, equivalence, crossings and all 24 gate-level runs pass. What changed
-is that two rounds now follow the last full route. Round 21 pads the hold misses and repairs
-slew on round 20's extraction, and routes what it changed into the kept wires in its own
-session, with no DRT-1231 stop in three runs. Round 22 swaps cells on the setup misses' paths to
-SLVT, and the slow drivers of the nets that miss the slew limit, which changes no wire. `make
-checks` and `make simchecks` ran on run 21's views, the new
-timed divider phase simulation at SS and FF among them.
+DRC, LVS, routing, IR drop, equivalence, crossings and all 24 gate-level runs pass. Runs 22 and
+23 found why run 21's hold misses stayed: round 22 had read each cell's hold slack once and
+swapped every cell that kept its guard, so forty hold pads on one path were all swapped against
+the same reading, and round 21 padded only the worst path into each endpoint. Round 22 now
+proposes swaps endpoint by endpoint until each keeps its margin, launch and capture registers
+among them, and sessions of their own make each swap on top of those before it and keep it
+only while the cell keeps 10 ps of hold. Round 21 lists and pads twice. `make checks` and `make
+simchecks` ran on run 23's views.
 
 Earlier runs: the lane's full `signoff run`
 after two more ECO rounds for slew (run 10) gave SIGNOFF PASS on all 26 checks, with setup +6.0
@@ -110,9 +111,9 @@ to the RTL. A later RTL change needs a reason from a report, a review or a faili
 
 Figures come from the runs in `runs/` and name their run. The lane's sign-off figures are from its
 `signoff run` of run 17 (lane of commit 93e512b, six ECO rounds; the same figures as run 16's
-second checkout). The top's rows that name run 21 come from its recorded `signoff run` at commit
-b172f36 and from `make checks` and `make simchecks` on the same views (record:
-`runs/r18-post-route-rounds.rst`). Both levels' latest figures are in `runs/signoff.csv`. Rows
+second checkout). The top's rows that name run 23 come from its recorded `signoff run` at commit
+34689b0 and from `make checks` and `make simchecks` on the same views (record:
+`runs/r22-hold-checked-swaps.rst`); rows that name run 21 from `runs/r18-post-route-rounds.rst`. Both levels' latest figures are in `runs/signoff.csv`. Rows
 that name run 17 or older come from those runs' records (`runs/r17-second-route.rst`,
 `runs/r16-single-route.rst`, `runs/r12-top-eco.rst`). Slack is at SS (0.63 V, 100 C) with 5% OCV
 and the specification's uncertainty, on extracted parasitics where the row says so.
@@ -128,65 +129,69 @@ and the specification's uncertainty, on extracted parasitics where the row says 
 | lane slew | at most 320 ps | within the limit (run 16 before rounds 5 and 6: 2 pins at 325 ps) | lane sign-off, run 17 |
 | lane routing, DRC, LVS, IR drop, gate-level runs | clean, drop 1% | all pass | lane sign-off, run 17 |
 | lane power on the workload | | 5.38 mW | lane sign-off, run 17 |
-| top setup, extracted | 0 or more | -79.9 ps (73 endpoints, the functional inputs into u_ingest.write_beat and the framer's slot grant); clk_phase output setup -0.06 ps; run 17: -139.1 ps; run 16: -306.6 ps | top sign-off, runs 21, 17 and 16 |
-| top hold, extracted | 0 or more | -42.8 ps at FF (17 endpoints, the clock generator and lane dividers), TT and SS pass, clk_phase output -0.4 ps at FF; shift mode -13.0 ps at FF (13 endpoints), no output hold miss; run 17: -81.5 ps (192 endpoints), shift -89.2 ps | top sign-off, runs 21 and 17 |
+| top setup, extracted | 0 or more | -76.2 ps (71 endpoints, the functional inputs into u_ingest.write_beat and the framer's slot grant); clk_phase output setup passes; run 21: -79.9 ps; run 17: -139.1 ps; run 16: -306.6 ps | top sign-off, runs 23, 21, 17 and 16 |
+| top hold, extracted | 0 or more | -9.8 ps at FF (1 endpoint, an SRAM data pin), TT and SS pass, clk_phase output -0.7 ps at FF; shift mode -13.0 ps at FF (13 endpoints), no output hold miss; run 21: -42.8 ps (17 endpoints); run 17: -81.5 ps (192 endpoints), shift -89.2 ps | top sign-off, runs 23, 21 and 17 |
 | top setup after global route, SS alone, placement parasitics | 0 or more | -77.5 ps on 10 endpoints (step register to the outer lanes' reset copies) | run 11 |
 | top hold after global route, FF alone, placement parasitics | 0 or more | met | run 11 |
-| top DRC, routing, LVS, grid, equivalence, crossings, gate-level runs | clean | all pass (24 of 24 gate-level runs) | top sign-off, run 21 |
-| top IR drop, static | at most 2% | VDD 1.77%, VSS 1.71% (run 16: VSS 2.75%) | top sign-off, runs 17 and 21 |
-| top power on the workload | | 157.3 mW | top sign-off, run 21 |
-| top slew | at most 320 ps, clock pins 60 ps | 33 data pins over at SS, worst 427.0 ps, 26 at TT (run 17: 94 at SS, 448.9 ps); 3 clock pins at 115.2 ps at TT | top sign-off, run 21 |
-| flat timing across both levels | 0 or more | func: setup -99.5 ps (SS, 1,151 endpoints), hold -42.8 ps (FF); shift: hold -11.4 ps (SS), -23.7 ps (FF); run 17: setup -139.1 ps, hold -81.5 ps | `make checks`, runs 21 and 17 |
+| top DRC, routing, LVS, grid, equivalence, crossings, gate-level runs | clean | all pass (24 of 24 gate-level runs) | top sign-off, run 23 |
+| top IR drop, static | at most 2% | 1.77% (run 16: VSS 2.75%) | top sign-off, run 23 |
+| top power on the workload | | 157.2 mW | top sign-off, run 23 |
+| top slew | at most 320 ps, clock pins 60 ps | 33 data pins over at SS, worst 426.9 ps, 26 at TT (run 17: 94 at SS, 448.9 ps); 3 clock pins at 115.3 ps at TT | top sign-off, run 23 |
+| flat timing across both levels | 0 or more | func: setup -99.7 ps (SS, 1,363 endpoints), hold -12.5 ps (FF, 89 endpoints); shift: hold -11.5 ps (SS), -23.1 ps (FF); run 21: hold -42.8 ps (FF); run 17: setup -139.1 ps, hold -81.5 ps | `make checks`, runs 23, 21 and 17 |
 | lane cells | estimate 25,000; limit 50,000, synthesis may hold 1.5 times | 26,134 synthesised (25,527 as sign-off counts), 25,001 routed | runs 4, 7 |
-| top's own cells | estimate 15,000; limit 30,000, synthesis may hold 1.5 times | 27,426 synthesised, 46,928 routed | `make checks`, run 21 |
+| top's own cells | estimate 15,000; limit 30,000, synthesis may hold 1.5 times | 27,426 synthesised, 46,951 routed | `make checks`, run 23 |
 | FIELDS_PER_CYCLE | 3 to 5, nearest 25,000 cells | 3 (4 gave 28,476 cells) | runs 1, 4 |
 | lane utilization | 52% | 53% routed (50.8% placed) | runs 4, 7 |
 | lane size | about 72 x 100 um, from cell area at 52% | 65.29 x 100 um | run 4 |
 | top outline | about 3:1 | 681.26 x 227.07 um (3.00:1) | run 8 |
 | channels between lanes | at most 12 um | 11.994 um, all seven | `make checks`, run 12 |
-| SLVT share | at most 28% | lane 9.0%, top 10.3% (round 22's swaps; run 17: 8.1%) | runs 7, 21 |
+| SLVT share | at most 28% | lane 9.0%, top 8.8% (round 22's swaps; run 21: 10.3%; run 17: 8.1%) | runs 7, 23 |
 | routing layers | lane M2 to M6, top M2 to M7 | both routed within them, no violation | runs 7, 8 |
 | lane clock trees | within 30 ps, at most 300 ps | means 197.5 to 211.8 ps, largest 219.8 ps | run 6 |
 | clocks at each lane's pins | about 280 ps, within 10 ps | 526 to 529 ps (clk_core), the three within 10.1 to 13.0 ps, balancing stage | run 11 |
-| insertion at lane flops | 595 ps (clk_core), 714 ps (divided) | clk_core 934.4 to 982.2 ps, lane means (run 16: 745 to 755) | `make checks`, run 21 |
-| skew per clock | at most 100 ps | clk_core 1,032.4 ps (the clock generator's early registers among them), lane_q 178 to 216 ps; clk_h 87.0 ps and lane_h 14.8 ps pass | `make checks`, run 21 |
-| launch and capture match at lane crossings | at most 50 ps | the three lane clocks within 25.2 ps in every lane; clk_core to lane_h and lane_q within 50 ps in lanes 0 to 3, up to +210.7 ps in lanes 4 to 7; clk_h to lane_h down to -140.2 ps; clk_core and clk_h at the top +163.2 ps (run 16: +312.8 ps) | `make checks`, run 21 |
+| insertion at lane flops | 595 ps (clk_core), 714 ps (divided) | clk_core 935.0 to 982.7 ps, lane means (run 16: 745 to 755) | `make checks`, run 23 |
+| skew per clock | at most 100 ps | clk_core 1,032.4 ps (the clock generator's early registers among them), lane_q 178 to 216 ps; clk_h 87.1 ps and lane_h 14.8 ps pass | `make checks`, run 23 |
+| launch and capture match at lane crossings | at most 50 ps | the three lane clocks within 25.2 ps in every lane; clk_core to lane_h and lane_q within 50 ps in lanes 0 to 3, up to +210.7 ps in lanes 4 to 7; clk_h to lane_h down to -141.1 ps; clk_core and clk_h at the top +164.3 ps (run 16: +312.8 ps) | `make checks`, run 23 |
 | mutants caught | 85% of 30, 70% of 20 control | top 27 of 30 and 20 of 20; lane 29 of 30 and 20 of 20 (the function checks of both levels after the field-layout sweep in the bench's `short` run) | `make ci` |
 | line and branch coverage | 90% | top 100% of 791 lines and 298 branches; lane passes | `make ci` |
-| scan chains | through every flop but dividers and synchronisers | lane 646 to 647 flops a chain, top chains 32 to 35 of 1,250; all 40 shift through the final netlists | `make simchecks`, run 21 |
-| divider phase, four-state reset | in phase after rst_n and scan shift; no unknown control output | pass on the RTL and the final netlists; with the routed top's delays at SS and FF and the clocks low 1.6 ns around each `scan_mode` change, all nine dividers in phase (lane clocks 0.733 to 0.791 ns after the clk_core pin at SS) | `make simchecks`, run 21 |
-| clocks low 1.6 ns around each `scan_mode` change | every bypass mux switches between low inputs, and every register behind `scan_mode` meets setup and hold | at least 550.9 ps to spare at SS and 1,115.0 ps at FF; the timed divider simulation passes at both corners | `make checks` and `make simchecks`, run 21 |
+| scan chains | through every flop but dividers and synchronisers | lane 646 to 647 flops a chain, top chains 32 to 35 of 1,250; all 40 shift through the final netlists | `make simchecks`, run 23 |
+| divider phase, four-state reset | in phase after rst_n and scan shift; no unknown control output | pass on the RTL and the final netlists; with the routed top's delays at SS and FF and the clocks low 1.6 ns around each `scan_mode` change, all nine dividers in phase (lane clocks 0.734 to 0.792 ns after the clk_core pin at SS) | `make simchecks`, run 23 |
+| clocks low 1.6 ns around each `scan_mode` change | every bypass mux switches between low inputs, and every register behind `scan_mode` meets setup and hold | at least 540.5 ps to spare at SS and 1,115.1 ps at FF; the timed divider simulation passes at both corners | `make checks` and `make simchecks`, run 23 |
 
 ## Open items
 
-Every miss stands in `signoff/pending`, with its figure. What is left after run 21:
+Every miss stands in `signoff/pending`, with its figure. What is left after run 23:
 
-- Setup at SS: -79.9 ps on 73 endpoints. The worst are the functional inputs into
-  u_ingest.write_beat. Their paths carry the pads that shift-mode input hold needs (the inputs'
-  minimum delay is 0 from scan_clk's mean arrival), and their registers sit on a register-tree
-  leaf that the port budget does not match (port skew below). The rest are the framer's slot
-  grant from framed[13]. Round 22 swapped every LVT and RVT cell on these paths whose hold
-  allowed it.
-- Hold at FF: -42.8 ps on 17 endpoints, all in the clock generator (phase into step and sync)
-  and from the clock reset synchroniser into lane dividers 2 to 5. These registers hang on the
-  tree's early branches, and their paths have no functional setup to spare at SS for more pads.
-  Shift-mode hold at FF: -13.0 ps on 13 endpoints, the functional inputs into
-  u_ingest.write_beat, for the same reason as their setup.
-- clk_phase misses output hold by 0.4 ps at FF and output setup by 0.06 ps at SS. Round 21 read
-  20 ps of setup left there in its own session, before its pads got wires.
-- Slew: 33 data pins over 320 ps at SS (worst 427.0 ps), on the write bus's long nets, and 26
-  at TT. Round 21's `repair_design` found 47 misses in its session, and round 22's driver swaps
-  took the SS count from 53 to 33; the rest have SLVT drivers or no hold to spare. Three clock pins read 115.2 ps at TT
-  against 60 ps, on a register-tree leaf that also drives a branch buffer and a load cell.
-- Insertion at the lane flops: 934.4 to 982.2 ps against 595 ps. Three tree designs have missed
-  it, since the register tree needs six levels across the 681 um die and the lanes are matched
-  to it. Port skew of clk_core: 786.9 ps. Crossing match: clk_core against clk_h at the top
-  +163.2 ps, clk_h to lane_h down to -140.2 ps, clk_core to the lanes of lanes 4 to 7 up to
-  +210.7 ps.
-- The top's own cells: 46,928 routed, against the 30,000 limit.
-- `make signoff` from a clean checkout in one session: run 17 reused the lane's build folder
-  from run 16's second checkout (every lane stage was up to date) and rebuilt the top, from its
-  grid on, in about 3 hours 25 minutes; rounds 21 and 22 add about 35 minutes.
+- Setup at SS: -76.2 ps on 71 endpoints. The worst are the functional inputs into
+  u_ingest.write_beat. Their paths carry about 20 pads each for shift-mode input hold, and
+  their registers hang on a register-tree branch of long wires and repeaters whose delay
+  changes little between corners, while the register that the input budget counts from sits
+  behind LVT delay cells: write_beat is clocked 31 ps before that register at SS (functional
+  setup) and 200 ps after it at FF in shift mode (hold). A branch whose delay scales with the
+  corners as the reference's does would serve both; that is a change to the register tree and
+  a route. The rest are the framer's slot grant from framed[13], whose capture registers are
+  clocked 140 ps before the launch register.
+- Hold at FF: -9.8 ps on 1 endpoint, an SRAM data pin (u_store_0.u_sram_high, wd_in[50]),
+  which round 21's list session read above its margin; the difference to sign-off was not
+  traced. Shift-mode hold at FF: -13.0 ps on 13 endpoints, the functional inputs into
+  u_ingest.write_beat, for the reason given with their setup.
+- clk_phase misses output hold by 0.7 ps at FF; its output setup passes.
+- Slew: 33 data pins over 320 ps at SS (worst 426.9 ps), on the write bus's long nets, and 26
+  at TT; the worst net's driver is SLVT already, and more needs buffers and a route. Three clock
+  pins read 115.3 ps at TT against 60 ps, on a register-tree leaf that also drives a branch
+  buffer and a load cell.
+- Insertion at the lane flops: lane means 935.0 to 982.7 ps against 595 ps. Three tree designs
+  have missed it, since the register tree needs six levels across the 681 um die and the lanes
+  are matched to it. Port skew of clk_core: 787.0 ps. Crossing match: clk_core against clk_h at
+  the top +164.3 ps, clk_h to lane_h down to -141.1 ps, clk_core to the clocks of lanes 4 to 7
+  up to +210.7 ps.
+- The top's own cells: 46,951 routed, against the 30,000 limit.
+- `make signoff` from a clean checkout has not finished in one session. A clean clone started
+  at commit 3fa2466 with an empty build folder and was fast-forwarded to 34689b0 while its top
+  was in global routing (the two commits differ only in the scripts of ECO rounds 21 and 22,
+  which had not run). It built the lane to its views in 2 hours 45 minutes; its top was in
+  detailed routing when this was written, and the rest is left for a later session, which
+  resumes from its stamps.
 - The lane's route is not the same on every machine of this kind at the same thread count
   (runs 15 and 16: 249,231 and 249,780 um of wire from the same scripts), so its few picoseconds
   of slack may move again after a rebuild elsewhere.
@@ -200,7 +205,7 @@ Every miss stands in `signoff/pending`, with its figure. What is left after run 
 | `make lane` | the lane from synthesis to routing, ECO, final database, GDS and timing views under `build/lane/` |
 | `make top` | the top from synthesis through its trees, routing, ECO rounds, final database and GDS under `build/top/`, on the lane's final views |
 | `make top-groute-corners` | the top's slack after global route, with one corner loaded at a time |
-| `make top-eco` | the top's ECO rounds on the routed database, each on parasitics extracted from the round before: rounds 1, 2, 3, 5, 7, 8, 9, 10 and 11 change cells and leave their nets open, round 12 routes the whole top again, rounds 13 to 18 repeat rounds 1, 2, 3, 9, 10 and 11 on its wires, round 19 pads shift-mode output hold, round 20 routes the whole top once more, round 21 pads hold and repairs slew on round 20's wires and routes its changes into the kept wires, and round 22 swaps cells on the setup misses' paths to SLVT (runs 12 to 14 had five detailed routes among eleven rounds; their scripts are in the history before commit d33e493) |
+| `make top-eco` | the top's ECO rounds on the routed database, each on parasitics extracted from the round before: rounds 1, 2, 3, 5, 7, 8, 9, 10 and 11 change cells and leave their nets open, round 12 routes the whole top again, rounds 13 to 18 repeat rounds 1, 2, 3, 9, 10 and 11 on its wires, round 19 pads shift-mode output hold, round 20 routes the whole top once more, round 21 pads hold in two list-and-pad passes and repairs slew on round 20's wires and routes its changes into the kept wires, and round 22 swaps cells on the setup misses' paths to SLVT, each swap checked for hold in sessions of its own (runs 12 to 14 had five detailed routes among eleven rounds; their scripts are in the history before commit d33e493) |
 | `make signoff` | both levels, then `signoff run` on the lane and on the top, then `make checks`, `make simchecks` and the timed divider check's self-test, which needs the routed top |
 | `make checks` | the own checks on the final views: flat timing, insertion and crossing match, the `scan_mode` window, SLVT share, utilization, channels and cell counts |
 | `make simchecks` | the own simulations: divider phase (zero-delay, and with the routed top's delays at SS and FF), scan shift through every chain, four-state reset |
