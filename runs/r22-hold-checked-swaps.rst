@@ -89,9 +89,7 @@ setup at SS -76.2 ps in its session on 72 endpoints, SLVT share 8.8%.
   output_setup clk_phase passes
   hold/func/FF           -9.8 ps, 1 endpoint, u_axi.u_registers.tpl_write_data[114] to
                          u_store_0.u_sram_high.u_macro/wd_in[50] (run 21: -42.8 ps, 17; this
-                         one was -9.8 ps in runs 21 and 22 as well, and round 21's functional
-                         list session at FF read it above its 10 ps margin, so it got no pad;
-                         the difference was not traced)
+                         one was -9.8 ps in runs 21 and 22 as well; see below)
   hold/func/TT and SS    pass
   output_hold clk_phase  -0.74 ps at FF (run 21: -0.39 ps)
   hold/shift/FF          -13.0 ps, 13 endpoints, in_data[20] to u_ingest.write_beat[20]/D (as
@@ -155,6 +153,19 @@ FF in one session, where a divided clock's latency mixes the two corners; the se
 alone (round 22 and the probes above) read -134.6 to -135.8 ps on the same database. That
 matches the mixing, but no probe compared the lane_h_4 paths in the two sessions.
 
+The SRAM data pin that misses hold
+----------------------------------
+
+Sessions at FF alone with the functional constraints, on round 20's database and extraction and
+on round 22's, read the path from u_axi.u_registers.tpl_write_data[114] to
+u_store_0.u_sram_high.u_macro/wd_in[50] at +10.4 ps and -9.8 ps. Its cells and the launch and
+capture clock arrivals are the same in both (452.4 and 551.2 to 552.0 ps). The data arrives
+19.4 ps earlier in round 22's, since place16146 drives 8.9 fF there against 17.5 fF before:
+round 21's ``repair_design``, which runs after its hold lists, took load off that net. Round
+21's own hold repair leaves out the divided clocks' paths, and clk_h launches and captures this
+one, so nothing padded it. Running ``repair_design`` ahead of the lists would list it; that
+change is for a later run.
+
 A clean build
 -------------
 
@@ -172,6 +183,7 @@ What is left
   above; a register-tree change and a route would serve both.
 * The framer's slot grant (-69.9 ps and after in round 22's session) is captured 140 ps before
   its launch register.
-* One functional hold miss at an SRAM data pin, which round 21's list session did not see.
+* One functional hold miss at an SRAM data pin, made by round 21's slew repair after its hold
+  lists; round 21 should repair slew before it lists.
 * clk_phase output hold by 0.7 ps, 33 slew pins, the three clock pins, port skew, insertion,
   crossing match and the cell count, as before.
