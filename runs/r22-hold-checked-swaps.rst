@@ -158,13 +158,16 @@ The SRAM data pin that misses hold
 
 Sessions at FF alone with the functional constraints, on round 20's database and extraction and
 on round 22's, read the path from u_axi.u_registers.tpl_write_data[114] to
-u_store_0.u_sram_high.u_macro/wd_in[50] at +10.4 ps and -9.8 ps. Its cells and the launch and
-capture clock arrivals are the same in both (452.4 and 551.2 to 552.0 ps). The data arrives
-19.4 ps earlier in round 22's, since place16146 drives 8.9 fF there against 17.5 fF before:
-round 21's ``repair_design``, which runs after its hold lists, took load off that net. Round
-21's own hold repair leaves out the divided clocks' paths, and clk_h launches and captures this
-one, so nothing padded it. Running ``repair_design`` ahead of the lists would list it; that
-change is for a later run.
+u_store_0.u_sram_high.u_macro/wd_in[50] at +10.4 ps and -9.8 ps. Its cells are the same in both, and
+so are, within 1 ps, the launch register's clock (452.4 and 453.4 ps) and the SRAM's (551.2 and
+552.0 ps). The data arrives
+19.4 ps earlier in round 22's, since place16146 drives 8.9 fF there against 17.5 fF before.
+On round 20's database that net had two loads, place16145 (towards u_store_0) and
+u_store_1.u_sram_high's wd_in[50]; round 21 padded the second (hold_post_21_1200; both lists
+read it at 8.8 ps), and the pad took that branch's wire off place16146. Round 21's second
+list reads the first pads' nets with their old extraction, which still holds that wire, so it
+could not see the sibling path speed up; its own hold repair leaves out the divided clocks' paths,
+and clk_h launches and captures this one. A list read after the round's route would see it.
 
 A clean build
 -------------
@@ -183,7 +186,7 @@ What is left
   above; a register-tree change and a route would serve both.
 * The framer's slot grant (-69.9 ps and after in round 22's session) is captured 140 ps before
   its launch register.
-* One functional hold miss at an SRAM data pin, made by round 21's slew repair after its hold
-  lists; round 21 should repair slew before it lists.
+* One functional hold miss at an SRAM data pin, made faster by round 21's pad on a sibling
+  load of its net; a hold list read after the round's route would see it.
 * clk_phase output hold by 0.7 ps, 33 slew pins, the three clock pins, port skew, insertion,
   crossing match and the cell count, as before.

@@ -172,11 +172,12 @@ Every miss stands in `signoff/pending`, with its figure. What is left after run 
   a route. The rest are the framer's slot grant from framed[13], whose capture registers are
   clocked 140 ps before the launch register.
 - Hold at FF: -9.8 ps on 1 endpoint, an SRAM data pin (u_store_0.u_sram_high, wd_in[50]). On
-  round 20's database a session at FF read +10.4 ps there, so round 21's lists left it out.
-  Round 21's `repair_design`, which runs after the lists, took load off the net of place16146
-  on that path (17.5 fF to 8.9 fF), and the path became 19.4 ps faster; round 21's own hold
-  repair leaves the divided clocks' paths out (clk_h launches and captures this one). Running
-  `repair_design` ahead of the lists would have listed it; that change has not been made. Shift-mode hold at FF: -13.0 ps on 13 endpoints, the functional inputs into
+  round 20's database it read +10.4 ps at FF, so round 21 did not list it. Round 21 then padded
+  the same net's other load, u_store_1's wd_in[50] (hold_post_21_1200), which took that branch's
+  wire off place16146 (17.5 fF to 8.9 fF) and made this path 19.4 ps faster. Round 21's second
+  list reads the first pads' nets with their old extraction, which still holds that wire, so it
+  could not see this. A list after the round's route would. Shift-mode hold at FF: -13.0 ps on
+  13 endpoints, the functional inputs into
   u_ingest.write_beat, for the reason given with their setup.
 - clk_phase misses output hold by 0.7 ps at FF; its output setup passes.
 - Slew: 33 data pins over 320 ps at SS (worst 426.9 ps), on the write bus's long nets, and 26
