@@ -175,8 +175,8 @@ A clean build
 A clone of commit 3fa2466 with an empty build folder started ``make -j2 signoff`` at 11:55. It
 was fast-forwarded to commit 34689b0 at 14:48, while its top was in global routing; the two
 commits differ only in the scripts of rounds 21 and 22, which had not run. Its lane reached its
-views at 14:40 (ECO rounds 1 to 6 from 12:34, about 20 to 25 minutes each), and its top was in
-its first detailed route when this record was written. The rest is left to a later session,
+views at 14:40 (ECO rounds 1 to 6 from 12:34, about 20 to 25 minutes each). Its top started at
+14:41, was routed at 15:46 and was in its ECO rounds when this record was written. The rest is left to a later session,
 which resumes from the clone's stamps.
 
 What is left

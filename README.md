@@ -177,8 +177,8 @@ Every miss stands in `signoff/pending`, with its figure. What is left after run 
   wire off place16146 (17.5 fF to 8.9 fF) and made this path 19.4 ps faster. Round 21's second
   list reads the first pads' nets with their old extraction, which still holds that wire, so it
   could not see this. A list after the round's route would. Shift-mode hold at FF: -13.0 ps on
-  13 endpoints, the functional inputs into
-  u_ingest.write_beat, for the reason given with their setup.
+  13 endpoints, the functional inputs into u_ingest.write_beat, for the reason given with their
+  setup.
 - clk_phase misses output hold by 0.7 ps at FF; its output setup passes.
 - Slew: 33 data pins over 320 ps at SS (worst 426.9 ps), on the write bus's long nets, and 26
   at TT; the worst net's driver is SLVT already, and more needs buffers and a route. Three clock
@@ -193,9 +193,9 @@ Every miss stands in `signoff/pending`, with its figure. What is left after run 
 - `make signoff` from a clean checkout has not finished in one session. A clean clone started
   at commit 3fa2466 with an empty build folder and was fast-forwarded to 34689b0 while its top
   was in global routing (the two commits differ only in the scripts of ECO rounds 21 and 22,
-  which had not run). It built the lane to its views in 2 hours 45 minutes; its top was in
-  detailed routing when this was written, and the rest is left for a later session, which
-  resumes from its stamps.
+  which had not run). It built the lane to its views in 2 hours 45 minutes and routed its top
+  (detailed route done 65 minutes after the top's floorplan), and was in the top's ECO rounds
+  when this was written; the rest is left for a later session, which resumes from its stamps.
 - The lane's route is not the same on every machine of this kind at the same thread count
   (runs 15 and 16: 249,231 and 249,780 um of wire from the same scripts), so its few picoseconds
   of slack may move again after a rebuild elsewhere.
