@@ -190,7 +190,7 @@ TOP_ECO_SCRIPT = $(word $1,flow/top/eco_clock.tcl flow/top/eco_balance.tcl flow/
 TOP_ECO_EXTRA = flow/top/eco_common.tcl flow/top/eco_parasitics.tcl flow/top/shift.sdc flow/top/eco_cone.tcl \
   flow/top/eco_func_slack.tcl $(if $(filter 19,$1),flow/top/eco_func_port_slack.tcl) \
   $(if $(filter 21,$1),flow/top/eco_hold_list.tcl) \
-  $(if $(filter 22,$1),flow/top/eco_pin_hold.tcl)
+  $(if $(filter 22,$1),flow/top/eco_pin_hold.tcl flow/top/eco_hold_list.tcl)
 TOP_ECO_DB := $(TOP_BUILD)/eco$(lastword $(TOP_ECO_ROUNDS)).odb
 
 .PHONY: top-eco

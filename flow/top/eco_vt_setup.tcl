@@ -18,7 +18,8 @@
 #    guard of 10 ps, the margin of the hold repair in round 21.
 # 3. Makes the swaps that both sessions accepted.
 # A pass after the first proposes for the endpoints that still miss. A last pass proposes the
-# drivers of the nets that miss the slew limit at SS, under the same check. The report gives
+# drivers of the nets that miss the slew limit at SS, under the same check. Then the hold misses
+# left, listed by sessions of their own, get RVT twins on their worst paths where setup allows. The report gives
 # setup before and after each pass and the worst endpoints left, and the round stops if the
 # SLVT share would pass the specification's 28%.
 #
@@ -267,6 +268,7 @@ proc check_swaps {proposals label} {
       lassign $line name twin_name
       set inst [[sta::sta_to_db_pin [get_pins $name]] getInst]
       $inst swapMaster [$db findMaster $twin_name]
+      set ::made_faster([$inst getName]) 1
     }
     close $fh
   }
@@ -334,9 +336,102 @@ if {[llength $drivers]} {
   puts $report "slew: $func_count accepted at FF in functional mode, $both_count in shift mode too; [llength [slew_violators]] pins over the limit at SS after"
 }
 
+# Hold: the cells on the worst path of each hold miss left, listed by sessions of their own
+# (eco_hold_list.tcl: functional mode at FF alone, shift mode at SS and FF) on this session's
+# database, go to their RVT twins where every pin of the cell keeps the setup margin at SS here.
+# A slower cell only adds delay to the hold paths through it, so no hold check follows. Cells
+# that this round made faster, and each miss's capture register, are left alone. In run 23 the
+# one functional miss at FF was an SRAM data pin (-9.8 ps) behind LVT buffers whose setup
+# (clk_h, 1.6 ns) had hundreds of picoseconds to spare.
+proc rvt_twin {master_name} {
+  global db
+  if {[string match DFFHQNx3* $master_name]} {
+    return ""
+  }
+  if {![regexp {^(.*)_ASAP7_75t_(L|SL)$} $master_name -> base flavour]} {
+    return ""
+  }
+  set twin [$db findMaster ${base}_ASAP7_75t_R]
+  return [expr {$twin eq "NULL" ? "" : $twin}]
+}
+proc cell_setup {inst} {
+  set worst 1e9
+  foreach pin [get_pins -of_objects [get_cells [$inst getName]]] {
+    set value [get_property $pin slack_max]
+    if {[string is double -strict $value] && abs($value) < 1e6 && $value < $worst} {
+      set worst $value
+    }
+  }
+  return $worst
+}
+set hold_db $::env(TOP_BUILD)/eco/round${round}_hold.odb
+write_db $hold_db
+set misses {}
+foreach mode {func shift} {
+  set list_file $reports/eco_round${round}_${mode}_hold_left.txt
+  file delete $list_file
+  exec env ECO_LIST_MODE=$mode ECO_INPUT=$hold_db ECO_HOLD_LIST=$list_file openroad -exit -no_init \
+    -threads 4 -log $::env(TOP_BUILD)/logs/eco${round}_${mode}_hold_left.log flow/top/eco_hold_list.tcl
+  if {![file exists $list_file]} {
+    error "eco: the $mode hold session wrote no $list_file"
+  }
+  set fh [open $list_file]
+  set count 0
+  foreach line [split [string trim [read $fh]] \n] {
+    if {$line eq ""} {
+      continue
+    }
+    if {[llength $line] != 5 || ![string is double -strict [lindex $line 1]]} {
+      error "eco: unparsed line in $list_file: $line"
+    }
+    if {[lindex $line 1] < 0.0} {
+      lappend misses [list $mode {*}$line]
+      incr count
+    }
+  }
+  close $fh
+  puts $report "hold: $count $mode misses listed after the swaps"
+}
+file delete $hold_db
+set slowed 0
+set slow_refused 0
+foreach entry $misses {
+  lassign $entry mode name slack launch capture inputs
+  set end_inst ""
+  if {[get_ports -quiet $name] eq ""} {
+    set end_inst [[[sta::sta_to_db_pin [get_pins $name]] getInst] getName]
+  }
+  set cells {}
+  foreach pin_name $inputs {
+    set inst [[sta::sta_to_db_pin [get_pins $pin_name]] getInst]
+    set inst_name [$inst getName]
+    if {$inst_name eq $end_inst || [info exists ::made_faster($inst_name)] \
+        || [info exists slow_decided($inst_name)]} {
+      continue
+    }
+    set slow_decided($inst_name) 1
+    set master [$inst getMaster]
+    set twin [rvt_twin [$master getName]]
+    if {$twin eq ""} {
+      continue
+    }
+    $inst swapMaster $twin
+    if {[cell_setup $inst] < $margin} {
+      $inst swapMaster $master
+      incr slow_refused
+    } else {
+      lappend cells $inst_name
+      incr slowed
+    }
+  }
+  puts $report [format "  %s %s %.1f ps: %s" $mode $name $slack \
+    [expr {[llength $cells] ? [join $cells ,] : "no cell with setup to spare"}]]
+}
+puts $report "hold: $slowed cells slowed to RVT, $slow_refused left for their setup at SS; setup at SS [format %.1f [sta::worst_slack -max]] ps; [llength [slew_violators]] pins over the slew limit at SS"
+
 set share [slvt_share]
 set setup_after [sta::worst_slack -max]
-puts $report "cells swapped to SLVT: $swapped; refused by the hold checks: $refused"
+puts $report "cells swapped to SLVT: $swapped; refused by the hold checks: $refused; slowed to RVT for hold: $slowed"
 puts $report "setup at SS after the swaps: [format %.1f $setup_after] ps"
 puts $report "SLVT share after the swaps: [format %.1f [expr {100.0 * $share}]]%"
 set left [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 0]
