@@ -248,5 +248,15 @@ clock tree is built. Records of the runs that decided something are beside this 
      - round 21's incremental global route: not reported
      - 0
      - top 5,857 (sign-off)
+   * - 24
+     - top: round 22 ends with a hold pass that moves cells on the remaining misses' paths to RVT
+     - 75dcddf
+     - top sign-off: SIGNOFF OPEN, 26 checks passed; open slack, clocks, electrical
+     - top -76.2 (sign-off, extracted)
+     - top -2,944 (71 endpoints)
+     - top -0.4 at FF (1 endpoint, an SRAM data pin), shift -13.0 at FF; TT and SS pass
+     - round 21 as run 23
+     - 0
+     - top 5,857 (sign-off)
 
 Run 3 is a testbench run (peak throughput); its record is beside this file.

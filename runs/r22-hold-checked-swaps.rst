@@ -1,5 +1,5 @@
-Runs 22 and 23: threshold-voltage swaps checked for hold one at a time, and a second pad pass
-=============================================================================================
+Runs 22 to 24: threshold-voltage swaps checked for hold one at a time, and a second pad pass
+============================================================================================
 
 Run 21's sign-off read hold at FF at -42.8 ps on 17 endpoints, in the clock generator and the
 lane dividers, and the rounds' own reports had called those endpoints padded. These runs trace
@@ -130,6 +130,26 @@ The four runs side by side (sign-off, worst and endpoint count)::
   slew pins at SS        94              33              33              33
   SLVT share             8.1%            10.3%           8.8%            8.8%
 
+Run 24 (commit 75dcddf)
+-----------------------
+
+Round 22 ends with a hold pass (commit 75dcddf): sessions of their own list the hold misses
+left (functional mode at FF alone, shift mode at SS and FF) on the round's database, and the
+cells on each miss's worst path, other than its capture register and the cells the round made
+faster, go to their RVT twins where every pin of the cell keeps 10 ps of setup at SS in the
+round's session. A slower cell adds delay to every hold path through it and takes none. Its
+report: 2 functional and 14 shift-mode misses listed; place16146 and place16145 (BUFx2 and
+BUFx10, LVT) on the SRAM data pin's path slowed to RVT; no cell on clk_phase's or the
+write_beat inputs' paths has setup to spare; setup at SS -76.2 ps, slew as before.
+
+``signoff run signoff/lakeshore_mdp.toml -j 8 --record --out build/signoff/lakeshore_mdp_r24``:
+**SIGNOFF OPEN**, 26 checks passed, open slack, clocks and electrical. Every figure is run 23's
+but one: hold at FF on the SRAM data pin reads -0.44 ps (run 23: -9.8 ps), still 1 endpoint
+under 0. The pass takes no count of how much an endpoint needs, and the path's other cells
+were RVT already or its launch register, which the hold lists leave out. ``make checks`` and
+``make simchecks`` did not run on run 24's views; their figures above are run 23's.
+
+
 Why the inputs into u_ingest.write_beat bind both ways
 ------------------------------------------------------
 
@@ -186,7 +206,8 @@ What is left
   above; a register-tree change and a route would serve both.
 * The framer's slot grant (-69.9 ps and after in round 22's session) is captured 140 ps before
   its launch register.
-* One functional hold miss at an SRAM data pin, made faster by round 21's pad on a sibling
-  load of its net; a hold list read after the round's route would see it.
+* One functional hold miss at an SRAM data pin, -0.44 ps after run 24's hold pass, made faster
+  by round 21's pad on a sibling load of its net; a hold list read after the round's route
+  would see it, and its launch register is not among the hold pass's candidates.
 * clk_phase output hold by 0.7 ps, 33 slew pins, the three clock pins, port skew, insertion,
   crossing match and the cell count, as before.

@@ -21,16 +21,16 @@ The lane partition after routing and six ECO rounds, drawn from run 16's GDS (co
 
 **Status: the lane is signed off, the top is not. RTL is frozen.**
 
-Run 23 (record: `runs/r22-hold-checked-swaps.rst`, which holds runs 22 and 23) is the latest.
+Run 24 (record: `runs/r22-hold-checked-swaps.rst`, which holds runs 22 to 24) is the latest.
 The lane's `signoff run` of run 17 gives SIGNOFF PASS on all 26 checks (setup +11.1 ps, hold
-+4.3 ps), and the lane has not changed since. The top's recorded `signoff run` at commit 34689b0
++4.3 ps), and the lane has not changed since. The top's recorded `signoff run` at commit 75dcddf
 is SIGNOFF OPEN with 26 checks passed: every miss stands under a pending row, and slack, clocks
 and electrical are open:
 
 - setup -76.2 ps at SS on 71 endpoints, the functional inputs into u_ingest.write_beat and the
   framer's slot grant (run 21: -79.9 ps on 73; run 17: -139.1 ps on 303);
-- hold -9.8 ps at FF on 1 endpoint, an SRAM data pin (u_store_0.u_sram_high, wd_in[50]) (run
-  21: -42.8 ps on 17; run 17: -81.5 ps on 192); hold at TT and SS passes;
+- hold -0.4 ps at FF on 1 endpoint, an SRAM data pin (u_store_0.u_sram_high, wd_in[50]) (run
+  23: -9.8 ps; run 21: -42.8 ps on 17; run 17: -81.5 ps on 192); hold at TT and SS passes;
 - shift-mode hold -13.0 ps at FF on 13 endpoints, the functional inputs into
   u_ingest.write_beat (run 17: -89.2 ps on 274); no shift-mode output hold miss;
 - clk_phase: output hold -0.7 ps at FF; its output setup passes;
@@ -43,8 +43,10 @@ swapped every cell that kept its guard, so forty hold pads on one path were all 
 the same reading, and round 21 padded only the worst path into each endpoint. Round 22 now
 proposes swaps endpoint by endpoint until each keeps its margin, launch and capture registers
 among them, and sessions of their own make each swap on top of those before it and keep it
-only while the cell keeps 10 ps of hold. Round 21 lists and pads twice. `make checks` and `make
-simchecks` ran on run 23's views.
+only while the cell keeps 10 ps of hold, and it ends with a pass that moves cells on the
+remaining hold misses' paths to RVT where setup allows. Round 21 lists and pads twice. `make
+checks` and `make simchecks` ran on run 23's views; run 24 differs from run 23 by two cells
+moved to RVT.
 
 Earlier runs: the lane's full `signoff run`
 after two more ECO rounds for slew (run 10) gave SIGNOFF PASS on all 26 checks, with setup +6.0
@@ -111,8 +113,9 @@ to the RTL. A later RTL change needs a reason from a report, a review or a faili
 
 Figures come from the runs in `runs/` and name their run. The lane's sign-off figures are from its
 `signoff run` of run 17 (lane of commit 93e512b, six ECO rounds; the same figures as run 16's
-second checkout). The top's rows that name run 23 come from its recorded `signoff run` at commit
-34689b0 and from `make checks` and `make simchecks` on the same views (record:
+second checkout). The top's rows that name run 24 come from its recorded `signoff run` at commit
+75dcddf; rows that name run 23 from its `signoff run` at commit 34689b0 and from `make checks`
+and `make simchecks` on run 23's views (record:
 `runs/r22-hold-checked-swaps.rst`); rows that name run 21 from `runs/r18-post-route-rounds.rst`. Both levels' latest figures are in `runs/signoff.csv`. Rows
 that name run 17 or older come from those runs' records (`runs/r17-second-route.rst`,
 `runs/r16-single-route.rst`, `runs/r12-top-eco.rst`). Slack is at SS (0.63 V, 100 C) with 5% OCV
@@ -129,14 +132,14 @@ and the specification's uncertainty, on extracted parasitics where the row says 
 | lane slew | at most 320 ps | within the limit (run 16 before rounds 5 and 6: 2 pins at 325 ps) | lane sign-off, run 17 |
 | lane routing, DRC, LVS, IR drop, gate-level runs | clean, drop 1% | all pass | lane sign-off, run 17 |
 | lane power on the workload | | 5.38 mW | lane sign-off, run 17 |
-| top setup, extracted | 0 or more | -76.2 ps (71 endpoints, the functional inputs into u_ingest.write_beat and the framer's slot grant); clk_phase output setup passes; run 21: -79.9 ps; run 17: -139.1 ps; run 16: -306.6 ps | top sign-off, runs 23, 21, 17 and 16 |
-| top hold, extracted | 0 or more | -9.8 ps at FF (1 endpoint, an SRAM data pin), TT and SS pass, clk_phase output -0.7 ps at FF; shift mode -13.0 ps at FF (13 endpoints), no output hold miss; run 21: -42.8 ps (17 endpoints); run 17: -81.5 ps (192 endpoints), shift -89.2 ps | top sign-off, runs 23, 21 and 17 |
+| top setup, extracted | 0 or more | -76.2 ps (71 endpoints, the functional inputs into u_ingest.write_beat and the framer's slot grant); clk_phase output setup passes; run 21: -79.9 ps; run 17: -139.1 ps; run 16: -306.6 ps | top sign-off, runs 24, 21, 17 and 16 |
+| top hold, extracted | 0 or more | -0.4 ps at FF (1 endpoint, an SRAM data pin; run 23: -9.8 ps), TT and SS pass, clk_phase output -0.7 ps at FF; shift mode -13.0 ps at FF (13 endpoints), no output hold miss; run 21: -42.8 ps (17 endpoints); run 17: -81.5 ps (192 endpoints), shift -89.2 ps | top sign-off, runs 24, 23, 21 and 17 |
 | top setup after global route, SS alone, placement parasitics | 0 or more | -77.5 ps on 10 endpoints (step register to the outer lanes' reset copies) | run 11 |
 | top hold after global route, FF alone, placement parasitics | 0 or more | met | run 11 |
-| top DRC, routing, LVS, grid, equivalence, crossings, gate-level runs | clean | all pass (24 of 24 gate-level runs) | top sign-off, run 23 |
-| top IR drop, static | at most 2% | 1.77% (run 16: VSS 2.75%) | top sign-off, run 23 |
-| top power on the workload | | 157.2 mW | top sign-off, run 23 |
-| top slew | at most 320 ps, clock pins 60 ps | 33 data pins over at SS, worst 426.9 ps, 26 at TT (run 17: 94 at SS, 448.9 ps); 3 clock pins at 115.3 ps at TT | top sign-off, run 23 |
+| top DRC, routing, LVS, grid, equivalence, crossings, gate-level runs | clean | all pass (24 of 24 gate-level runs) | top sign-off, run 24 |
+| top IR drop, static | at most 2% | 1.77% (run 16: VSS 2.75%) | top sign-off, run 24 |
+| top power on the workload | | 157.2 mW | top sign-off, run 24 |
+| top slew | at most 320 ps, clock pins 60 ps | 33 data pins over at SS, worst 426.9 ps, 26 at TT (run 17: 94 at SS, 448.9 ps); 3 clock pins at 115.3 ps at TT | top sign-off, run 24 |
 | flat timing across both levels | 0 or more | func: setup -99.7 ps (SS, 1,363 endpoints), hold -12.5 ps (FF, 89 endpoints); shift: hold -11.5 ps (SS), -23.1 ps (FF); run 21: hold -42.8 ps (FF); run 17: setup -139.1 ps, hold -81.5 ps | `make checks`, runs 23, 21 and 17 |
 | lane cells | estimate 25,000; limit 50,000, synthesis may hold 1.5 times | 26,134 synthesised (25,527 as sign-off counts), 25,001 routed | runs 4, 7 |
 | top's own cells | estimate 15,000; limit 30,000, synthesis may hold 1.5 times | 27,426 synthesised, 46,951 routed | `make checks`, run 23 |
@@ -160,7 +163,7 @@ and the specification's uncertainty, on extracted parasitics where the row says 
 
 ## Open items
 
-Every miss stands in `signoff/pending`, with its figure. What is left after run 23:
+Every miss stands in `signoff/pending`, with its figure. What is left after run 24:
 
 - Setup at SS: -76.2 ps on 71 endpoints. The worst are the functional inputs into
   u_ingest.write_beat. Their paths carry about 20 pads each for shift-mode input hold, and
@@ -171,8 +174,10 @@ Every miss stands in `signoff/pending`, with its figure. What is left after run 
   corners as the reference's does would serve both; that is a change to the register tree and
   a route. The rest are the framer's slot grant from framed[13], whose capture registers are
   clocked 140 ps before the launch register.
-- Hold at FF: -9.8 ps on 1 endpoint, an SRAM data pin (u_store_0.u_sram_high, wd_in[50]). On
-  round 20's database it read +10.4 ps at FF, so round 21 did not list it. Round 21 then padded
+- Hold at FF: -0.4 ps on 1 endpoint, an SRAM data pin (u_store_0.u_sram_high, wd_in[50]); run
+  24's hold pass moved two buffers on its path to RVT (from -9.8 ps), and its launch register is
+  not among that pass's candidates. On round 20's database it read +10.4 ps at FF, so round 21
+  did not list it. Round 21 then padded
   the same net's other load, u_store_1's wd_in[50] (hold_post_21_1200), which took that branch's
   wire off place16146 (17.5 fF to 8.9 fF) and made this path 19.4 ps faster. Round 21's second
   list reads the first pads' nets with their old extraction, which still holds that wire, so it
