@@ -200,7 +200,8 @@ A record leaves lane N when ``rec_valid[N]`` is high at a lane_q edge. The lane 
 only with a credit in hand. Its credit counter (4 bits) starts at 0 after ``rst_n``. Each lane_q edge
 with ``rec_credit[N]`` high adds one credit, and each edge at which a record leaves spends one, so a
 credit in the same edge as a leaving record leaves the count unchanged, and the next record can follow
-at once. With one credit returned every lane_q cycle, a lane sends one record every lane_q cycle. The
+at once. A record waiting for a credit is on the port from the lane_q edge that brings the credit.
+With one credit returned every lane_q cycle, a lane sends one record every lane_q cycle. The
 book builder never has more than 15 credits outstanding. ``rst_core_n`` keeps the count, and credits
 returned while it is asserted are counted. Only ``rst_n`` clears the count. While ``rec_valid`` is
 low the record fields are not specified.
@@ -322,11 +323,12 @@ AXI4-Lite
 ---------
 
 The slave runs on clk_h, with 16-bit byte addresses and 32-bit registers. It serves one access at a
-time. A write is taken when ``axi_awvalid`` and ``axi_wvalid`` are both high, and then ``axi_awready``
-and ``axi_wready`` are high together for one cycle. A read is taken when ``axi_arvalid`` is high and no
-write is waiting with both halves. The two low address bits are ignored. Responses are OKAY (0) or
-SLVERR (2), and a read with SLVERR returns 0. A counter read takes at least two clk_h cycles, and a
-template write is answered only after the template has been written to all four table copies.
+time. The idle slave picks an access at a clk_h edge, the write when both its halves are valid, else a
+valid read, and takes it at the next edge. The ready outputs (``axi_awready`` and ``axi_wready``
+together for a write) are high in the cycle before that edge. The two low address bits are ignored.
+Responses are OKAY (0) or SLVERR (2), and a read with SLVERR returns 0. A counter read takes at least
+two clk_h cycles, and a template write is answered only after the template has been written to all
+four table copies.
 
 .. list-table::
    :header-rows: 1
@@ -360,8 +362,8 @@ template write is answered only after the template has been written to all four 
    * - 0x1000 + 0x10n + 4k
      - LANE_COUNT[n][k], n = 0 to 7
      - RO
-     - lane n's counter k: 0 messages extracted, 1 records, 2 bad records, 3 credit-stall lane_q
-       cycles (32 bits)
+     - lane n's counter k: 0 messages extracted, 1 records, 2 bad records (``bad_framing`` or
+       ``bad_field``), 3 credit-stall lane_q cycles (32 bits)
    * - 0x2000 + 4f
      - FEED_ERRORS[f]
      - RO
@@ -373,21 +375,21 @@ template write is answered only after the template has been written to all four 
    * - 0x2080
      - BEATS
      - RO
-     - beats accepted at ``in_`` (32 bits)
+     - beats framed, dropped or not (32 bits)
    * - 0x2084
      - MESSAGES
      - RO
      - messages granted a lane, good or bad (32 bits)
 
-Write strobes apply per byte to the RW registers, and a write with no strobe set changes nothing and
-answers OKAY. A write to TEMPLATE_WRITE needs ``axi_wstrb[0]``, and without it nothing is written and
-the answer is SLVERR. Every other case answers SLVERR with no effect: an unmapped address, a write to a
-RO register and a read of TEMPLATE_WRITE. Counters wrap. ``rst_n`` and ``rst_core_n`` clear them,
-``rst_cfg_n`` does not.
+Write strobes apply per byte to the RW registers, and a write with no strobe set to an RW register
+changes nothing and answers OKAY. A write to TEMPLATE_WRITE needs ``axi_wstrb[0]``, and without it
+nothing is written and the answer is SLVERR. Every other case answers SLVERR with no effect: an
+unmapped address, a write to a RO register and a read of TEMPLATE_WRITE. Counters wrap. ``rst_n`` and
+``rst_core_n`` clear them, ``rst_cfg_n`` does not.
 
 Example: to load template {protocol 1, type 5}, write the four descriptors to 0x0200 to 0x020C, then
-write 0x45 to 0x0210 and wait for its response. A message accepted at ``in_`` after that response is
-extracted with the new template.
+write 0x45 to 0x0210 and wait for its response. A message whose first byte is accepted at ``in_`` after
+that response is extracted with the new template.
 
 South edge pin order
 --------------------
@@ -536,12 +538,14 @@ force it: under ``rst_core_n`` alone a record already valid stays valid until th
      - in
      - 2
      - clk_h
-     - 0 messages extracted, 1 records, 2 bad records, 3 credit-stall cycles
+     - 0 messages extracted, 1 records, 2 bad records (``bad_framing`` or ``bad_field``), 3
+       credit-stall cycles
    * - ``cnt_data``
      - out
      - 32
      - lane_h
-     - the selected counter, valid at the second clk_h edge after ``cnt_select`` changes
+     - the selected counter, valid at the second clk_h edge after ``cnt_select`` changes, then follows
+       the counter one lane_h edge late
    * - ``rec_valid``, ``rec_instrument``, ``rec_order_ref``, ``rec_price``, ``rec_quantity``,
        ``rec_header``
      - out
@@ -565,11 +569,14 @@ both sides start from 0. After ``rst_n`` the framer leaves reset only after ever
 has acted, so it never samples a ``wr_credit`` left from before the reset.
 
 The lane has two template registers, one per slot, and ``tpl_slot`` selects the one written. Extraction
-of slot s starts at the first lane_h edge at which both of these hold:
+of slot s starts at the first lane_h edge at which all of these hold:
 
 - its message is complete, or its last segment is at the pins (``wr_valid`` and ``wr_last`` high,
   ``wr_slot`` = s) and is written at that edge
 - its template is in its register, or arrives at that edge (``tpl_valid`` high, ``tpl_slot`` = s)
+- no extraction started at the previous lane_h edge
+- fewer than 4 records (3 with ``FIELDS_PER_CYCLE`` = 4) whose extraction has started have not yet
+  left the record port (a record that leaves at that edge still counts)
 
 The fields are captured two lane_h cycles later (one with ``FIELDS_PER_CYCLE`` = 4), and the buffer
 holds the last segment's bytes from the start edge on. With 3 the first cycle extracts the quantity
@@ -586,9 +593,9 @@ Where requests meet
      - outcome
    * - template write and a lookup of the same key
      - a lookup read before the write's clk_h cycle gets the old template, one read after it gets the
-       new one, and the four copies change in the same cycle. A message accepted at ``in_`` after the
-       write's response gets the new template, and one accepted before may get either. Other keys are
-       unaffected
+       new one, and the four copies change in the same cycle. A message whose first byte is accepted at
+       ``in_`` after the write's response gets the new template, and one whose first byte is accepted
+       earlier may get either. Other keys are unaffected
    * - template write while every store is reading
      - the write waits at most 16 clk_h cycles, then takes one cycle in which no store reads, and
        each store's lookups slip by one cycle
@@ -599,7 +606,8 @@ Where requests meet
      - the value is that of one clk_core or lane edge between the read's acceptance and its response,
        with all bits from the same edge. Counts at other edges of that window may or may not be in it
    * - write and read waiting together (AW, W and AR valid)
-     - the write goes first, then the read
+     - the write goes first when all three are valid at the edge at which the slave picks, then the
+       read. A read picked at an earlier edge goes first and returns the value before the write
    * - AW without W, or W without AW, and a read
      - the read is served, and the write is taken once both halves are valid
    * - TEMPLATE_DATA write, then TEMPLATE_WRITE
@@ -620,7 +628,7 @@ Where requests meet
      - the SRAM write path is outside the datapath reset. A TEMPLATE_WRITE taken while ``rst_core_n``
        holds the datapath in reset, or in the first AXI cycle after ``rst_n`` (the AXI slave runs
        before the datapath), completes and is kept, and is answered OKAY after it has landed. A
-       message accepted after the response gets the new template
+       message whose first byte is accepted after the response gets the new template
    * - ``rst_cfg_n`` and an AXI access
      - an access accepted but not answered is answered SLVERR (a read with data 0). A response already
        valid stays valid until taken. The ready signals are low while the configuration reset lasts

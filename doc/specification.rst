@@ -55,7 +55,8 @@ A payload counts at most one framing error. The cases are:
      - the message is delivered bad
    * - ``in_sop`` while a payload is open
      - the open payload ends there as if truncated (its started message is delivered bad and its feed
-       counts one error), and the new beat starts a new payload as usual
+       counts one error, also when no message of it has started), and the new beat starts a new
+       payload as usual
    * - feed change (a beat without ``in_sop`` whose ``in_feed`` differs from the payload's)
      - error on the payload's feed, and that beat's bytes and the rest of the payload are dropped up
        to ``in_eop``
@@ -101,7 +102,8 @@ accepted beats (every one, dropped or not) and the granted messages (32 bits eac
 messages (counted as each is extracted, good or bad, so once traffic has drained the count equals the
 messages written to the lane), records and bad records (counted when they leave the record port), and
 credit-stall cycles (lane_q cycles in which a record waits at the head of the queue with no credit in
-hand). All counters wrap, and ``rst_n`` and ``rst_core_n`` clear them.
+hand). All counters wrap, and ``rst_n`` and ``rst_core_n`` clear them. The framer counts as it frames
+each beat, after the ingest FIFO, so a beat still in the FIFO is not yet counted.
 
 Units and pipeline
 ------------------
@@ -224,7 +226,8 @@ has its type byte at byte 16, the first byte of the next beat).
    * - extraction starts (E), ``wr_credit`` toggles
      - A+4 or A+5
      - A+5 or A+6
-     - first lane_h edge at which message and template are both in place or arriving
+     - first lane_h edge at which message and template are both in place or arriving, at peak
+       (the full rule is in "lakeshore-mdp interface", Lane ports)
    * - framer samples ``wr_credit``
      - E+1
      - E+1
@@ -333,8 +336,8 @@ is one extraction every two lane_h cycles and one record every lane_q cycle. Its
 hold enough records to keep extraction going while credits arrive one per lane_q cycle, and it holds
 back ``wr_credit`` when full, which stalls the framer. The lane is built with ``FIELDS_PER_CYCLE`` = 3,
 which extracts a message in two lane_h cycles (the quantity first, then fields 0 to 2), exactly the
-rate. With 4 a message takes one lane_h cycle, and a fifth extractor would have no descriptor to work
-on.
+rate. With 4 a message takes one lane_h cycle, but starts stay two lane_h cycles apart. A fifth
+extractor would have no descriptor to work on.
 
 Memories
 --------
@@ -594,10 +597,13 @@ clk_h edge after the pin falls and the reset one edge later. Both release at the
 edge after the pin rises. The AXI ready outputs are gated with the early copy, so they drop a cycle
 before the logic behind them enters reset.
 
-``rst_cfg_n`` does not stop ingest. A payload whose first beat the framer takes before the cleared
-configuration reaches it keeps the configuration it sampled, and later ones are dropped as disabled
-until the feeds are enabled again over AXI. A template write answered with SLVERR because of
-``rst_cfg_n`` may or may not have reached the table, so its key must be written again.
+``rst_cfg_n`` does not stop ingest. The configuration registers clear at the fourth or fifth clk_h
+edge after the pin falls (the 10th clk_core edge at the latest), and the framer takes a beat two
+clk_core edges after it is accepted at the earliest. A payload whose first beat the framer takes
+before the clear keeps the configuration it sampled. Every payload whose first beat is accepted at
+``in_`` from the 9th clk_core edge after the pin falls is dropped as disabled, until its feed is
+enabled again over AXI. A template write answered with SLVERR because of ``rst_cfg_n`` may or may not
+have reached the table, so its key must be written again.
 
 Each reset alone
 ~~~~~~~~~~~~~~~~
@@ -949,8 +955,8 @@ outcome where only timing decides:
 - A payload whose first beat is framed while a configuration change (a register write or
   ``rst_cfg_n``) reaches the framer is framed with either configuration. A payload whose first beat is
   accepted after the write's response uses the new one.
-- A lookup that meets a template write of its key gets either template. A message accepted after the
-  write's response gets the new one.
+- A lookup that meets a template write of its key gets either template. A message whose first byte is
+  accepted after the write's response gets the new one.
 - The credit-stall counters, and every counter read while traffic flows, depend on timing.
 
 The testbench's runs and the scripts that cover the review cases are listed in "lakeshore-mdp design
