@@ -26,7 +26,7 @@ lane-function:
 function: top-function lane-function
 
 # Constraints and taps before routing: the placed lane, the synthesised top
-early: lane-ci lane-abstract top-synth
+early: lane-ci lane-abstract top-synth top-ci-floorplan
 	signoff run signoff/mdp_lane.toml --early build/lane/global.odb --out build/signoff/lane_early
 	signoff run signoff/lakeshore_mdp.toml -D lane_views=build/lane/abstract --early build/top/synth.v --out build/signoff/top_early
 
@@ -45,7 +45,7 @@ signoff: lane top
 	exit $$failed
 
 # The own checks, each on its bad inputs
-selftests: checks-selftest simchecks-selftest stream-test
+selftests: checks-selftest simchecks-selftest stream-test pin-order-selftest
 
 # Layout pictures of the placed levels, for the README and run records
 pictures: lane-place top-place

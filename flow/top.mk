@@ -81,6 +81,27 @@ top-ci: top-place
 	  $(TOP_OPENROAD) -log $(TOP_LOGS)/ci_shift.log flow/common/ci_checks.tcl
 	CHECK_DB=$(TOP_BUILD)/placed.odb CHECK_TARGETS=flow/top/targets.tcl \
 	  $(TOP_OPENROAD) -log $(TOP_LOGS)/check_floorplan.log scripts/check_floorplan.tcl
+	CHECK_DB=$(TOP_BUILD)/placed.odb CHECK_PIN_DOC=doc/interface.rst $(TOP_PIN_CHECK)
+
+# CI: the top's floorplan on the placed lane's abstract, with its south-edge pins held to the
+# interface's published order
+TOP_CI_BUILD := build/top_ci
+TOP_PIN_CHECK := $(TOP_OPENROAD) scripts/check_pin_order.tcl
+
+.PHONY: top-ci-floorplan
+top-ci-floorplan: top-synth lane-abstract
+	@mkdir -p $(TOP_CI_BUILD)/logs
+	cp $(TOP_BUILD)/synth.v $(TOP_CI_BUILD)/synth.v
+	TOP_BUILD=$(TOP_CI_BUILD) TOP_LANE_LEF=build/lane/abstract/mdp_lane.lef \
+	  TOP_LANE_LIB=build/lane/abstract/mdp_lane_SS.lib \
+	  $(TOP_OPENROAD) -log $(TOP_CI_BUILD)/logs/floorplan.log flow/top/floorplan.tcl > /dev/null
+	CHECK_DB=$(TOP_CI_BUILD)/floorplan.odb CHECK_PIN_DOC=doc/interface.rst $(TOP_PIN_CHECK)
+
+# The pin-order check must fail on a table with two pins swapped
+.PHONY: pin-order-selftest
+pin-order-selftest: top-ci-floorplan
+	CHECK_DB=$(TOP_CI_BUILD)/floorplan.odb CHECK_PIN_DOC=tests/cases/pin_order_swapped.rst \
+	  bash tests/common/expect_fail.sh "south pin 3 from the west is in_sop, published in_eop" $(TOP_PIN_CHECK)
 
 # Clock trees, balanced against the lanes' tree insertion, then repair at both corners
 .PHONY: top-cts-trees

@@ -3,7 +3,7 @@
 # South edge: ingest at the west end, then the eight record buses interleaved field by field,
 # each field with the bits of lanes 0 to 7 in order, then valid and credit
 set south_pins {}
-foreach {port width} {in_valid 1 in_ready 1 in_data 128 in_bytes 5 in_feed 4 in_sop 1 in_eop 1} {
+foreach {port width} {in_valid 1 in_ready 1 in_sop 1 in_eop 1 in_feed 4 in_bytes 5 in_data 128} {
   if {$width == 1} {
     lappend south_pins $port
     continue
