@@ -116,6 +116,43 @@ check_run "clock_insertion func SS" $reports/clock_insertion.rpt {
     }
   }
 
+  # Clocks at the lane pins
+  # Each of a lane's three clock pins is read at the leaf loads just inside it, and the three must
+  # lie within the specification's 10 ps of each other.
+  set pin_match_limit 10.0
+  check_line [format "%-10s %-6s %11s %11s %11s %8s %8s  %s" lane_pins lane clk_core_ps lane_h_ps lane_q_ps \
+    spread limit_ps status]
+  foreach index $indices {
+    set pin_arrivals {}
+    foreach port {clk_core lane_h lane_q} {
+      set net [get_nets -quiet u_lane_$index/$port]
+      if {$net eq ""} {
+        error "lane $index has no net at its pin $port"
+      }
+      set arrivals {}
+      foreach pin [get_pins -quiet -of_objects $net] {
+        if {![get_property $pin is_hierarchical] && [get_property $pin direction] eq "input"} {
+          set arrival [get_property $pin arrival_max_rise]
+          if {![string is double -strict $arrival]} {
+            error "no clock arrival at [get_full_name $pin]"
+          }
+          lappend arrivals $arrival
+        }
+      }
+      if {![llength $arrivals]} {
+        error "lane $index pin $port drives no leaf pin"
+      }
+      lappend pin_arrivals [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    }
+    set spread [expr {[tcl::mathfunc::max {*}$pin_arrivals] - [tcl::mathfunc::min {*}$pin_arrivals]}]
+    set status [expr {$spread <= $pin_match_limit ? "pass" : "FAIL"}]
+    check_line [format "%-10s %-6s %11.1f %11.1f %11.1f %8.1f %8.1f  %s" lane_pins $index {*}$pin_arrivals \
+      $spread $pin_match_limit $status]
+    if {$status eq "FAIL"} {
+      check_miss [format "lane %s clock pins %.1f ps apart" $index $spread]
+    }
+  }
+
   # Crossing match
   # Each register-to-register crossing is taken at its worst setup and its worst hold path to each
   # endpoint, and the clock arrivals at the two ends are compared. Paths into and out of the

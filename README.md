@@ -151,7 +151,7 @@ and the specification's uncertainty, on extracted parasitics where the row says 
 | SLVT share | at most 28% | lane 9.0%, top 8.8% (round 22's swaps; run 21: 10.3%; run 17: 8.1%) | runs 7, 23 |
 | routing layers | lane M2 to M6, top M2 to M7 | both routed within them, no violation | runs 7, 8 |
 | lane clock trees | within 30 ps, at most 300 ps | means 197.5 to 211.8 ps, largest 219.8 ps | run 6 |
-| clocks at each lane's pins | about 280 ps, within 10 ps | 526 to 529 ps (clk_core), the three within 10.1 to 13.0 ps, balancing stage | run 11 |
+| clocks at each lane's pins | about 280 ps, within 10 ps | not yet measured on a routed top: `make checks` reads them now (lane_pins lines); run 11's balancing stage gave 526 to 529 ps (clk_core), the three within 10.1 to 13.0 ps | run 11 |
 | insertion at lane flops | 595 ps (clk_core), 714 ps (divided) | clk_core 935.0 to 982.7 ps, lane means (run 16: 745 to 755) | `make checks`, run 23 |
 | skew per clock | at most 100 ps | clk_core 1,032.4 ps (the clock generator's early registers among them), lane_q 178 to 216 ps; clk_h 87.1 ps and lane_h 14.8 ps pass | `make checks`, run 23 |
 | launch and capture match at lane crossings | at most 50 ps | the three lane clocks within 25.2 ps in every lane; clk_core to lane_h and lane_q within 50 ps in lanes 0 to 3, up to +210.7 ps in lanes 4 to 7; clk_h to lane_h down to -141.1 ps; clk_core and clk_h at the top +164.3 ps (run 16: +312.8 ps) | `make checks`, run 23 |
