@@ -118,19 +118,25 @@ module lane_buffer (
   //
   // A slot is held from its last segment until the extraction has captured its fields. The check
   // also flags a write on the capture edge itself, which is safe in hardware but never produced
-  // by the slot loop. It waits until reset_core has been asserted once, so that the power-up
-  // state is never checked. The flag is kept out of synthesis.
+  // by the slot loop. It waits until reset_core has been asserted since power-up and since the
+  // last scan shift, which both leave the slots in any state. The flag is kept out of synthesis.
   assign slot_held[0] = slot_ready[0] | (extract_busy & ~read_slot);
   assign slot_held[1] = slot_ready[1] | (extract_busy & read_slot);
 
 `ifndef SYNTHESIS
+  logic shifting;
   logic reset_core_seen = 1'b0;
 
+  // the lane's scan enable, which has no port here
+  assign shifting = mdp_lane.scan_en;
+
   always_ff @(posedge clk_core) begin
-    if (reset_core) begin
+    if (shifting) begin
+      reset_core_seen <= 1'b0;
+    end else if (reset_core) begin
       reset_core_seen <= 1'b1;
     end
-    if (!reset_core && reset_core_seen && wr_valid) begin
+    if (!shifting && !reset_core && reset_core_seen && wr_valid) begin
       slot_overwrite: assert (!slot_held[wr_slot])
         else $error("lane buffer: write to slot %0d before its fields were captured", wr_slot);
     end

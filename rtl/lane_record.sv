@@ -191,25 +191,36 @@ module lane_record #(
   assign credit_stall = head_full & ~head_valid;
 
   // queue and credit limits
-  // Each check waits until its reset has been asserted once. A lane_q edge can come at power-up
-  // before rst_n reaches the lane, while the queue and the credit count still hold any value.
-  // The flags are kept out of synthesis, where any extra register changes the mapping.
+  // Each check waits until its reset has been asserted, at power-up and again after every scan
+  // shift. A lane_q edge can come at power-up before rst_n reaches the lane, and in shift
+  // scan_clk clocks the counters with whatever the neighbours' scan flops drive, so the queue and
+  // the credit count can hold any value until rst_n. The flags are kept out of synthesis, where
+  // any extra register changes the mapping.
 `ifndef SYNTHESIS
+  logic shifting;
   logic reset_q_seen = 1'b0;
   logic reset_credit_seen = 1'b0;
 
+  // the lane's scan enable, which has no port here
+  assign shifting = mdp_lane.scan_en;
+
   always_ff @(posedge lane_q) begin
-    if (reset_q) begin
-      reset_q_seen <= 1'b1;
+    if (shifting) begin
+      reset_q_seen <= 1'b0;
+      reset_credit_seen <= 1'b0;
+    end else begin
+      if (reset_q) begin
+        reset_q_seen <= 1'b1;
+      end
+      if (reset_credit) begin
+        reset_credit_seen <= 1'b1;
+      end
     end
-    if (reset_credit) begin
-      reset_credit_seen <= 1'b1;
-    end
-    if (!reset_q && reset_q_seen) begin
+    if (!shifting && !reset_q && reset_q_seen) begin
       queue_overflow: assert (!(push && fill == FILL_BITS'(DEPTH)))
         else $error("lane record: record arrived with the queue full");
     end
-    if (!reset_credit && reset_credit_seen) begin
+    if (!shifting && !reset_credit && reset_credit_seen) begin
       credit_overflow: assert (!(rec_credit && !rec_valid && credit_count == 4'd15))
         else $error("lane record: more than 15 credits outstanding");
     end

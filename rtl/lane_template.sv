@@ -59,16 +59,23 @@ module lane_template (
   end
 
   // every granted slot gets exactly one template
-  // The check waits until reset_h has been asserted once, because a lane_h edge can come at
-  // power-up before rst_n reaches the lane. The flag is kept out of synthesis.
+  // The check waits until reset_h has been asserted since power-up and since the last scan shift.
+  // A lane_h edge can come at power-up before rst_n reaches the lane, and shift leaves the slots
+  // in any state. The flag is kept out of synthesis.
 `ifndef SYNTHESIS
+  logic shifting;
   logic reset_h_seen = 1'b0;
 
+  // the lane's scan enable, which has no port here
+  assign shifting = mdp_lane.scan_en;
+
   always_ff @(posedge lane_h) begin
-    if (reset_h) begin
+    if (shifting) begin
+      reset_h_seen <= 1'b0;
+    end else if (reset_h) begin
       reset_h_seen <= 1'b1;
     end
-    if (!reset_h && reset_h_seen && tpl_valid) begin
+    if (!shifting && !reset_h && reset_h_seen && tpl_valid) begin
       template_overwrite: assert (!full[tpl_slot])
         else $error("lane template: second template for slot %0d before its extraction", tpl_slot);
     end

@@ -35,6 +35,10 @@ module lakeshore_mdp_tb;
   logic        scan_clk;
   int unsigned cycle;
 
+  // clk_core held low, and no sampling at the strobe, during a scan test
+  logic        core_held;
+  logic        strobe_held;
+
   // Resets
   logic        rst_n;
   logic        rst_core_n;
@@ -152,10 +156,10 @@ module lakeshore_mdp_tb;
     strobe = 1'b0;
     #(period_ns / 2.0);
     forever begin
-      clk_core = 1'b1;
+      clk_core = ~core_held;
       strobe = 1'b0;
       #(period_ns / 2.0) clk_core = 1'b0;
-      #(period_ns / 4.0) strobe = 1'b1;
+      #(period_ns / 4.0) strobe = ~strobe_held;
       #(period_ns / 4.0);
     end
   end
@@ -1647,7 +1651,8 @@ module lakeshore_mdp_tb;
   endtask
 
 
-  // rst_n in mid-traffic, then after an odd number of messages on some lanes
+  // rst_n in mid-traffic, then after an odd number of messages on some lanes, then at the end
+  // of a scan test
   task automatic run_reset_n();
     logic stop;
     logic accesses_done;
@@ -1776,6 +1781,7 @@ module lakeshore_mdp_tb;
     join
     drain();
     check_counters();
+    scan_exit();
   endtask
 
   // Sends up to seven messages so that as many lanes as possible have had an odd
@@ -1815,6 +1821,153 @@ module lakeshore_mdp_tb;
     if (odd == 0) begin
       fail("no lane has had an odd number of messages before rst_n");
     end
+  endtask
+
+  // Scan test
+
+  localparam int SHIFT_PULSES = 16;
+  localparam int CAPTURE_PULSES = 4;
+  localparam int CREDITS_OUTSTANDING = 15;
+  localparam int EXIT_WINDOW = 512;
+  localparam real SCAN_PERIOD_NS = 10.0;
+  localparam real SCAN_MODE_WAIT_NS = 1.6;
+
+  // A scan test as the chip's tester runs it, started while every lane holds 15 credits. It
+  // shifts, captures once, shifts again and leaves scan mode with rst_n low. The neighbours' scan
+  // flops drive the functional inputs at random throughout, and the record credits stay high.
+  // After rst_n the lanes must count credits from zero and run at the peak rate again.
+  task automatic scan_exit();
+    logic stop;
+    int unsigned records_before [8];
+
+    watchdog_cycles = cycle + 6000;
+    for (int n = 0; n < 8; n++) begin
+      if (book.credits[n] != CREDITS_OUTSTANDING || model.pending(n) > 0) begin
+        fail($sformatf("lane %0d holds %0d credits and owes %0d records before the scan test", n,
+                       book.credits[n], model.pending(n)));
+      end
+    end
+
+    // shift, capture, shift
+    @(negedge clk_core);
+    core_held = 1'b1;
+    strobe_held = 1'b1;
+    phase_known = 1'b0;
+    clk_phase_seen = 1'b0;
+    change_scan_mode(1'b1);
+    shift(SHIFT_PULSES);
+    change_scan_mode(1'b0);
+    core_held = 1'b0;
+    repeat (CAPTURE_PULSES) begin
+      @(negedge clk_core);
+      neighbour_inputs();
+    end
+    core_held = 1'b1;
+    change_scan_mode(1'b1);
+    shift(SHIFT_PULSES);
+
+    // rst_n low as scan_mode falls, with the credits still high and three granted after it
+    source.in_valid = 1'b0;
+    axi.axi_awvalid = 1'b0;
+    axi.axi_wvalid = 1'b0;
+    axi.axi_arvalid = 1'b0;
+    axi.axi_bready = 1'b0;
+    axi.axi_rready = 1'b0;
+    rst_n = 1'b0;
+    for (int n = 0; n < 8; n++) begin
+      book.mode[n] = CREDIT_HOLD;
+      book.grants[n] = 3;
+    end
+    change_scan_mode(1'b0);
+    core_held = 1'b0;
+    strobe_held = 1'b0;
+    wait_cycles(16);
+    rst_n = 1'b1;
+    model.reset_power();
+    wait_lock();
+    standard_setup(4, 2, 0, 8, 8);
+    for (int n = 0; n < 8; n++) begin
+      records_before[n] = book.records[n];
+    end
+
+    // back-to-back 8-byte messages, first on the three credits, then at peak
+    stop = 1'b0;
+    fork
+      while (!stop) begin
+        if (source.backlog() < 64) begin
+          queue_payload(pick_feed(), 64, 8, 8);
+        end
+        @(negedge clk_core);
+      end
+      begin
+        wait_input_blocked(32, 2000);
+        for (int n = 0; n < 8; n++) begin
+          if (book.records[n] - records_before[n] != 3 || book.credits[n] != 0) begin
+            fail($sformatf("lane %0d sent %0d records on 3 credits after the scan test", n,
+                           book.records[n] - records_before[n]));
+          end
+        end
+        all_credits(CREDIT_STEADY);
+        wait_cycles(200);
+        wait_lane_q_cycle_end();
+        window_first = cycle + 1;
+        window_last = window_first + EXIT_WINDOW - 1;
+        window_beats = 0;
+        window_records = 0;
+        window_open = 1'b1;
+        while (cycle <= window_last) begin
+          @(negedge clk_core);
+        end
+        window_open = 1'b0;
+        $display("after the scan test: %0d beats and %0d records in %0d cycles", window_beats,
+                 window_records, EXIT_WINDOW);
+        if (window_beats != EXIT_WINDOW || window_records != 2 * EXIT_WINDOW) begin
+          fail($sformatf("after the scan test: %0d beats and %0d records in %0d cycles, not the peak rate",
+                         window_beats, window_records, EXIT_WINDOW));
+        end
+        stop = 1'b1;
+      end
+    join
+    drain();
+    check_counters();
+  endtask
+
+  // clk_core and scan_clk stay low for the wait on both sides of the change
+  task automatic change_scan_mode(logic value);
+    #(SCAN_MODE_WAIT_NS);
+    scan_mode = value;
+    #(SCAN_MODE_WAIT_NS);
+  endtask
+
+  task automatic shift(int pulses);
+    scan_en = 1'b1;
+    for (int k = 0; k < pulses; k++) begin
+      neighbour_inputs();
+      #(SCAN_PERIOD_NS / 2.0) scan_clk = 1'b1;
+      #(SCAN_PERIOD_NS / 2.0) scan_clk = 1'b0;
+    end
+    scan_en = 1'b0;
+  endtask
+
+  // Functional inputs as the neighbours' scan flops leave them
+  task automatic neighbour_inputs();
+    source.in_valid = 1'($urandom);
+    source.in_data = {$urandom, $urandom, $urandom, $urandom};
+    source.in_bytes = 5'($urandom);
+    source.in_feed = 4'($urandom);
+    source.in_sop = 1'($urandom);
+    source.in_eop = 1'($urandom);
+    book.rec_credit = '1;
+    axi.axi_awvalid = 1'($urandom);
+    axi.axi_awaddr = 16'($urandom);
+    axi.axi_wvalid = 1'($urandom);
+    axi.axi_wdata = $urandom;
+    axi.axi_wstrb = 4'($urandom);
+    axi.axi_bready = 1'($urandom);
+    axi.axi_arvalid = 1'($urandom);
+    axi.axi_araddr = 16'($urandom);
+    axi.axi_rready = 1'($urandom);
+    scan_in = {4'($urandom), $urandom};
   endtask
 
   // rst_cfg_n in mid-traffic: ingest goes on, the configuration is cleared
@@ -2167,6 +2320,8 @@ module lakeshore_mdp_tb;
     phase_known = 1'b0;
     clk_phase_seen = 1'b0;
     scan_clk = 1'b0;
+    core_held = 1'b0;
+    strobe_held = 1'b0;
     scan_mode = 1'b0;
     scan_en = 1'b0;
     scan_in = '0;
