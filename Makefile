@@ -4,7 +4,7 @@ SHELL := /bin/bash
 export TMPDIR ?= /tmp
 PYTHON_EXE ?= python3
 
-.PHONY: all ci bench function top-function lane-function early lane top clean pictures signoff selftests
+.PHONY: all ci bench function top-function lane-function early lane top handoff clean pictures signoff selftests
 all: lane top
 
 include flow/lane.mk
@@ -31,7 +31,25 @@ early: lane-ci lane-abstract top-synth top-ci-floorplan
 	signoff run signoff/lakeshore_mdp.toml -D lane_views=build/lane/abstract --early build/top/synth.v --out build/signoff/top_early
 
 lane: lane-gds lane-views
-top: top-gds
+top: top-gds top-views
+
+# Hand-off views of both levels: GDS, LEF, Liberty at each corner, netlist, SPEF at each corner,
+# the constraints of both modes, and the top's pin order. Any file missing fails the target.
+HANDOFF_FILES := $(addprefix $(LANE_FINAL)/mdp_lane,.gds .lef .v $(LANE_CORNERS:%=_%.lib) $(LANE_CORNERS:%=_%.spef)) \
+  flow/lane/func.sdc flow/lane/shift.sdc \
+  $(addprefix $(TOP_FINAL)/lakeshore_mdp,.gds .v $(TOP_CORNERS:%=_%.spef)) $(TOP_HANDOFF_FILES) \
+  flow/top/pin_order.tcl
+
+handoff: lane top
+	@bash scripts/check_handoff.sh $(HANDOFF_FILES)
+
+# The hand-off check must fail on a missing view
+.PHONY: handoff-selftest
+handoff-selftest:
+	@bash tests/common/expect_fail.sh "missing hand-off view tests/cases/missing_view.lib" \
+	  bash scripts/check_handoff.sh README.md tests/cases/missing_view.lib
+	@bash tests/common/expect_fail.sh "in_ready slack -1.50 ps under the hand-off SDC, -0.50 ps" \
+	  tclsh flow/top/handoff_compare.tcl 0.2 tests/cases/handoff_slack_project.txt tests/cases/handoff_slack_shifted.txt
 
 # Sign-off: the command at both levels, the lane first since the top reads its run, then the
 # project's own checks. Every step runs, and any failure fails the target at the end.
@@ -45,7 +63,7 @@ signoff: lane top
 	exit $$failed
 
 # The own checks, each on its bad inputs
-selftests: checks-selftest simchecks-selftest stream-test pin-order-selftest
+selftests: checks-selftest simchecks-selftest stream-test pin-order-selftest handoff-selftest
 
 # Layout pictures of the placed levels, for the README and run records
 pictures: lane-place top-place

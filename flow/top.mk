@@ -248,3 +248,47 @@ top-gds: top-final lane-gds
 	  $(STREAM) --design lakeshore_mdp --def $(TOP_FINAL)/lakeshore_mdp.def \
 	    --lef $(KIT_LEF) $(TOP_MACRO_LEF) --gds $(KIT_GDS) $(LANE_FINAL)/mdp_lane.gds \
 	    --allow-empty 'fake.*' --output $(TOP_FINAL)/lakeshore_mdp.gds
+
+# Hand-off views of the top, each corner and mode in a session of its own: Liberty and the LEF
+# abstract, and the clock latencies at which each mode's port budgets count. The hand-off SDCs
+# then carry those budgets as figures from the clocks' edges, and each must give every port the
+# slack that the project's SDC gives it, within 0.2 ps (setup at SS, hold at FF).
+TOP_MODES := func shift
+TOP_HANDOFF_SESSIONS := $(foreach corner,$(TOP_CORNERS),$(foreach mode,views $(TOP_MODES),$(corner):$(mode)))
+TOP_HANDOFF_FILES := $(TOP_FINAL)/lakeshore_mdp.lef $(TOP_CORNERS:%=$(TOP_FINAL)/lakeshore_mdp_%.lib) \
+  $(TOP_MODES:%=$(TOP_FINAL)/lakeshore_mdp_%.sdc)
+
+.PHONY: top-views
+top-views: top-final lane-views
+	@for session in $(TOP_HANDOFF_SESSIONS); do \
+	  corner=$${session%%:*}; mode=$${session#*:}; \
+	  if [ $$mode = views ]; then \
+	    outputs="--output $(TOP_FINAL)/lakeshore_mdp_$$corner.lib --output $(TOP_FINAL)/lakeshore_mdp.lef"; \
+	  else \
+	    outputs="--output $(TOP_FINAL)/handoff_latency_$${mode}_$$corner.txt"; \
+	  fi; \
+	  TOP_CORNER=$$corner TOP_MODE=$$mode $(TOP_STAMP) --stamp $(TOP_FINAL)/handoff_$${mode}_$$corner.stamp \
+	    $$outputs --setting $$session $(TOP_FINAL)/lakeshore_mdp.odb $(TOP_FINAL)/lakeshore_mdp_$$corner.spef \
+	    $(dir $(TOP_LANE_LIB))mdp_lane_$$corner.lib flow/top/handoff.tcl flow/top/budget_latency.tcl flow/top/func.sdc \
+	    flow/top/shift.sdc flow/top/views.tcl flow/common/kit.tcl flow/common/read_constraints.tcl -- \
+	    $(TOP_OPENROAD) -log $(TOP_LOGS)/handoff_$${mode}_$$corner.log flow/top/handoff.tcl || exit 1; \
+	done
+	@for mode in $(TOP_MODES); do \
+	  tclsh flow/top/handoff_sdc.tcl $$mode flow/top/$$mode.sdc $(TOP_FINAL)/handoff_latency_$${mode}_SS.txt \
+	    $(TOP_FINAL)/handoff_latency_$${mode}_FF.txt $(TOP_FINAL)/lakeshore_mdp_$$mode.sdc || exit 1; \
+	done
+	@for session in SS:func SS:shift FF:func FF:shift; do \
+	  corner=$${session%%:*}; mode=$${session#*:}; \
+	  for sdc in flow/top/$$mode.sdc $(TOP_FINAL)/lakeshore_mdp_$$mode.sdc; do \
+	    which=$$(basename $$sdc .sdc); \
+	    TOP_CORNER=$$corner SLACK_SDC=$$sdc SLACK_FILE=$(TOP_FINAL)/handoff_slack_$${which}_$$corner.txt \
+	    $(TOP_STAMP) --stamp $(TOP_FINAL)/handoff_slack_$${which}_$$corner.stamp \
+	      --output $(TOP_FINAL)/handoff_slack_$${which}_$$corner.txt --setting $$session \
+	      $(TOP_FINAL)/lakeshore_mdp.odb $(TOP_FINAL)/lakeshore_mdp_$$corner.spef $$sdc flow/top/handoff_check.tcl \
+	      flow/top/views.tcl flow/common/kit.tcl flow/common/read_constraints.tcl -- \
+	      $(TOP_OPENROAD) -log $(TOP_LOGS)/handoff_slack_$${which}_$$corner.log flow/top/handoff_check.tcl || exit 1; \
+	  done; \
+	  echo "hand-off SDC, $$mode mode at $$corner:"; \
+	  tclsh flow/top/handoff_compare.tcl 0.2 $(TOP_FINAL)/handoff_slack_$${mode}_$$corner.txt \
+	    $(TOP_FINAL)/handoff_slack_lakeshore_mdp_$${mode}_$$corner.txt || exit 1; \
+	done
