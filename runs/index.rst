@@ -258,5 +258,15 @@ clock tree is built. Records of the runs that decided something are beside this 
      - round 21 as run 23
      - 0
      - top 5,857 (sign-off)
+   * - 25
+     - lane: rebuilt from an empty folder (assertion change only, netlist unchanged)
+     - 9cc4fdc
+     - lane sign-off: SIGNOFF PASS, 26 checks passed
+     - lane +11.1 (sign-off, extracted)
+     - lane 0
+     - lane +4.3
+     - lane as run 17
+     - 0
+     - lane 3,247 (sign-off)
 
 Run 3 is a testbench run (peak throughput); its record is beside this file.

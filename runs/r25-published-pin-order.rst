@@ -1,0 +1,70 @@
+Run 25: the published ingest pin order, lane assertions in shift, top hand-off views
+==================================================================================
+
+Run 25 lays both levels out again from an empty build folder at commit 9cc4fdc and later. Three
+faults led to it.
+
+- The top's south edge placed the ingest pins as ``in_valid``, ``in_ready``, ``in_data``,
+  ``in_bytes``, ``in_feed``, ``in_sop``, ``in_eop``, against the interface's published order
+  (``in_sop``, ``in_eop``, ``in_feed`` and ``in_bytes`` before ``in_data``). ``pin_order.tcl`` was
+  written apart from the interface and nothing compared the two. It now lists the published
+  order, and ``scripts/check_pin_order.tcl`` reads the interface's table and compares it with
+  the placed pins. In CI it runs on the top's floorplan built on the placed lane's abstract.
+- The lane's ``credit_overflow`` assertion fired at the first ``scan_clk`` edge of a scan test
+  that began with 15 credits outstanding and ``rec_credit`` high. The four lane checks now hold
+  off from the first shift edge until their reset, and the bench's ``reset_n`` run ends with
+  such a scan test.
+- The top's final stage wrote no LEF, Liberty or SDC of its own, and the committed SDCs count
+  the port budgets from a register that ``at_mean_arrival`` picks in the layout.
+
+Checks on their bad inputs
+--------------------------
+
+The pin-order check on the floorplan of the old order::
+
+  pin order: FAIL south pin 3 from the west is in_data[0], published in_sop
+  pin order: FAIL 139 of 1949 south pins out of the published order
+
+and on the new order::
+
+  pin order: 1949 south pins in the published order of 8 rows
+
+The bench's ``reset_n`` run on the RTL before the assertion change::
+
+  %Error: lane_record.sv:214: Assertion failed in lakeshore_mdp_tb.dut.u_lane_0.u_record.credit_overflow:
+  lane record: more than 15 credits outstanding
+
+and after it: all 12 runs pass, with 512 beats and 1,024 records in 512 cycles after the scan
+test. Both levels' synthesised netlists are byte-identical before and after (``cmp``).
+
+The hand-off SDC writer was tried on the top's clock-tree database of a trial built on the
+placed lane's abstract in ``build/top_ci`` (no parasitics, so the figures are not the layout's).
+Its first version moved each budget by the mean of the reference register's early and late
+arrival and kept clk_h's source latency. The comparison of port slacks under the project's SDC
+and the hand-off SDC failed::
+
+  func SS   largest difference -135.94 ps (AXI, clk_h); clk_core ports 19.1 ps
+  func FF   largest difference 87.36 ps
+  shift SS  largest difference 22.48 ps
+
+Timing takes a max path's budget from the reference pin's late arrival, a min path's from its
+early one, and adds a generated clock's own source latency to every delay on that clock. With
+those three taken into account::
+
+  func SS   2,140 ports compared, largest difference 0.07 ps
+  shift SS  2,140 ports compared, largest difference -0.03 ps
+  func FF   2,137 ports compared, largest difference 0.06 ps
+  shift FF  2,137 ports compared, largest difference 0.05 ps
+
+Lane
+----
+
+``make lane`` from the empty folder took 3 h 14 min (detailed route 39 min, the six ECO rounds
+2 h 14 min). ``signoff run signoff/mdp_lane.toml -j 4 --record``: **SIGNOFF PASS**, 26 checks
+passed, setup +11.1 ps and hold +4.3 ps, the same figures as run 17, and ``runs/signoff.csv``
+unchanged.
+
+Top
+---
+
+The top's stages started from the lane's final views under ``make signoff``; its record follows below as it reaches each stage.

@@ -21,93 +21,32 @@ The lane partition after routing and six ECO rounds, drawn from run 16's GDS (co
 
 **Status: the lane is signed off, the top is not. RTL is frozen.**
 
-Run 24 (record: `runs/r22-hold-checked-swaps.rst`, which holds runs 22 to 24) is the latest.
 The lane's `signoff run` of run 17 gives SIGNOFF PASS on all 26 checks (setup +11.1 ps, hold
-+4.3 ps), and the lane has not changed since. The top's recorded `signoff run` at commit 75dcddf
-is SIGNOFF OPEN with 26 checks passed: every miss stands under a pending row, and slack, clocks
-and electrical are open:
++4.3 ps). Its synthesised netlist has not changed since, and run 25 rebuilds it from this
+commit's scripts for a new sign-off at its level, since its assertions changed (see below).
 
-- setup -76.2 ps at SS on 71 endpoints, the functional inputs into u_ingest.write_beat and the
-  framer's slot grant (run 21: -79.9 ps on 73; run 17: -139.1 ps on 303);
-- hold -0.4 ps at FF on 1 endpoint, an SRAM data pin (u_store_0.u_sram_high, wd_in[50]) (run
-  23: -9.8 ps; run 21: -42.8 ps on 17; run 17: -81.5 ps on 192); hold at TT and SS passes;
-- shift-mode hold -13.0 ps at FF on 13 endpoints, the functional inputs into
-  u_ingest.write_beat (run 17: -89.2 ps on 274); no shift-mode output hold miss;
-- clk_phase: output hold -0.7 ps at FF; its output setup passes;
-- 33 slew pins at SS (run 17: 94);
-- clk_core port skew 787.0 ps, and a clock pin slew of 115.3 ps at TT on 3 pins.
+The top's latest recorded `signoff run` is run 24 (commit 75dcddf, record:
+`runs/r22-hold-checked-swaps.rst`): SIGNOFF OPEN with 26 checks passed, every miss under a
+pending row, and slack, clocks and electrical open. Its figures are in the table and the open
+items below. That layout placed the ingest pins on the south edge in another order than the
+interface's published one (in_sop 46 um east of its place). The pin order is now the published
+one and CI holds the floorplan to it, so run 24's layout is not this commit's. Run 25 (record:
+`runs/r25-published-pin-order.rst`) lays the top out again from this commit; until its
+sign-off is recorded, the top's sign-off figures below are run 24's.
 
-DRC, LVS, routing, IR drop, equivalence, crossings and all 24 gate-level runs pass. Runs 22 and
-23 found why run 21's hold misses stayed: round 22 had read each cell's hold slack once and
-swapped every cell that kept its guard, so forty hold pads on one path were all swapped against
-the same reading, and round 21 padded only the worst path into each endpoint. Round 22 now
-proposes swaps endpoint by endpoint until each keeps its margin, launch and capture registers
-among them, and sessions of their own make each swap on top of those before it and keep it
-only while the cell keeps 10 ps of hold, and it ends with a pass that moves cells on the
-remaining hold misses' paths to RVT where setup allows. Round 21 lists and pads twice. `make
-checks` and `make simchecks` ran on run 23's views; run 24 differs from run 23 by two cells
-moved to RVT.
+The top's hand-off views are new: `make top` now also writes the top's LEF abstract, its
+Liberty at SS, TT and FF and an SDC for each mode whose port budgets are figures counted from
+the clock edges, and checks that each hand-off SDC times every port as the project's SDC does
+(within 0.2 ps, setup at SS and hold at FF). `make handoff` fails when any hand-off view of
+either level is missing. The interface does not yet give the clock latency at which each port
+group's budget counts, since no layout of this commit has reached its final views.
 
-Earlier runs: the lane's full `signoff run`
-after two more ECO rounds for slew (run 10) gave SIGNOFF PASS on all 26 checks, with setup +6.0
-ps and hold +3.5 ps on sign-off's extraction, and it passed again with the same figures at
-commit b00920d. Rebuilt from a clean checkout at commit 6269327 on another machine (run 15), it
-passes all 26 checks again with setup +5.4 ps and hold +3.7 ps. Rebuilt once more on a third
-machine of the same kind (run 16), the same scripts routed differently and missed by 0.2 ps of
-setup and two pins of slew; two more ECO rounds (commit 93e512b) bring it back to SIGNOFF PASS
-with setup +11.1 ps and hold +4.3 ps (the lock check did not apply in the checkout that ran it).
-The top of run 11 was routed with no violation but missed timing by far
-(setup -288.5 ps, hold -122.8 ps at FF), since its clocks came out of routing far from what
-the balancing read on placement parasitics. Run 12 takes that routed top through four scripted
-ECO rounds on extracted parasitics: clock and data slew, the trees balanced again with setup
-repair at SS, hold repair at FF, and the routing of every net left open. Its recorded
-`signoff run` at commit 31fd65f (SIGNOFF FAIL, 25 checks passed) passes DRC, LVS, routing,
-parasitics, equivalence, crossings, all 24 gate-level runs, grid, power and the rest, and
-misses setup at SS by 208.9 ps (175 endpoints), hold at FF by 14.0 ps, shift-mode hold by
-398.7 ps, slew on 33 pins, clock port skew and the VSS drop (2.78%); VDD's drop now passes.
-Rounds 5 and 6 then match the divided clocks' scan bypass to the core clock in shift mode
-(run 13, recorded sign-off at commit 197e146: SIGNOFF OPEN, 25 checks passed, every miss under
-a pending row): shift hold comes to -14.8 ps and the scan_out misses are gone, with the
-functional figures unchanged.
-
-Run 14 (rounds 7 to 11, commit e00a717) moves the clock pins that caused run 13's worst setup
-paths. `step` now launches with the reset copies it feeds, `sync` with the lane dividers and the
-core reset synchroniser with the clock generator's early registers, and the crossings left are
-padded where they part from the setup-critical paths. Round 7 takes each lane divider's scan
-bypass from the divider's own clock branch, so that a lane's three clocks part there in shift
-mode. Before routing, the rounds read setup at SS -54.7 ps on 6 endpoints (run 13: -208.8 ps on
-172) and hold at FF -1.8 ps on 2. The routing round stopped three times in the detailed router
-with DRT-0206. The cause was round 9's pin swaps, which left 36 nets with wires on their old pins;
-round 11 now removes such wires before routing (commit 6b85b4e). Two routes that also cleared
-every old guide stalled on M6 shorts, and the route that keeps old guides where they still reach
-every pin (commit 96e6771) came down from 4,670 violations to 12 in fourteen passes, 12 of them
-shorts on M6, and was still running with no database written. Until its GDS and sign-off are
-recorded, the sign-off figures stayed run 12's or 13's (record:
-`runs/r14-top-clock-points.rst`).
-Run 14's build folder was lost with its machine before round 11 ended, so run 15 rebuilt both
-levels from a clean checkout at commit 6269327: the lane signed off again (SIGNOFF PASS, setup
-+5.4 ps, hold +3.7 ps), and the top was routed clean but still in its first ECO round's detailed
-route when that build folder was lost too (record: `runs/r15-clean-rebuild.rst`). Five detailed
-routes of the whole top among its eleven ECO rounds, each of 30 to 140 minutes, kept the top
-from reaching its sign-off in one session. Run 16 (record: `runs/r16-single-route.rst`) routes
-once: every round leaves the nets it changes open, and the last round, 12, routes them all.
-Rounds 1 to 11 then took 11 minutes in all. The new round 11 pads shift-mode hold misses from
-the functional inputs wherever functional setup allows (tried alone on the routed top: 140
-misses of up to -25.6 ps closed with 323 pads).
-A review of the moved clock points found that the lanes' new shift clock source needs the test
-logic to hold both clocks low for 1.6 ns on either side of each `scan_mode` change, which the
-specification and the interface now state.
-
-Run 17 (record: `runs/r17-second-route.rst`) built the top on the signed-off lane, repeated the
-clock, balancing and repair rounds on the wires of a full reroute (rounds 13 to 18), padded
-shift-mode output hold (round 19) and routed the whole top again (round 20). Its sign-off at
-commit 4508de1 read setup at -139.1 ps and hold at -81.5 ps at FF, against -90.9 ps and
--18.8 ps in the rounds' own sessions, since the last route gave new wires to every net.
-
-RTL freeze: the RTL is frozen as of commit 63875fc, its last change, and the freeze is declared
-at the commit that carries this line. The lane's die is 65.29 x 100 um and the top's outline
-681.26 x 227.07 um. Run 12's misses ask for changes to the layout and the clock network, not
-to the RTL. A later RTL change needs a reason from a report, a review or a failing test.
+RTL freeze: the synthesised RTL is frozen as of commit 63875fc. Commit 902f15f changed only
+checks outside synthesis (the lane's assertions now hold off through scan shift until
+`rst_n`), and both levels' synthesised netlists are byte-identical to those before it. The
+lane's die is 65.29 x 100 um and the top's outline 681.26 x 227.07 um. A later RTL change
+needs a reason from a report, a review or a failing test. Earlier runs and what each decided
+are in `runs/index.rst` and the records it lists.
 
 ## Targets and results
 
@@ -209,10 +148,11 @@ Every miss stands in `signoff/pending`, with its figure. What is left after run 
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command, run by `.ci/run`: `signoff run --only lock,design,bench,coverage,mutants` on both levels, the lane through global placement with the CI checks and the floorplan check, `signoff run --early` on the placed lane and the synthesised top, and `make selftests` |
+| `make ci` | the test command, run by `.ci/run`: `signoff run --only lock,design,bench,coverage,mutants` on both levels, the lane through global placement with the CI checks and the floorplan check, the top's floorplan on the placed lane's abstract with its south-edge pins checked against the interface's published order, `signoff run --early` on the placed lane and the synthesised top, and `make selftests` |
 | `make bench` | builds the testbench with Verilator and runs all twelve runs |
 | `make lane` | the lane from synthesis to routing, ECO, final database, GDS and timing views under `build/lane/` |
-| `make top` | the top from synthesis through its trees, routing, ECO rounds, final database and GDS under `build/top/`, on the lane's final views |
+| `make top` | the top from synthesis through its trees, routing, ECO rounds, final database, GDS and hand-off views (LEF, Liberty at each corner, an SDC for each mode with its budgets as figures) under `build/top/`, on the lane's final views |
+| `make handoff` | both levels, then a check that every hand-off view is there: GDS, LEF, Liberty, netlist, SPEF, SDC and the pin order |
 | `make top-groute-corners` | the top's slack after global route, with one corner loaded at a time |
 | `make top-eco` | the top's ECO rounds on the routed database, each on parasitics extracted from the round before: rounds 1, 2, 3, 5, 7, 8, 9, 10 and 11 change cells and leave their nets open, round 12 routes the whole top again, rounds 13 to 18 repeat rounds 1, 2, 3, 9, 10 and 11 on its wires, round 19 pads shift-mode output hold, round 20 routes the whole top once more, round 21 pads hold in two list-and-pad passes and repairs slew on round 20's wires and routes its changes into the kept wires, and round 22 swaps cells on the setup misses' paths to SLVT, each swap checked for hold in sessions of its own (runs 12 to 14 had five detailed routes among eleven rounds; their scripts are in the history before commit d33e493) |
 | `make signoff` | both levels, then `signoff run` on the lane and on the top, then `make checks`, `make simchecks` and the timed divider check's self-test, which needs the routed top |
