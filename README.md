@@ -102,7 +102,8 @@ and the specification's uncertainty, on extracted parasitics where the row says 
 
 ## Open items
 
-Every miss stands in `signoff/pending`, with its figure. What is left after run 24:
+Every miss stands in `signoff/pending`, with its figure. What is left after run 24 (the last top
+sign-off, before the pin order changed):
 
 - Setup at SS: -76.2 ps on 71 endpoints. The worst are the functional inputs into
   u_ingest.write_beat. Their paths carry about 20 pads each for shift-mode input hold, and
@@ -113,15 +114,11 @@ Every miss stands in `signoff/pending`, with its figure. What is left after run 
   corners as the reference's does would serve both; that is a change to the register tree and
   a route. The rest are the framer's slot grant from framed[13], whose capture registers are
   clocked 140 ps before the launch register.
-- Hold at FF: -0.4 ps on 1 endpoint, an SRAM data pin (u_store_0.u_sram_high, wd_in[50]); run
-  24's hold pass moved two buffers on its path to RVT (from -9.8 ps), and its launch register is
-  not among that pass's candidates. On round 20's database it read +10.4 ps at FF, so round 21
-  did not list it. Round 21 then padded
-  the same net's other load, u_store_1's wd_in[50] (hold_post_21_1200), which took that branch's
-  wire off place16146 (17.5 fF to 8.9 fF) and made this path 19.4 ps faster. Round 21's second
-  list reads the first pads' nets with their old extraction, which still holds that wire, so it
-  could not see this. A list after the round's route would. Shift-mode hold at FF: -13.0 ps on
-  13 endpoints, the functional inputs into u_ingest.write_beat, for the reason given with their
+- Hold at FF: -0.4 ps on 1 endpoint, an SRAM data pin (u_store_0.u_sram_high, wd_in[50]). It
+  read +10.4 ps before round 21, whose pad on the same net's other load made this path 19.4 ps
+  faster after the round had listed its misses. Round 22's hold pass now tries each miss's
+  launch register as well, which run 24's did not. Shift-mode hold at FF: -13.0 ps on 13
+  endpoints, the functional inputs into u_ingest.write_beat, for the reason given with their
   setup.
 - clk_phase misses output hold by 0.7 ps at FF; its output setup passes.
 - Slew: 33 data pins over 320 ps at SS (worst 426.9 ps), on the write bus's long nets, and 26
@@ -134,12 +131,12 @@ Every miss stands in `signoff/pending`, with its figure. What is left after run 
   the top +164.3 ps, clk_h to lane_h down to -141.1 ps, clk_core to the clocks of lanes 4 to 7
   up to +210.7 ps.
 - The top's own cells: 46,951 routed, against the 30,000 limit.
-- `make signoff` from a clean checkout has not finished in one session. A clean clone started
-  at commit 3fa2466 with an empty build folder and was fast-forwarded to 34689b0 while its top
-  was in global routing (the two commits differ only in the scripts of ECO rounds 21 and 22,
-  which had not run). It built the lane to its views in 2 hours 45 minutes and routed its top
-  (detailed route done 65 minutes after the top's floorplan), and was in the top's ECO rounds
-  when this was written; the rest is left for a later session, which resumes from its stamps.
+- The top of this commit (published pin order) has no recorded sign-off yet. Run 25 is a
+  `make signoff` from an empty build folder: the lane took 3 hours 14 minutes to its views
+  and signed off, and the top was in its ECO rounds when this was written (see its record).
+  Its stages resume from their stamps in a later session, if the build folder is kept.
+- The interface does not yet give the clock latency at which each port group's budget counts;
+  the hand-off latency files of run 25's final views will give it.
 - The lane's route is not the same on every machine of this kind at the same thread count
   (runs 15 and 16: 249,231 and 249,780 um of wire from the same scripts), so its few picoseconds
   of slack may move again after a rebuild elsewhere.
