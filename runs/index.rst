@@ -268,5 +268,15 @@ clock tree is built. Records of the runs that decided something are beside this 
      - lane as run 17
      - 0
      - lane 3,247 (sign-off)
+   * - 25
+     - top: the published ingest pin order, from an empty folder, on run 25's lane
+     - 9cc4fdc
+     - top ECO round 16 of 22 (the run went on)
+     - top -33.0 after round 16's repair (its own session, SS)
+     - not reported
+     - round 10: +10.0 (SS and FF, its own session)
+     - global route 0; detailed routes 0 violations
+     - 0
+     - not measured
 
 Run 3 is a testbench run (peak throughput); its record is beside this file.

@@ -67,4 +67,30 @@ unchanged.
 Top
 ---
 
-The top's stages started from the lane's final views under ``make signoff``; its record follows below as it reaches each stage.
+The top's stages started from the lane's final views under ``make signoff``. Placement, the
+trees and their balancing took about 7 minutes, global route 13 minutes (overflow 0; slack at SS
+on placement parasitics -263.6 ps on clk_core, on the write bus into the outer bus stops), and
+the detailed route 46 minutes to 0 violations. The ECO rounds' own reports, read as they came::
+
+  round 9   setup at SS  +8.6 ps before repair, +10.2 ps after
+  round 10  hold, worst of SS and FF  -16.6 ps before repair, +10.0 ps after
+  round 11  shift-mode input hold  +3.8 ps before, +14.9 ps after
+  round 12  the whole top routed again: 49 minutes, 0 violations
+  round 13  clk_core setup -204.0 ps on round 12's extracted wires (270 endpoints)
+  round 16  setup at SS -181.8 ps before repair, -33.0 ps after
+
+These are the rounds' own sessions, not sign-off. The rounds after 16, the final views, the
+hand-off views and the sign-off of the top had not run when this record was written, so the
+interface's port latencies and the top's sign-off figures for this pin order are still to come.
+
+Round 22's hold pass with launch registers
+------------------------------------------
+
+Commit 548d5fe let round 22's hold pass slow each miss's launch register to RVT. In run 25 it
+took the clock generator's registers (``u_clock_gen.phase_zero`` for ``clk_phase``,
+``u_clock_gen.phase[1]`` for ``step``) among 58 cells, and the round's session then read setup
+at SS of -1,395.7 ps (-61.5 ps before its hold pass). The change is reverted; a launch register
+on a clock generator's path must stay out of such a pass. Before its swaps the round read setup
+at SS -156.7 ps, and its hold lists held 42 functional misses at FF (the worst -69.9 ps at
+``u_store_3.lookup_ready``, then the ``write_beat`` inputs near -65 ps) and 50 in shift mode, far
+more than run 24's, so run 25's top is not a candidate for sign-off as built.

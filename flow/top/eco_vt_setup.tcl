@@ -339,10 +339,10 @@ if {[llength $drivers]} {
 # Hold: the cells on the worst path of each hold miss left, listed by sessions of their own
 # (eco_hold_list.tcl: functional mode at FF alone, shift mode at SS and FF) on this session's
 # database, go to their RVT twins where every pin of the cell keeps the setup margin at SS here.
-# The launch register is one of them. A slower cell only adds delay to the hold paths through it,
-# so no hold check follows. Cells that this round made faster, and each miss's capture register,
-# are left alone. In run 23 the one functional miss at FF was an SRAM data pin (-9.8 ps) behind
-# LVT buffers whose setup (clk_h, 1.6 ns) had hundreds of picoseconds to spare.
+# A slower cell only adds delay to the hold paths through it, so no hold check follows. Cells
+# that this round made faster, and each miss's capture register, are left alone. In run 23 the
+# one functional miss at FF was an SRAM data pin (-9.8 ps) behind LVT buffers whose setup
+# (clk_h, 1.6 ns) had hundreds of picoseconds to spare.
 proc rvt_twin {master_name} {
   global db
   if {[string match DFFHQNx3* $master_name]} {
@@ -402,16 +402,8 @@ foreach entry $misses {
     set end_inst [[[sta::sta_to_db_pin [get_pins $name]] getInst] getName]
   }
   set cells {}
-  set candidates [lmap pin_name $inputs {[sta::sta_to_db_pin [get_pins $pin_name]] getInst}]
-  if {[llength $inputs]} {
-    # The launch register drives the path's first input
-    foreach iterm [[[sta::sta_to_db_pin [get_pins [lindex $inputs 0]]] getNet] getITerms] {
-      if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] isSequential]} {
-        set candidates [linsert $candidates 0 [$iterm getInst]]
-      }
-    }
-  }
-  foreach inst $candidates {
+  foreach pin_name $inputs {
+    set inst [[sta::sta_to_db_pin [get_pins $pin_name]] getInst]
     set inst_name [$inst getName]
     if {$inst_name eq $end_inst || [info exists ::made_faster($inst_name)] \
         || [info exists slow_decided($inst_name)]} {

@@ -116,8 +116,8 @@ sign-off, before the pin order changed):
   clocked 140 ps before the launch register.
 - Hold at FF: -0.4 ps on 1 endpoint, an SRAM data pin (u_store_0.u_sram_high, wd_in[50]). It
   read +10.4 ps before round 21, whose pad on the same net's other load made this path 19.4 ps
-  faster after the round had listed its misses. Round 22's hold pass now tries each miss's
-  launch register as well, which run 24's did not. Shift-mode hold at FF: -13.0 ps on 13
+  faster after the round had listed its misses, and round 22's hold pass leaves launch
+  registers alone. Shift-mode hold at FF: -13.0 ps on 13
   endpoints, the functional inputs into u_ingest.write_beat, for the reason given with their
   setup.
 - clk_phase misses output hold by 0.7 ps at FF; its output setup passes.
