@@ -271,10 +271,10 @@ clock tree is built. Records of the runs that decided something are beside this 
    * - 25
      - top: the published ingest pin order, from an empty folder, on run 25's lane
      - 9cc4fdc
-     - top ECO round 16 of 22 (the run went on)
-     - top -33.0 after round 16's repair (its own session, SS)
+     - top final views and hand-off views; sign-off not run
+     - top -156.7 before round 22's swaps, -1,395.7 after its hold pass (its own session, SS)
      - not reported
-     - round 10: +10.0 (SS and FF, its own session)
+     - round 22 lists 42 functional misses at FF (worst -69.9) and 50 in shift mode
      - global route 0; detailed routes 0 violations
      - 0
      - not measured

@@ -79,9 +79,16 @@ the detailed route 46 minutes to 0 violations. The ECO rounds' own reports, read
   round 13  clk_core setup -204.0 ps on round 12's extracted wires (270 endpoints)
   round 16  setup at SS -181.8 ps before repair, -33.0 ps after
 
-These are the rounds' own sessions, not sign-off. The rounds after 16, the final views, the
-hand-off views and the sign-off of the top had not run when this record was written, so the
-interface's port latencies and the top's sign-off figures for this pin order are still to come.
+These are the rounds' own sessions, not sign-off. Rounds 17 to 22, the final stage, the GDS and
+the hand-off views then ran. On this layout each hand-off SDC times every port as the project's
+SDC does::
+
+  func SS   2,140 ports compared, largest difference -0.05 ps
+  shift SS  2,140 ports compared, largest difference 0.05 ps
+  func FF   2,137 ports compared, largest difference -0.06 ps
+  shift FF  2,137 ports compared, largest difference -0.04 ps
+
+The top's sign-off had not run when this record was written.
 
 Round 22's hold pass with launch registers
 ------------------------------------------
