@@ -43,13 +43,18 @@ HANDOFF_FILES := $(addprefix $(LANE_FINAL)/mdp_lane,.gds .lef .v $(LANE_CORNERS:
 handoff: lane top
 	@bash scripts/check_handoff.sh $(HANDOFF_FILES)
 
-# The hand-off check must fail on a missing view
+# The hand-off check must fail on a missing view, the hand-off SDC comparison on a shifted
+# slack and the port timing table on a latency file without a clock's reference point
 .PHONY: handoff-selftest
 handoff-selftest:
 	@bash tests/common/expect_fail.sh "missing hand-off view tests/cases/missing_view.lib" \
 	  bash scripts/check_handoff.sh README.md tests/cases/missing_view.lib
 	@bash tests/common/expect_fail.sh "in_ready slack -1.50 ps under the hand-off SDC, -0.50 ps" \
 	  tclsh flow/top/handoff_compare.tcl 0.2 tests/cases/handoff_slack_project.txt tests/cases/handoff_slack_shifted.txt
+	@mkdir -p build/checks
+	@tclsh flow/top/port_timing_table.tcl tests/cases/port_timing_good "the test case" build/checks/port_timing_good.rst
+	@bash tests/common/expect_fail.sh "gives no reference latency of clk_h" \
+	  tclsh flow/top/port_timing_table.tcl tests/cases/port_timing_bad "the test case" build/checks/port_timing_bad.rst
 
 # Sign-off: the command at both levels, the lane first since the top reads its run, then the
 # project's own checks. Every step runs, and any failure fails the target at the end.

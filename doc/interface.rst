@@ -168,6 +168,27 @@ every lane_q rises at edges k-1+4m and clk_h at edges k-1+2m. The record ports a
 eight lanes are therefore sampled at the same clk_core edges. ``clk_phase`` is low during ``rst_n``
 and in scan mode.
 
+Port timing
+~~~~~~~~~~~
+
+Each port group's budget counts from a clock point inside the block, not from the clock pin. For
+``clk_core``, ``clk_h`` and ``scan_clk`` that point is the clock pin of a reference register: the
+register of that clock whose arrival is nearest the clock's mean arrival over the top's registers,
+at each corner. The records and credits count from their lane's ``lane_q_N`` source, the clock
+mux of the lane's divider. The table gives each point's clock latency from the clock pin
+(``clk_core``, or ``scan_clk`` in shift mode), late at the slow corner and early at the fast.
+With a budget of max M / min m at a point of latency L, and T the period of the group's clock:
+
+- an input may reach its pin up to L(SS) + M after the clock edge at the pin, and must not change
+  before L(FF) + m after it;
+- an output reaches its pin by T + L(SS) - M after the edge that launches it, and does not change
+  before L(FF) - m after that edge.
+
+The hand-off SDCs of the top carry the same budgets with these latencies written out. The figures
+come from the layout of the run that the table names; the README gives that run's sign-off.
+
+.. include:: port_timing.rst
+
 Scan mode
 ~~~~~~~~~
 

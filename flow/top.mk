@@ -292,3 +292,10 @@ top-views: top-final lane-views
 	  tclsh flow/top/handoff_compare.tcl 0.2 $(TOP_FINAL)/handoff_slack_$${mode}_$$corner.txt \
 	    $(TOP_FINAL)/handoff_slack_lakeshore_mdp_$${mode}_$$corner.txt || exit 1; \
 	done
+
+# The interface's port timing table (doc/port_timing.rst) from this build's hand-off latency
+# files. Run by hand on a layout whose sign-off is recorded, naming its run in PORT_TIMING_RUN.
+PORT_TIMING_RUN ?= this build
+.PHONY: port-timing-table
+port-timing-table: top-views
+	tclsh flow/top/port_timing_table.tcl $(TOP_FINAL) "$(PORT_TIMING_RUN)" doc/port_timing.rst
