@@ -162,12 +162,16 @@ proc pad_at {point need} {
   return [list $added $count]
 }
 
-# Two iterations. The first pads the worst path of each listed endpoint; once it has, another
-# path into the same endpoint can be the worst. In run 20 round 21 padded u_clock_gen.sync's
-# D pin on the path from phase[0] (-81.5 ps, 98.6 ps of pads), and sign-off then read -32.4 ps
-# on the path from phase[1]. The second iteration lists again from a database written with the
-# first iteration's pads (their nets unrouted, so counted without wires) and pads what is left.
-set iterations 2
+# Up to four iterations. The first pads the worst path of each listed endpoint; once it has,
+# another path into the same endpoint can be the worst. In run 20 round 21 padded
+# u_clock_gen.sync's D pin on the path from phase[0] (-81.5 ps, 98.6 ps of pads), and sign-off
+# then read -32.4 ps on the path from phase[1]. Each later iteration lists again from a database
+# written with the pads so far (their nets unrouted, so counted without wires) and pads what is
+# left. In run 25, with two iterations, round 21 padded input C of the four-input gate before
+# u_store_1.lookup_ready's D pin in the first and a gate behind another of its inputs in the
+# second, and sign-off found the path through input B at -62.5 ps at FF; the D pin's own setup
+# at SS keeps 15.7 ps, so the pads must go on each input's path.
+set iterations 4
 for {set iteration 1} {$iteration <= $iterations} {incr iteration} {
   if {$iteration == 1} {
     set lists [hold_lists $::env(ECO_INPUT) ""]
@@ -176,6 +180,10 @@ for {set iteration 1} {$iteration <= $iterations} {incr iteration} {
     write_db $padded_db
     set lists [hold_lists $padded_db _$iteration]
     file delete $padded_db
+  }
+  if {![llength $lists]} {
+    puts $report "\niteration $iteration: both lists are empty"
+    break
   }
   puts $report "\npads, iteration $iteration"
   # The worst entry of an endpoint that stands on both lists decides its pads
