@@ -271,12 +271,32 @@ clock tree is built. Records of the runs that decided something are beside this 
    * - 25
      - top: the published ingest pin order, from an empty folder, on run 25's lane
      - 9cc4fdc
-     - top final views and hand-off views; sign-off not run
-     - top -156.7 before round 22's swaps, -1,395.7 after its hold pass (its own session, SS)
+     - top sign-off, not recorded: SIGNOFF FAIL; slack, clocks and record fail, electrical open
+     - top -61.5 (sign-off, extracted; 49 endpoints), in_ready output -19.3
      - not reported
-     - round 22 lists 42 functional misses at FF (worst -69.9) and 50 in shift mode
+     - top -62.5 at FF (40 endpoints), -8.6 at TT; shift -76.0 at FF, -26.7 at TT
      - global route 0; detailed routes 0 violations
      - 0
+     - top 6,147 (sign-off)
+   * - 26
+     - top: round 22 again on run 25's round 21, launch registers left alone
+     - ee2918a
+     - hand-off views, cut off when the build machine was replaced; no sign-off
+     - top -156.7 before round 22's swaps, -61.5 after (round 22's own report)
+     - not reported
+     - round 22 lists 42 functional misses at FF and 50 in shift mode
+     - as run 25
+     - 0
      - not measured
+   * - 27
+     - both levels from an empty folder on a new build machine; round 21 pads in up to four iterations
+     - c5dc68c and later
+     - in progress
+     - not yet
+     - not yet
+     - not yet
+     - not yet
+     - not yet
+     - not yet
 
 Run 3 is a testbench run (peak throughput); its record is beside this file.

@@ -95,9 +95,47 @@ Round 22's hold pass with launch registers
 
 Commit 548d5fe let round 22's hold pass slow each miss's launch register to RVT. In run 25 it
 took the clock generator's registers (``u_clock_gen.phase_zero`` for ``clk_phase``,
-``u_clock_gen.phase[1]`` for ``step``) among 58 cells, and the round's session then read setup
-at SS of -1,395.7 ps (-61.5 ps before its hold pass). The change is reverted; a launch register
-on a clock generator's path must stay out of such a pass. Before its swaps the round read setup
-at SS -156.7 ps, and its hold lists held 42 functional misses at FF (the worst -69.9 ps at
-``u_store_3.lookup_ready``, then the ``write_beat`` inputs near -65 ps) and 50 in shift mode, far
-more than run 24's, so run 25's top is not a candidate for sign-off as built.
+``u_clock_gen.phase[1]`` for ``step``) among 58 cells. Before its swaps the round read setup at
+SS -156.7 ps, -61.5 ps after its setup passes, and its hold lists held 42 functional misses at FF
+(the worst -69.9 ps at ``u_store_3.lookup_ready``, then the ``write_beat`` inputs near -65 ps) and
+50 in shift mode, far more than run 24's. After the hold pass the round's session read setup at
+SS -1,395.7 ps. That figure is not the layout's: sign-off of the same layout (below) reads
+-61.5 ps, the round's figure before its hold pass. Where the session's figure comes from has not
+been traced. The change is reverted all the same, since the clock generator's registers launch
+clocks as well as data and a hold pass must not slow them.
+
+Top sign-off
+------------
+
+``signoff run signoff/lakeshore_mdp.toml -j 8`` on run 25's top as built (with 548d5fe's round 22),
+not recorded: **SIGNOFF FAIL**, failing slack, clocks and the record, with electrical open.
+
+- Setup at SS, functional: -61.5 ps on 49 endpoints, the framer's slot grant
+  (``u_framer.skid_valid`` to ``u_slot_grant.lookup_key``). Output setup: ``in_ready`` -19.3 ps
+  from ``u_reset_align.held``, not on the pending list.
+- Hold at FF, functional: -62.5 ps on 40 endpoints. ``u_store_1``, ``u_store_3`` and
+  ``u_store_2.lookup_ready`` (clk_h to clk_core) -62.5, -59.5 and -27.0 ps; 25 ``write_beat``
+  inputs near -60 ps; the framer's table_enable, protocol and header registers -34 to -17 ps;
+  ``u_reset_delay.stages`` -27.5 ps; ``u_clock_gen.sync`` -18.4 ps; ``clk_phase`` -11.0 ps;
+  ``step`` -6.6 ps. At TT -8.6 ps on 15 endpoints. Shift mode: -76.0 ps on 44 at FF, -26.7 ps on
+  27 at TT. Output hold: ``clk_phase`` -11.0 ps at FF, and -0.4 ps in shift mode at FF.
+- ``lookup_ready``: the launch register on clk_h is clocked at 0.48 ns and the capture register on
+  clk_core at 0.67 ns at FF, 190 ps apart, and the D pin keeps only 10 to 24 ps of setup at SS.
+  Its input passes through a four-input AND whose other inputs each bring a short path: round 21
+  padded input C in its first iteration and a gate behind another input in its second, and
+  sign-off found the path through input B.
+- ``write_beat``: the inputs' registers hang on a register-tree branch of long wires clocked about
+  200 ps after the reference register of the input budget at FF (``u_write_bus.u_bus_stop_0.wr_data[71]``,
+  599.3 ps), so the shortest input paths miss hold in both modes and have no setup room for pads.
+- Slew: 20 pins over 320 ps at SS (worst ``place20208/A`` at 410 ps), 15 at TT and at FF. Port skew:
+  clk_core 837.4 ps at SS, scan_clk 826.7 ps. The pending row for clock pin slew at TT covered
+  nothing, which fails the clocks check.
+- Record: cell area 6,147.2 um2 against the recorded 5,857.3 um2, hold -76.0 ps against -13.0 ps.
+- ``make checks`` flat timing: functional setup at SS -115.0 ps, hold at FF -75.8 ps.
+
+Run 26 ran round 22 again on run 25's round 21 with the launch registers left alone. Its round
+report read setup at SS -156.7 ps before the swaps and -61.5 ps after them; the hold pass listed 42
+functional and 50 shift-mode misses and slowed 43 cells to RVT, and the session then read
+-2,663.8 ps, whose worst listed endpoint was -61.5 ps (``u_framer.skid_valid`` to
+``u_slot_grant.lookup_key[26]``). Its hand-off views were being written when the build machine was
+replaced, and the build folder was lost with it; run 26 has no sign-off.

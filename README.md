@@ -22,24 +22,28 @@ The lane partition after routing and six ECO rounds, drawn from run 16's GDS (co
 **Status: the lane is signed off, the top is not. RTL is frozen.**
 
 The lane's `signoff run` of run 17 gives SIGNOFF PASS on all 26 checks (setup +11.1 ps, hold
-+4.3 ps). Its synthesised netlist has not changed since, and run 25 rebuilds it from this
-commit's scripts for a new sign-off at its level, since its assertions changed (see below).
++4.3 ps). Run 25 rebuilt the lane from an empty folder, since its assertions changed, and its
+sign-off gave the same figures.
 
-The top's latest recorded `signoff run` is run 24 (commit 75dcddf, record:
-`runs/r22-hold-checked-swaps.rst`): SIGNOFF OPEN with 26 checks passed, every miss under a
-pending row, and slack, clocks and electrical open. Its figures are in the table and the open
-items below. That layout placed the ingest pins on the south edge in another order than the
-interface's published one (in_sop 46 um east of its place). The pin order is now the published
-one and CI holds the floorplan to it, so run 24's layout is not this commit's. Run 25 (record:
-`runs/r25-published-pin-order.rst`) lays the top out again from this commit; until its
-sign-off is recorded, the top's sign-off figures below are run 24's.
+The top's latest `signoff run` is run 25's (record: `runs/r25-published-pin-order.rst`), the first
+layout with the published ingest pin order. It gave SIGNOFF FAIL: setup -61.5 ps and hold -62.5 ps
+at FF, with misses that the pending list did not name, and it was not recorded. Its round 22 still
+slowed launch registers in its hold pass, a change since reverted. Run 26 redid round 22 without it
+and was lost with its build machine before sign-off. The latest recorded top sign-off in
+`runs/signoff.csv` is run 24's (commit 75dcddf, SIGNOFF OPEN), whose layout had the old pin order.
 
-The top's hand-off views are new: `make top` now also writes the top's LEF abstract, its
-Liberty at SS, TT and FF and an SDC for each mode whose port budgets are figures counted from
-the clock edges, and checks that each hand-off SDC times every port as the project's SDC does
-(within 0.2 ps, setup at SS and hold at FF). `make handoff` fails when any hand-off view of
-either level is missing. The interface does not yet give the clock latency at which each port
-group's budget counts, since no layout of this commit has reached its final views.
+Run 27 rebuilds both levels from an empty folder at commit c5dc68c, whose round 21 pads hold
+in up to four iterations. It was in the lane's detailed route when this README was written, and
+its top will reach sign-off after about seven hours in all. Its stages resume from their stamps
+if the build folder is kept.
+
+`make top` also writes the top's hand-off views: a LEF abstract, Liberty at SS, TT and FF and an
+SDC for each mode whose port budgets are figures counted from the clock edges. It checks that
+each hand-off SDC times every port as the project's SDC does (within 0.2 ps, setup at SS and hold
+at FF). `make handoff` fails when any hand-off view of either level is missing. The interface's
+Port timing section gives each port group's clock point and its latency from the clock pin; its
+table comes from run 25's final views and is regenerated (`make port-timing-table`) from the next
+top that reaches them.
 
 RTL freeze: the synthesised RTL is frozen as of commit 63875fc. Commit 902f15f changed only
 checks outside synthesis (the lane's assertions now hold off through scan shift until
@@ -52,10 +56,12 @@ are in `runs/index.rst` and the records it lists.
 
 Figures come from the runs in `runs/` and name their run. The lane's sign-off figures are from its
 `signoff run` of run 17 (lane of commit 93e512b, six ECO rounds; the same figures as run 16's
-second checkout). The top's rows that name run 24 come from its recorded `signoff run` at commit
-75dcddf; rows that name run 23 from its `signoff run` at commit 34689b0 and from `make checks`
+second checkout). The top's rows that name run 25 come from its `signoff run` of run 25's
+layout (flow of commit ee2918a, not recorded; record: `runs/r25-published-pin-order.rst`), rows
+that name run 24 from its recorded `signoff run` at commit 75dcddf; rows that name run 23 from its `signoff run` at commit 34689b0 and from `make checks`
 and `make simchecks` on run 23's views (record:
-`runs/r22-hold-checked-swaps.rst`); rows that name run 21 from `runs/r18-post-route-rounds.rst`. Both levels' latest figures are in `runs/signoff.csv`. Rows
+`runs/r22-hold-checked-swaps.rst`); rows that name run 21 from `runs/r18-post-route-rounds.rst`.
+Both levels' latest recorded figures are in `runs/signoff.csv`. Rows
 that name run 17 or older come from those runs' records (`runs/r17-second-route.rst`,
 `runs/r16-single-route.rst`, `runs/r12-top-eco.rst`). Slack is at SS (0.63 V, 100 C) with 5% OCV
 and the specification's uncertainty, on extracted parasitics where the row says so.
@@ -71,15 +77,15 @@ and the specification's uncertainty, on extracted parasitics where the row says 
 | lane slew | at most 320 ps | within the limit (run 16 before rounds 5 and 6: 2 pins at 325 ps) | lane sign-off, run 17 |
 | lane routing, DRC, LVS, IR drop, gate-level runs | clean, drop 1% | all pass | lane sign-off, run 17 |
 | lane power on the workload | | 5.38 mW | lane sign-off, run 17 |
-| top setup, extracted | 0 or more | -76.2 ps (71 endpoints, the functional inputs into u_ingest.write_beat and the framer's slot grant); clk_phase output setup passes; run 21: -79.9 ps; run 17: -139.1 ps; run 16: -306.6 ps | top sign-off, runs 24, 21, 17 and 16 |
-| top hold, extracted | 0 or more | -0.4 ps at FF (1 endpoint, an SRAM data pin; run 23: -9.8 ps), TT and SS pass, clk_phase output -0.7 ps at FF; shift mode -13.0 ps at FF (13 endpoints), no output hold miss; run 21: -42.8 ps (17 endpoints); run 17: -81.5 ps (192 endpoints), shift -89.2 ps | top sign-off, runs 24, 23, 21 and 17 |
+| top setup, extracted | 0 or more | -61.5 ps (49 endpoints, the framer's slot grant); in_ready output -19.3 ps; run 24: -76.2 ps (71 endpoints); run 21: -79.9 ps; run 17: -139.1 ps | top sign-off, runs 25, 24, 21 and 17 |
+| top hold, extracted | 0 or more | -62.5 ps at FF (40 endpoints), -8.6 ps at TT, clk_phase output -11.0 ps at FF; shift mode -76.0 ps at FF (44 endpoints), -26.7 ps at TT; run 24: -0.4 ps at FF, shift -13.0 ps; run 17: -81.5 ps, shift -89.2 ps | top sign-off, runs 25, 24 and 17 |
 | top setup after global route, SS alone, placement parasitics | 0 or more | -77.5 ps on 10 endpoints (step register to the outer lanes' reset copies) | run 11 |
 | top hold after global route, FF alone, placement parasitics | 0 or more | met | run 11 |
 | top DRC, routing, LVS, grid, equivalence, crossings, gate-level runs | clean | all pass (24 of 24 gate-level runs) | top sign-off, run 24 |
 | top IR drop, static | at most 2% | 1.77% (run 16: VSS 2.75%) | top sign-off, run 24 |
 | top power on the workload | | 157.2 mW | top sign-off, run 24 |
-| top slew | at most 320 ps, clock pins 60 ps | 33 data pins over at SS, worst 426.9 ps, 26 at TT (run 17: 94 at SS, 448.9 ps); 3 clock pins at 115.3 ps at TT | top sign-off, run 24 |
-| flat timing across both levels | 0 or more | func: setup -99.7 ps (SS, 1,363 endpoints), hold -12.5 ps (FF, 89 endpoints); shift: hold -11.5 ps (SS), -23.1 ps (FF); run 21: hold -42.8 ps (FF); run 17: setup -139.1 ps, hold -81.5 ps | `make checks`, runs 23, 21 and 17 |
+| top slew | at most 320 ps, clock pins 60 ps | 20 data pins over at SS, worst 410 ps, 15 at TT and at FF; clock pins within the limit (run 24: 33 at SS, 426.9 ps, and 3 clock pins at 115.3 ps at TT) | top sign-off, runs 25 and 24 |
+| flat timing across both levels | 0 or more | run 25, func: setup -115.0 ps (SS), hold -75.8 ps (FF); run 23, func: setup -99.7 ps (SS, 1,363 endpoints), hold -12.5 ps (FF, 89 endpoints); shift: hold -11.5 ps (SS), -23.1 ps (FF); run 21: hold -42.8 ps (FF); run 17: setup -139.1 ps, hold -81.5 ps | `make checks`, runs 25, 23, 21 and 17 |
 | lane cells | estimate 25,000; limit 50,000, synthesis may hold 1.5 times | 26,134 synthesised (25,527 as sign-off counts), 25,001 routed | runs 4, 7 |
 | top's own cells | estimate 15,000; limit 30,000, synthesis may hold 1.5 times | 27,426 synthesised, 46,951 routed | `make checks`, run 23 |
 | FIELDS_PER_CYCLE | 3 to 5, nearest 25,000 cells | 3 (4 gave 28,476 cells) | runs 1, 4 |
@@ -102,41 +108,35 @@ and the specification's uncertainty, on extracted parasitics where the row says 
 
 ## Open items
 
-Every miss stands in `signoff/pending`, with its figure. What is left after run 24 (the last top
-sign-off, before the pin order changed):
+Every miss stands in `signoff/pending`, with its figure. What is left after run 25 (the last top
+sign-off, the first with the published pin order):
 
-- Setup at SS: -76.2 ps on 71 endpoints. The worst are the functional inputs into
-  u_ingest.write_beat. Their paths carry about 20 pads each for shift-mode input hold, and
-  their registers hang on a register-tree branch of long wires and repeaters whose delay
-  changes little between corners, while the register that the input budget counts from sits
-  behind LVT delay cells: write_beat is clocked 31 ps before that register at SS (functional
-  setup) and 200 ps after it at FF in shift mode (hold). A branch whose delay scales with the
-  corners as the reference's does would serve both; that is a change to the register tree and
-  a route. The rest are the framer's slot grant from framed[13], whose capture registers are
-  clocked 140 ps before the launch register.
-- Hold at FF: -0.4 ps on 1 endpoint, an SRAM data pin (u_store_0.u_sram_high, wd_in[50]). It
-  read +10.4 ps before round 21, whose pad on the same net's other load made this path 19.4 ps
-  faster after the round had listed its misses, and round 22's hold pass leaves launch
-  registers alone. Shift-mode hold at FF: -13.0 ps on 13
-  endpoints, the functional inputs into u_ingest.write_beat, for the reason given with their
-  setup.
-- clk_phase misses output hold by 0.7 ps at FF; its output setup passes.
-- Slew: 33 data pins over 320 ps at SS (worst 426.9 ps), on the write bus's long nets, and 26
-  at TT; the worst net's driver is SLVT already, and more needs buffers and a route. Three clock
-  pins read 115.3 ps at TT against 60 ps, on a register-tree leaf that also drives a branch
-  buffer and a load cell.
-- Insertion at the lane flops: lane means 935.0 to 982.7 ps against 595 ps. Three tree designs
-  have missed it, since the register tree needs six levels across the 681 um die and the lanes
-  are matched to it. Port skew of clk_core: 787.0 ps. Crossing match: clk_core against clk_h at
-  the top +164.3 ps, clk_h to lane_h down to -141.1 ps, clk_core to the clocks of lanes 4 to 7
-  up to +210.7 ps.
-- The top's own cells: 46,951 routed, against the 30,000 limit.
-- The top of this commit (published pin order) has no recorded sign-off yet. Run 25 is a
-  `make signoff` from an empty build folder: the lane took 3 hours 14 minutes to its views
-  and signed off, and the top was in its ECO rounds when this was written (see its record).
-  Its stages resume from their stamps in a later session, if the build folder is kept.
-- The interface does not yet give the clock latency at which each port group's budget counts;
-  the hand-off latency files of run 25's final views will give it.
+- Setup at SS: -61.5 ps on 49 endpoints, the framer's slot grant (u_framer.skid_valid to
+  u_slot_grant.lookup_key), whose capture registers are clocked about 140 ps before the launch
+  register. in_ready misses its output budget by 19.3 ps, from u_reset_align.held.
+- Hold at FF: -62.5 ps on 40 endpoints. The worst are the SRAM stores' lookup_ready registers,
+  launched on clk_h at 0.48 ns and captured on clk_core at 0.67 ns. Their D pin keeps only 10 to
+  24 ps of setup at SS, and every input of the four-input AND in front of it brings a short path,
+  so round 21's two iterations padded two of them and sign-off found the third. Round 21 now pads
+  in up to four iterations (run 27).
+- The functional inputs into u_ingest.write_beat miss hold by about 60 ps at FF, and lead the
+  shift-mode misses (-76.0 ps on 44 endpoints at FF, -26.7 ps at TT). Their registers hang on a
+  register-tree branch of long wires and repeaters whose delay changes little between corners,
+  while the reference register of the input budget sits behind LVT delay cells, so write_beat is
+  clocked about 200 ps after that register at FF. A branch whose delay scales with the corners as
+  the reference's does would serve both modes; that is a change to the register tree and a route.
+- clk_phase misses output hold by 11.0 ps at FF, with no cell on its path that has setup to spare.
+- Slew: 20 data pins over 320 ps at SS (worst 410 ps), on the write bus's long nets, and 15 at TT
+  and at FF; the worst drivers are SLVT already, and more needs buffers and a route.
+- Insertion at the lane flops: lane means 935.0 to 982.7 ps against 595 ps (run 23). Three tree
+  designs have missed it, since the register tree needs six levels across the 681 um die and the
+  lanes are matched to it. Port skew at SS: clk_core 837.4 ps, scan_clk 826.7 ps (run 25).
+  Crossing match (run 23): clk_core against clk_h at the top +164.3 ps, clk_h to lane_h down to
+  -141.1 ps, clk_core to the clocks of lanes 4 to 7 up to +210.7 ps.
+- The top's own cells: 46,951 routed in run 23, against the 30,000 limit.
+- Run 25's top sign-off was not recorded, and run 26's was lost with its build machine. Run 27
+  rebuilds both levels from an empty folder; its sign-off and the port timing table from its
+  final views are next.
 - The lane's route is not the same on every machine of this kind at the same thread count
   (runs 15 and 16: 249,231 and 249,780 um of wire from the same scripts), so its few picoseconds
   of slack may move again after a rebuild elsewhere.
@@ -150,6 +150,7 @@ sign-off, before the pin order changed):
 | `make lane` | the lane from synthesis to routing, ECO, final database, GDS and timing views under `build/lane/` |
 | `make top` | the top from synthesis through its trees, routing, ECO rounds, final database, GDS and hand-off views (LEF, Liberty at each corner, an SDC for each mode with its budgets as figures) under `build/top/`, on the lane's final views |
 | `make handoff` | both levels, then a check that every hand-off view is there: GDS, LEF, Liberty, netlist, SPEF, SDC and the pin order |
+| `make port-timing-table PORT_TIMING_RUN="run N"` | the interface's port timing table (`doc/port_timing.rst`) from the top's hand-off latency files |
 | `make top-groute-corners` | the top's slack after global route, with one corner loaded at a time |
 | `make top-eco` | the top's ECO rounds on the routed database, each on parasitics extracted from the round before: rounds 1, 2, 3, 5, 7, 8, 9, 10 and 11 change cells and leave their nets open, round 12 routes the whole top again, rounds 13 to 18 repeat rounds 1, 2, 3, 9, 10 and 11 on its wires, round 19 pads shift-mode output hold, round 20 routes the whole top once more, round 21 pads hold in two list-and-pad passes and repairs slew on round 20's wires and routes its changes into the kept wires, and round 22 swaps cells on the setup misses' paths to SLVT, each swap checked for hold in sessions of its own (runs 12 to 14 had five detailed routes among eleven rounds; their scripts are in the history before commit d33e493) |
 | `make signoff` | both levels, then `signoff run` on the lane and on the top, then `make checks`, `make simchecks` and the timed divider check's self-test, which needs the routed top |
