@@ -291,7 +291,7 @@ clock tree is built. Records of the runs that decided something are beside this 
    * - 27
      - both levels from an empty folder on a new build machine; round 21 pads in up to four iterations
      - c5dc68c and later
-     - in progress
+     - lane ECO round 4 at the time of writing; top not started
      - not yet
      - not yet
      - not yet

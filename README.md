@@ -33,9 +33,9 @@ and was lost with its build machine before sign-off. The latest recorded top sig
 `runs/signoff.csv` is run 24's (commit 75dcddf, SIGNOFF OPEN), whose layout had the old pin order.
 
 Run 27 rebuilds both levels from an empty folder at commit c5dc68c, whose round 21 pads hold
-in up to four iterations. It was in the lane's detailed route when this README was written, and
-its top will reach sign-off after about seven hours in all. Its stages resume from their stamps
-if the build folder is kept.
+in up to four iterations (record: `runs/r27-empty-folder.rst`). The lane was in its fourth ECO
+round when this README was written, and the top had not started. Its stages resume from their
+stamps in a later session if the build folder is kept.
 
 `make top` also writes the top's hand-off views: a LEF abstract, Liberty at SS, TT and FF and an
 SDC for each mode whose port budgets are figures counted from the clock edges. It checks that
@@ -128,6 +128,9 @@ sign-off, the first with the published pin order):
 - clk_phase misses output hold by 11.0 ps at FF, with no cell on its path that has setup to spare.
 - Slew: 20 data pins over 320 ps at SS (worst 410 ps), on the write bus's long nets, and 15 at TT
   and at FF; the worst drivers are SLVT already, and more needs buffers and a route.
+- Port skew: the tree builder alone leaves the ingest registers up to 131 ps after the mean
+  clk_core arrival at FF (run 27's trial on the placed lane's abstract), against 40 ps. Their own
+  branch, balanced to the register tree's mean, is the planned fix and has not been tried.
 - Insertion at the lane flops: lane means 935.0 to 982.7 ps against 595 ps (run 23). Three tree
   designs have missed it, since the register tree needs six levels across the 681 um die and the
   lanes are matched to it. Port skew at SS: clk_core 837.4 ps, scan_clk 826.7 ps (run 25).
