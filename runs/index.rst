@@ -289,9 +289,19 @@ clock tree is built. Records of the runs that decided something are beside this 
      - 0
      - not measured
    * - 27
-     - both levels from an empty folder on a new build machine; round 21 pads in up to four iterations
+     - lane: rebuilt from an empty folder on a new build machine (lane flow as run 25)
+     - c53e15b (lane flow of c5dc68c)
+     - lane sign-off: SIGNOFF PASS, 26 checks passed
+     - lane +11.2 (sign-off, extracted)
+     - lane 0
+     - lane +3.6
+     - lane as run 17
+     - 0
+     - lane 3,247 (sign-off)
+   * - 27
+     - top: from an empty folder on run 27's lane; round 21 pads in up to four iterations
      - c5dc68c and later
-     - lane ECO round 4 at the time of writing; top not started
+     - ECO rounds under way at the time of writing; no sign-off yet
      - not yet
      - not yet
      - not yet

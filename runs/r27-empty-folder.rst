@@ -3,9 +3,24 @@ Run 27: both levels from an empty folder, and the port registers on the first tr
 
 Run 27 is ``make -j2 all`` from an empty build folder on a new build machine, at commit c5dc68c
 (round 21 pads hold in up to four iterations). Run 26's build folder was lost with the old
-machine. On this machine the lane's detailed route took 1 h 23 min (39 min in run 25, with 0
-violations both times), partly while CI ran beside it, and the lane was in its fourth ECO round
-at 14:55, so the top's stages and both sign-offs go on in a later session from the stamps.
+machine. The run stopped with its session in the lane's fifth ECO round and went on from the
+stamps in the next session, on the same machine and build folder, at commit c53e15b, whose
+changes since c5dc68c touch neither level's flow.
+
+Lane
+----
+
+Stage times on this machine (``make -j2 all``, with the top's synthesis beside the lane at
+first): floorplan to trees 12 min, global route 9 min, detailed route 1 h 25 min (0 violations;
+39 min in run 25), ECO rounds 1 to 4 40 to 57 min each, most of it in each round's detailed
+route, whose first two passes go over the whole lane (11 and 12 min in round 4). Rounds 5 and 6,
+the final database, GDS and the three timing views followed in the next session.
+
+``signoff run signoff/mdp_lane.toml --record -j 6`` at commit c53e15b: SIGNOFF PASS, 26 checks
+passed. Setup +11.2 ps and hold +3.6 ps (run 25: +11.1 and +4.3 ps), cell area 3,246.7 um²,
+wire 249,463 um (run 25: 249,795 um), power 5.38 mW. The route is not the same as run 25's on
+the other machine from the same scripts and thread count, as runs 15 and 16 showed before. The
+lane picture in the README is drawn from this run's GDS.
 
 Port registers after the tree builder
 -------------------------------------
@@ -36,3 +51,31 @@ belongs in the tree stage: the port registers on a branch of their own, balanced
 the register tree with buffers and wires like the register tree's, so that the offset scales
 with the corners. It has not been written or tried; this trial's lane views are the placed
 lane's abstract, not the final views, and nothing after the tree builder was run on it.
+
+Port registers through the top's stages
+---------------------------------------
+
+``scripts/port_arrivals.tcl`` reads one stage's database at one corner with placement
+estimates, and prints the reference register that ``at_mean_arrival`` picks for the input
+budgets, the mean over the top's clk_core registers, and the port registers by group (late
+rising arrival from the ideal clk_core edge). On run 27's own top, built on the final lane
+views:
+
+=================  ======  =========  ========  =============================  ======================
+stage              corner  reference  mean      ``u_ingest.write_beat`` (139)  ``u_reset_align.held``
+=================  ======  =========  ========  =============================  ======================
+trees balanced     SS      675.0 ps   676.5 ps  713.3 to 725.9 (mean 719.7)    721.1
+trees balanced     FF      460.9 ps   462.1 ps  485.3 to 519.5 (mean 500.4)    486.9
+tree repair (cts)  SS      666.3 ps   668.3 ps  703.6 to 716.2 (mean 710.3)    713.7
+tree repair (cts)  FF      456.5 ps   456.4 ps  479.1 to 512.0 (mean 493.6)    482.2
+=================  ======  =========  ========  =============================  ======================
+
+After balancing, the ingest registers stand 38 to 51 ps after the reference at SS and 24 to 59 ps
+at FF, with u_reset_clock's three stages and u_reset_align.held beside them, and
+u_clock_gen.phase_zero at 136.6 ps SS and 69.9 ps FF on the generator's early branch. The
+balancing stage brings each branch within 15 ps of the latest branch, which is the ingest
+registers' own at the far south-west, and then delays the roots to the lane flops' mean, so the
+mean of the whole tree lands about 45 ps before that branch. The port skew limit of 40 ps is
+missed by the ingest branch already at this stage; run 25's final layout had it about 200 ps
+after the reference at FF, so the later rounds widen it further. The readings on the routed
+rounds are taken as those rounds land.

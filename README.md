@@ -16,14 +16,15 @@ layout for them.
 
 ![The routed lane partition: M2 red, M3 green, M4 blue, M5 orange, M6 purple](doc/pictures/lane_routed.png)
 
-The lane partition after routing and six ECO rounds, drawn from run 16's GDS (commit 93e512b):
-65.29 x 100 um, signed off.
+The lane partition after routing and six ECO rounds, drawn from run 27's GDS (lane flow of
+commit c5dc68c, signed off at commit c53e15b): 65.29 x 100 um.
 
 **Status: the lane is signed off, the top is not. RTL is frozen.**
 
-The lane's `signoff run` of run 17 gives SIGNOFF PASS on all 26 checks (setup +11.1 ps, hold
-+4.3 ps). Run 25 rebuilt the lane from an empty folder, since its assertions changed, and its
-sign-off gave the same figures.
+The lane's latest `signoff run` is run 27's, recorded in `runs/signoff.csv` at commit c53e15b:
+SIGNOFF PASS on all 26 checks, setup +11.2 ps and hold +3.6 ps (record:
+`runs/r27-empty-folder.rst`). Run 27 rebuilt the lane from an empty folder on a new build
+machine; runs 17 and 25 gave +11.1 ps and +4.3 ps from the same scripts.
 
 The top's latest `signoff run` is run 25's (record: `runs/r25-published-pin-order.rst`), the first
 layout with the published ingest pin order. It gave SIGNOFF FAIL: setup -61.5 ps and hold -62.5 ps
@@ -32,10 +33,10 @@ slowed launch registers in its hold pass, a change since reverted. Run 26 redid 
 and was lost with its build machine before sign-off. The latest recorded top sign-off in
 `runs/signoff.csv` is run 24's (commit 75dcddf, SIGNOFF OPEN), whose layout had the old pin order.
 
-Run 27 rebuilds both levels from an empty folder at commit c5dc68c, whose round 21 pads hold
-in up to four iterations (record: `runs/r27-empty-folder.rst`). The lane was in its fourth ECO
-round when this README was written, and the top had not started. Its stages resume from their
-stamps in a later session if the build folder is kept.
+Run 27 rebuilds both levels from an empty folder with the flow of commit c5dc68c, whose round
+21 pads hold in up to four iterations (record: `runs/r27-empty-folder.rst`). Its lane is signed
+off. Its top was in its ECO rounds when this README was written, with no sign-off yet; the
+stages resume from their stamps in a later session if the build folder is kept.
 
 `make top` also writes the top's hand-off views: a LEF abstract, Liberty at SS, TT and FF and an
 SDC for each mode whose port budgets are figures counted from the clock edges. It checks that
@@ -55,8 +56,8 @@ are in `runs/index.rst` and the records it lists.
 ## Targets and results
 
 Figures come from the runs in `runs/` and name their run. The lane's sign-off figures are from its
-`signoff run` of run 17 (lane of commit 93e512b, six ECO rounds; the same figures as run 16's
-second checkout). The top's rows that name run 25 come from its `signoff run` of run 25's
+recorded `signoff run` of run 27 (commit c53e15b, six ECO rounds); rows that name run 17 are from
+that run's sign-off (commit 93e512b). The top's rows that name run 25 come from its `signoff run` of run 25's
 layout (flow of commit ee2918a, not recorded; record: `runs/r25-published-pin-order.rst`), rows
 that name run 24 from its recorded `signoff run` at commit 75dcddf; rows that name run 23 from its `signoff run` at commit 34689b0 and from `make checks`
 and `make simchecks` on run 23's views (record:
@@ -72,11 +73,11 @@ and the specification's uncertainty, on extracted parasitics where the row says 
 | messages per 1,000 cycles, peak | at least 2,000 | 2,000 | bench, workload |
 | beats per 1,000 cycles, headers of 0 to 15 bytes | at least 1,000 | 1,000 (lowest) | bench, peak |
 | last beat to record port | at most 24 cycles | 17 cycles | bench, latency |
-| lane setup, extracted, both modes | 0 or more | +11.1 ps (run 15: +5.4 ps; run 16 before rounds 5 and 6: -0.2 ps) | lane sign-off, run 17 |
-| lane hold, extracted, SS and FF, both modes | 0 or more | +4.3 ps (run 15: +3.7 ps) | lane sign-off, run 17 |
-| lane slew | at most 320 ps | within the limit (run 16 before rounds 5 and 6: 2 pins at 325 ps) | lane sign-off, run 17 |
-| lane routing, DRC, LVS, IR drop, gate-level runs | clean, drop 1% | all pass | lane sign-off, run 17 |
-| lane power on the workload | | 5.38 mW | lane sign-off, run 17 |
+| lane setup, extracted, both modes | 0 or more | +11.2 ps (run 17: +11.1 ps; run 15: +5.4 ps; run 16 before rounds 5 and 6: -0.2 ps) | lane sign-off, run 27 |
+| lane hold, extracted, SS and FF, both modes | 0 or more | +3.6 ps (run 17: +4.3 ps; run 15: +3.7 ps) | lane sign-off, run 27 |
+| lane slew | at most 320 ps | within the limit (run 16 before rounds 5 and 6: 2 pins at 325 ps) | lane sign-off, run 27 |
+| lane routing, DRC, LVS, IR drop, gate-level runs | clean, drop 1% | all pass | lane sign-off, run 27 |
+| lane power on the workload | | 5.38 mW | lane sign-off, run 27 |
 | top setup, extracted | 0 or more | -61.5 ps (49 endpoints, the framer's slot grant); in_ready output -19.3 ps; run 24: -76.2 ps (71 endpoints); run 21: -79.9 ps; run 17: -139.1 ps | top sign-off, runs 25, 24, 21 and 17 |
 | top hold, extracted | 0 or more | -62.5 ps at FF (40 endpoints), -8.6 ps at TT, clk_phase output -11.0 ps at FF; shift mode -76.0 ps at FF (44 endpoints), -26.7 ps at TT; run 24: -0.4 ps at FF, shift -13.0 ps; run 17: -81.5 ps, shift -89.2 ps | top sign-off, runs 25, 24 and 17 |
 | top setup after global route, SS alone, placement parasitics | 0 or more | -77.5 ps on 10 endpoints (step register to the outer lanes' reset copies) | run 11 |
@@ -128,18 +129,20 @@ sign-off, the first with the published pin order):
 - clk_phase misses output hold by 11.0 ps at FF, with no cell on its path that has setup to spare.
 - Slew: 20 data pins over 320 ps at SS (worst 410 ps), on the write bus's long nets, and 15 at TT
   and at FF; the worst drivers are SLVT already, and more needs buffers and a route.
-- Port skew: the tree builder alone leaves the ingest registers up to 131 ps after the mean
-  clk_core arrival at FF (run 27's trial on the placed lane's abstract), against 40 ps. Their own
-  branch, balanced to the register tree's mean, is the planned fix and has not been tried.
+- Port skew: after the top's trees are balanced (run 27), the ingest registers stand 38 to 51 ps
+  after the input budget's reference register at SS and 24 to 59 ps at FF, against 40 ps, since
+  the balancing brings each branch within 15 ps of the latest one, theirs, and the tree's mean
+  lands about 45 ps before it. Their own branch, balanced to the register tree's mean, is the
+  planned fix and has not been tried.
 - Insertion at the lane flops: lane means 935.0 to 982.7 ps against 595 ps (run 23). Three tree
   designs have missed it, since the register tree needs six levels across the 681 um die and the
   lanes are matched to it. Port skew at SS: clk_core 837.4 ps, scan_clk 826.7 ps (run 25).
   Crossing match (run 23): clk_core against clk_h at the top +164.3 ps, clk_h to lane_h down to
   -141.1 ps, clk_core to the clocks of lanes 4 to 7 up to +210.7 ps.
 - The top's own cells: 46,951 routed in run 23, against the 30,000 limit.
-- Run 25's top sign-off was not recorded, and run 26's was lost with its build machine. Run 27
-  rebuilds both levels from an empty folder; its sign-off and the port timing table from its
-  final views are next.
+- Run 25's top sign-off was not recorded, and run 26's was lost with its build machine. Run 27's
+  lane is signed off; its top's sign-off and the port timing table from its final views are
+  next.
 - The lane's route is not the same on every machine of this kind at the same thread count
   (runs 15 and 16: 249,231 and 249,780 um of wire from the same scripts), so its few picoseconds
   of slack may move again after a rebuild elsewhere.
@@ -155,7 +158,7 @@ sign-off, the first with the published pin order):
 | `make handoff` | both levels, then a check that every hand-off view is there: GDS, LEF, Liberty, netlist, SPEF, SDC and the pin order |
 | `make port-timing-table PORT_TIMING_RUN="run N"` | the interface's port timing table (`doc/port_timing.rst`) from the top's hand-off latency files |
 | `make top-groute-corners` | the top's slack after global route, with one corner loaded at a time |
-| `make top-eco` | the top's ECO rounds on the routed database, each on parasitics extracted from the round before: rounds 1, 2, 3, 5, 7, 8, 9, 10 and 11 change cells and leave their nets open, round 12 routes the whole top again, rounds 13 to 18 repeat rounds 1, 2, 3, 9, 10 and 11 on its wires, round 19 pads shift-mode output hold, round 20 routes the whole top once more, round 21 pads hold in two list-and-pad passes and repairs slew on round 20's wires and routes its changes into the kept wires, and round 22 swaps cells on the setup misses' paths to SLVT, each swap checked for hold in sessions of its own (runs 12 to 14 had five detailed routes among eleven rounds; their scripts are in the history before commit d33e493) |
+| `make top-eco` | the top's ECO rounds on the routed database, each on parasitics extracted from the round before: rounds 1, 2, 3, 5, 7, 8, 9, 10 and 11 change cells and leave their nets open, round 12 routes the whole top again, rounds 13 to 18 repeat rounds 1, 2, 3, 9, 10 and 11 on its wires, round 19 pads shift-mode output hold, round 20 routes the whole top once more, round 21 pads hold in up to four list-and-pad iterations and repairs slew on round 20's wires and routes its changes into the kept wires, and round 22 swaps cells on the setup misses' paths to SLVT, each swap checked for hold in sessions of its own (runs 12 to 14 had five detailed routes among eleven rounds; their scripts are in the history before commit d33e493) |
 | `make signoff` | both levels, then `signoff run` on the lane and on the top, then `make checks`, `make simchecks` and the timed divider check's self-test, which needs the routed top |
 | `make checks` | the own checks on the final views: flat timing, insertion and crossing match, the `scan_mode` window, SLVT share, utilization, channels and cell counts |
 | `make simchecks` | the own simulations: divider phase (zero-delay, and with the routed top's delays at SS and FF), scan shift through every chain, four-state reset |
