@@ -79,3 +79,22 @@ mean of the whole tree lands about 45 ps before that branch. The port skew limit
 missed by the ingest branch already at this stage; run 25's final layout had it about 200 ps
 after the reference at FF, so the later rounds widen it further. The readings on the routed
 rounds are taken as those rounds land.
+
+Why the balanced tree's mean lies below its bulk: the balancing stage delays only the buffers
+whose children are all leaves. A leaf that hangs beside deeper branches, and a register that
+hangs on an inner buffer, get no delay. Walking run 27's balanced register tree at SS (placement
+estimates, a scratch script not kept) puts 3,737 of its 4,690 register sinks at 675 to 750 ps and
+901 at 475 to 625 ps, among them leaves such as clkbuf_leaf_116 (546.6 ps) that hang beside
+deeper branches; the mean over all is 678.8 ps. Two scratch trials
+from run 27's trees, neither in the flow:
+
+- every shallow leaf and every register on an inner buffer made a unit of its own, beside the
+  leaf parents: 114 units, 600 delay buffers, mean 698.8 ps, still 592 registers at 600 to 675 ps;
+- every leaf a unit of its own: 433 units and 2,559 delay buffers, mean 686.4 ps, 1,060 registers
+  at 600 to 675 ps. Each chain put ahead of a leaf takes the leaf's large input off its parent's
+  net, so the siblings balanced before it come out early; a single pass does not converge.
+
+ECO rounds 2 and 14 balance the whole tree again, top down from every buffer's latest sink on
+routed wires, so what the first balancing leaves matters to the final layout only through those
+rounds. The readings after round 14 decide whether the fix belongs in the tree stage or in
+those rounds.
