@@ -59,7 +59,8 @@ Port registers through the top's stages
 estimates, and prints the reference register that ``at_mean_arrival`` picks for the input
 budgets, the mean over the top's clk_core registers, and the port registers by group (late
 rising arrival from the ideal clk_core edge). On run 27's own top, built on the final lane
-views:
+views; the routed rows read the detailed route's database (after the names stage) with the
+parasitics that ECO round 1 extracts from it:
 
 =================  ======  =========  ========  =============================  ======================
 stage              corner  reference  mean      ``u_ingest.write_beat`` (139)  ``u_reset_align.held``
@@ -68,6 +69,8 @@ trees balanced     SS      675.0 ps   676.5 ps  713.3 to 725.9 (mean 719.7)    7
 trees balanced     FF      460.9 ps   462.1 ps  485.3 to 519.5 (mean 500.4)    486.9
 tree repair (cts)  SS      666.3 ps   668.3 ps  703.6 to 716.2 (mean 710.3)    713.7
 tree repair (cts)  FF      456.5 ps   456.4 ps  479.1 to 512.0 (mean 493.6)    482.2
+routed, extracted  SS      831.2 ps   832.6 ps  841.3 to 883.8 (mean 860.6)    871.0
+routed, extracted  FF      616.7 ps   617.7 ps  615.7 to 685.6 (mean 642.9)    636.5
 =================  ======  =========  ========  =============================  ======================
 
 After balancing, the ingest registers stand 38 to 51 ps after the reference at SS and 24 to 59 ps
@@ -77,8 +80,11 @@ balancing stage brings each branch within 15 ps of the latest branch, which is t
 registers' own at the far south-west, and then delays the roots to the lane flops' mean, so the
 mean of the whole tree lands about 45 ps before that branch. The port skew limit of 40 ps is
 missed by the ingest branch already at this stage; run 25's final layout had it about 200 ps
-after the reference at FF, so the later rounds widen it further. The readings on the routed
-rounds are taken as those rounds land.
+after the reference at FF, so the later rounds widen it further. After the detailed route the ingest registers stand 10 to 53 ps after the reference at SS and
+-1 to +69 ps at FF, and the two trees have come apart: the clk_core registers' mean is 832.6 ps
+at SS and 617.7 ps at FF, the clk_h registers' 630.4 and 381.2 ps (at the tree stage, on
+placement estimates, 668.3 and 663.5 ps at SS), which is the top's crossing match miss before the
+ECO rounds. The readings after rounds 12 and 14, on their own routes, come when those rounds land.
 
 Why the balanced tree's mean lies below its bulk: the balancing stage delays only the buffers
 whose children are all leaves. A leaf that hangs beside deeper branches, and a register that

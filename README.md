@@ -130,10 +130,14 @@ sign-off, the first with the published pin order):
 - Slew: 20 data pins over 320 ps at SS (worst 410 ps), on the write bus's long nets, and 15 at TT
   and at FF; the worst drivers are SLVT already, and more needs buffers and a route.
 - Port skew: after the top's trees are balanced (run 27), the ingest registers stand 38 to 51 ps
-  after the input budget's reference register at SS and 24 to 59 ps at FF, against 40 ps, since
-  the balancing brings each branch within 15 ps of the latest one, theirs, and the tree's mean
-  lands about 45 ps before it. Their own branch, balanced to the register tree's mean, is the
-  planned fix and has not been tried.
+  after the input budget's reference register at SS and 24 to 59 ps at FF, and after the
+  detailed route 10 to 53 ps at SS and -1 to +69 ps at FF, against 40 ps. The balancing stage
+  delays only buffers whose children are all leaves, so 901 of the 4,690 register sinks stay at
+  475 to 625 ps against a bulk at 675 to 750 ps at SS and pull the mean, and with it the
+  reference register, below the ingest registers' branch. ECO rounds 2 and 14 balance the whole
+  tree again on routed wires; their readings in run 27 decide whether the fix (a balancing that
+  reaches every leaf, or the port registers on a branch of their own) belongs in the tree stage
+  or in those rounds. Neither has been tried in a run.
 - Insertion at the lane flops: lane means 935.0 to 982.7 ps against 595 ps (run 23). Three tree
   designs have missed it, since the register tree needs six levels across the 681 um die and the
   lanes are matched to it. Port skew at SS: clk_core 837.4 ps, scan_clk 826.7 ps (run 25).
