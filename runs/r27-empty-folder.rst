@@ -84,7 +84,13 @@ after the reference at FF, so the later rounds widen it further. After the detai
 -1 to +69 ps at FF, and the two trees have come apart: the clk_core registers' mean is 832.6 ps
 at SS and 617.7 ps at FF, the clk_h registers' 630.4 and 381.2 ps (at the tree stage, on
 placement estimates, 668.3 and 663.5 ps at SS), which is the top's crossing match miss before the
-ECO rounds. The readings after rounds 12 and 14, on their own routes, come when those rounds land.
+ECO rounds. After ECO round 12, which routes the whole top again with rounds 1 to 11's changes (round 2 among
+them, the first balancing on routed wires), read on the parasitics that round 13 extracts:
+reference 981.6 ps at SS and 675.8 ps at FF; the ingest registers from 949.9 to 1,198.8 ps at SS
+(mean 1,009.3) and 652.7 to 877.3 ps at FF (mean 703.8), so up to 217 ps after the reference at
+SS and 202 ps at FF; the clk_h registers' mean 744.2 ps at SS against clk_core's 982.2 ps. The
+ingest spread that run 25 ended with is there by round 12. The reading after round 14, which
+balances again on round 12's wires, is still to come.
 
 Why the balanced tree's mean lies below its bulk: the balancing stage delays only the buffers
 whose children are all leaves. A leaf that hangs beside deeper branches, and a register that

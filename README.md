@@ -131,7 +131,8 @@ sign-off, the first with the published pin order):
   and at FF; the worst drivers are SLVT already, and more needs buffers and a route.
 - Port skew: after the top's trees are balanced (run 27), the ingest registers stand 38 to 51 ps
   after the input budget's reference register at SS and 24 to 59 ps at FF, and after the
-  detailed route 10 to 53 ps at SS and -1 to +69 ps at FF, against 40 ps. The balancing stage
+  detailed route 10 to 53 ps at SS and -1 to +69 ps at FF, against 40 ps; after ECO round 12's
+  full route, up to 217 ps after it at SS and 202 ps at FF. The balancing stage
   delays only buffers whose children are all leaves, so 901 of the 4,690 register sinks stay at
   475 to 625 ps against a bulk at 675 to 750 ps at SS and pull the mean, and with it the
   reference register, below the ingest registers' branch. ECO rounds 2 and 14 balance the whole
