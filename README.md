@@ -9,10 +9,11 @@ OpenROAD-flow-scripts synthesis and our own OpenROAD stages.
 
 ![The routed top: eight lanes in one row, the template SRAM pairs above them, the FIFO SRAMs at the south-west; M2 red, M3 green, M4 blue, M5 orange, M6 purple, M7 brown](doc/pictures/top_routed.png)
 
-The top level after its ECO rounds, two full routes and the two rounds on the routed wires (run
-23, commit 34689b0), drawn from its GDS with the lanes' layouts: 681.26 x 227.07 um, 46,951
-cells of its own, routed with no violation. The SRAMs are empty cells, since the kit ships no
-layout for them.
+The top level after its ECO rounds, three full routes and the two rounds on the last routed wires
+(run 27, flow of commit c5dc68c), drawn from its GDS with the lanes' layouts: 681.26 x 227.07
+um, 46,812 cells of its own; the detailed router left no violation, and its DRC sign-off was
+running when this was written. The SRAMs are empty cells, since the kit ships no layout for
+them.
 
 ![The routed lane partition: M2 red, M3 green, M4 blue, M5 orange, M6 purple](doc/pictures/lane_routed.png)
 
@@ -26,25 +27,28 @@ SIGNOFF PASS on all 26 checks, setup +11.2 ps and hold +3.6 ps (record:
 `runs/r27-empty-folder.rst`). Run 27 rebuilt the lane from an empty folder on a new build
 machine; runs 17 and 25 gave +11.1 ps and +4.3 ps from the same scripts.
 
-The top's latest `signoff run` is run 25's (record: `runs/r25-published-pin-order.rst`), the first
-layout with the published ingest pin order. It gave SIGNOFF FAIL: setup -61.5 ps and hold -62.5 ps
-at FF, with misses that the pending list did not name, and it was not recorded. Its round 22 still
-slowed launch registers in its hold pass, a change since reverted. Run 26 redid round 22 without it
-and was lost with its build machine before sign-off. The latest recorded top sign-off in
-`runs/signoff.csv` is run 24's (commit 75dcddf, SIGNOFF OPEN), whose layout had the old pin order.
-
-Run 27 rebuilds both levels from an empty folder with the flow of commit c5dc68c, whose round
-21 pads hold in up to four iterations (record: `runs/r27-empty-folder.rst`). Its lane is signed
-off. Its top was in its ECO rounds when this README was written, with no sign-off yet; the
-stages resume from their stamps in a later session if the build folder is kept.
+Run 27 rebuilt both levels from an empty folder with the flow of commit c5dc68c, whose round 21
+pads hold in up to four iterations; the commits after it touch neither level's flow (record:
+`runs/r27-empty-folder.rst`). Its top reached its GDS and hand-off views, and its `signoff run
+--record` at commit 7846673 was in its DRC windows when this README was written, so it is not
+yet recorded; the latest recorded top sign-off in `runs/signoff.csv` is still run 24's (commit
+75dcddf, SIGNOFF OPEN, old pin order). The checks of run 27's sign-off that had ended: slack and
+clocks fail, electrical is open on its pending row, and the others (among them equivalence,
+crossings, grid, IR drop, power and 24 of 24 gate-level runs) pass. Setup at SS misses by
+126.4 ps and hold at FF by 101.7 ps (shift mode 117.4 ps), with slew, clock slew at TT and port
+skew open. Every miss stands in `signoff/pending` with its figure. The run record traces the
+two causes that lead them: the full route of ECO round 20 leaves the clk_h tree 150 ps before
+clk_core's at SS, and no later round balances them again; and eight ingest registers hang on a
+leaf of the register tree that round 1's slew repeaters feed from the middle of the die, 217 ps
+after the input budgets' reference register.
 
 `make top` also writes the top's hand-off views: a LEF abstract, Liberty at SS, TT and FF and an
 SDC for each mode whose port budgets are figures counted from the clock edges. It checks that
 each hand-off SDC times every port as the project's SDC does (within 0.2 ps, setup at SS and hold
 at FF). `make handoff` fails when any hand-off view of either level is missing. The interface's
 Port timing section gives each port group's clock point and its latency from the clock pin; its
-table comes from run 25's final views and is regenerated (`make port-timing-table`) from the next
-top that reaches them.
+table comes from run 27's final views (`make port-timing-table`), whose sign-off was still
+running when the table was written.
 
 RTL freeze: the synthesised RTL is frozen as of commit 63875fc. Commit 902f15f changed only
 checks outside synthesis (the lane's assertions now hold off through scan shift until
@@ -57,7 +61,9 @@ are in `runs/index.rst` and the records it lists.
 
 Figures come from the runs in `runs/` and name their run. The lane's sign-off figures are from its
 recorded `signoff run` of run 27 (commit c53e15b, six ECO rounds); rows that name run 17 are from
-that run's sign-off (commit 93e512b). The top's rows that name run 25 come from its `signoff run` of run 25's
+that run's sign-off (commit 93e512b). The top's rows that name run 27 come from the checks of
+its `signoff run` at commit 7846673 that had ended when this README was written (record:
+`runs/r27-empty-folder.rst`); that run was still in its DRC windows and is not yet recorded. The top's rows that name run 25 come from its `signoff run` of run 25's
 layout (flow of commit ee2918a, not recorded; record: `runs/r25-published-pin-order.rst`), rows
 that name run 24 from its recorded `signoff run` at commit 75dcddf; rows that name run 23 from its `signoff run` at commit 34689b0 and from `make checks`
 and `make simchecks` on run 23's views (record:
@@ -78,14 +84,14 @@ and the specification's uncertainty, on extracted parasitics where the row says 
 | lane slew | at most 320 ps | within the limit (run 16 before rounds 5 and 6: 2 pins at 325 ps) | lane sign-off, run 27 |
 | lane routing, DRC, LVS, IR drop, gate-level runs | clean, drop 1% | all pass | lane sign-off, run 27 |
 | lane power on the workload | | 5.38 mW | lane sign-off, run 27 |
-| top setup, extracted | 0 or more | -61.5 ps (49 endpoints, the framer's slot grant); in_ready output -19.3 ps; run 24: -76.2 ps (71 endpoints); run 21: -79.9 ps; run 17: -139.1 ps | top sign-off, runs 25, 24, 21 and 17 |
-| top hold, extracted | 0 or more | -62.5 ps at FF (40 endpoints), -8.6 ps at TT, clk_phase output -11.0 ps at FF; shift mode -76.0 ps at FF (44 endpoints), -26.7 ps at TT; run 24: -0.4 ps at FF, shift -13.0 ps; run 17: -81.5 ps, shift -89.2 ps | top sign-off, runs 25, 24 and 17 |
+| top setup, extracted | 0 or more | -126.4 ps (120 endpoints, u_reset_align.held into the SRAM stores' clk_h registers); run 25: -61.5 ps (49 endpoints, the framer's slot grant); run 24: -76.2 ps (71 endpoints); run 17: -139.1 ps | top sign-off, runs 27, 25, 24 and 17 |
+| top hold, extracted | 0 or more | -101.7 ps at FF (53 endpoints, the ingest inputs first), -50.5 ps at TT, -4.4 ps at SS (1 endpoint), clk_phase output -43.1 ps at FF; shift mode -117.4 ps at FF (115 endpoints), -65.5 ps at TT; run 25: -62.5 ps at FF, shift -76.0 ps; run 24: -0.4 ps at FF, shift -13.0 ps; run 17: -81.5 ps, shift -89.2 ps | top sign-off, runs 27, 25, 24 and 17 |
 | top setup after global route, SS alone, placement parasitics | 0 or more | -77.5 ps on 10 endpoints (step register to the outer lanes' reset copies) | run 11 |
 | top hold after global route, FF alone, placement parasitics | 0 or more | met | run 11 |
 | top DRC, routing, LVS, grid, equivalence, crossings, gate-level runs | clean | all pass (24 of 24 gate-level runs) | top sign-off, run 24 |
-| top IR drop, static | at most 2% | 1.77% (run 16: VSS 2.75%) | top sign-off, run 24 |
+| top IR drop, static | at most 2% | 1.77% (VDD), 1.72% (VSS) (run 16: VSS 2.75%) | top sign-off, run 27 |
 | top power on the workload | | 157.2 mW | top sign-off, run 24 |
-| top slew | at most 320 ps, clock pins 60 ps | 20 data pins over at SS, worst 410 ps, 15 at TT and at FF; clock pins within the limit (run 24: 33 at SS, 426.9 ps, and 3 clock pins at 115.3 ps at TT) | top sign-off, runs 25 and 24 |
+| top slew | at most 320 ps, clock pins 60 ps | 38 data pins over at SS, worst 400.1 ps, 25 at TT and 24 at FF; clock pins at TT 5 over, worst 68.5 ps (run 25: 20 data pins at SS, 410 ps, clock pins within; run 24: 33 at SS, 426.9 ps, and 3 clock pins at 115.3 ps at TT) | top sign-off, runs 27, 25 and 24 |
 | flat timing across both levels | 0 or more | run 25, func: setup -115.0 ps (SS), hold -75.8 ps (FF); run 23, func: setup -99.7 ps (SS, 1,363 endpoints), hold -12.5 ps (FF, 89 endpoints); shift: hold -11.5 ps (SS), -23.1 ps (FF); run 21: hold -42.8 ps (FF); run 17: setup -139.1 ps, hold -81.5 ps | `make checks`, runs 25, 23, 21 and 17 |
 | lane cells | estimate 25,000; limit 50,000, synthesis may hold 1.5 times | 26,134 synthesised (25,527 as sign-off counts), 25,001 routed | runs 4, 7 |
 | top's own cells | estimate 15,000; limit 30,000, synthesis may hold 1.5 times | 27,426 synthesised, 46,951 routed | `make checks`, run 23 |
@@ -109,48 +115,45 @@ and the specification's uncertainty, on extracted parasitics where the row says 
 
 ## Open items
 
-Every miss stands in `signoff/pending`, with its figure. What is left after run 25 (the last top
-sign-off, the first with the published pin order):
+Every miss stands in `signoff/pending`, with its figure. What is left after run 27 (its top's
+sign-off at commit 7846673, whose DRC, LVS and routing checks were still running):
 
-- Setup at SS: -61.5 ps on 49 endpoints, the framer's slot grant (u_framer.skid_valid to
-  u_slot_grant.lookup_key), whose capture registers are clocked about 140 ps before the launch
-  register. in_ready misses its output budget by 19.3 ps, from u_reset_align.held.
-- Hold at FF: -62.5 ps on 40 endpoints. The worst are the SRAM stores' lookup_ready registers,
-  launched on clk_h at 0.48 ns and captured on clk_core at 0.67 ns. Their D pin keeps only 10 to
-  24 ps of setup at SS, and every input of the four-input AND in front of it brings a short path,
-  so round 21's two iterations padded two of them and sign-off found the third. Round 21 now pads
-  in up to four iterations (run 27).
-- The functional inputs into u_ingest.write_beat miss hold by about 60 ps at FF, and lead the
-  shift-mode misses (-76.0 ps on 44 endpoints at FF, -26.7 ps at TT). Their registers hang on a
-  register-tree branch of long wires and repeaters whose delay changes little between corners,
-  while the reference register of the input budget sits behind LVT delay cells, so write_beat is
-  clocked about 200 ps after that register at FF. A branch whose delay scales with the corners as
-  the reference's does would serve both modes; that is a change to the register tree and a route.
-- clk_phase misses output hold by 11.0 ps at FF, with no cell on its path that has setup to spare.
-- Slew: 20 data pins over 320 ps at SS (worst 410 ps), on the write bus's long nets, and 15 at TT
-  and at FF; the worst drivers are SLVT already, and more needs buffers and a route.
-- Port skew: after the top's trees are balanced (run 27), the ingest registers stand 38 to 51 ps
-  after the input budget's reference register at SS and 24 to 59 ps at FF, and after the
-  detailed route 10 to 53 ps at SS and -1 to +69 ps at FF, against 40 ps; after ECO round 12's
-  full route, up to 217 ps after it at SS and 202 ps at FF. The balancing stage
-  delays only buffers whose children are all leaves, so 901 of the 4,690 register sinks stay at
-  475 to 625 ps against a bulk at 675 to 750 ps at SS and pull the mean, and with it the
-  reference register, below the ingest registers' branch. ECO rounds 2 and 14 balance the whole
-  tree again on routed wires; their readings in run 27 decide whether the fix (a balancing that
-  reaches every leaf, or the port registers on a branch of their own) belongs in the tree stage
-  or in those rounds. Neither has been tried in a run.
+- The clock trees after the last full route. ECO rounds 2 and 14 balance the trees ahead of the
+  full routes of rounds 12 and 20, which route the trees' nets and the new delay chains anew. In
+  run 27, round 14 brought the clk_core and clk_h register means within 4 ps at SS, and after
+  round 20 they stood 150 ps apart at SS and 187 ps at FF. Rounds 21 and 22 do not balance again.
+  This leads the setup misses at SS (-126.4 ps, clk_core launch into the SRAM stores' clk_h
+  registers) and the crossing match.
+- The ingest registers. Eight of the 139 `u_ingest.write_beat` registers hang on leaf 397 of the
+  register tree, which round 1's slew repeaters feed from the middle of the die. They are
+  clocked 217 ps after the input budgets' reference register at SS and 206 ps at FF, and their
+  inputs lead the hold misses at FF (-101.7 ps on 53 endpoints) and in shift mode (-117.4 ps on
+  115). The balancing only adds delay, and its target, the register sinks' 95th percentile,
+  lies below that leaf.
+  The next change to the flow is a round after round 20 that moves such leaves to nearer
+  branches, balances the trees on round 20's wires and routes its changes into them. It is not
+  in the flow yet: a scratch session of it, stopped before its route, on run 27's round 20
+  database is in the run record.
+- clk_phase misses output hold by 43.1 ps at FF (29.9 ps in shift mode), with no cell on its
+  path that has setup to spare. Hold at SS misses by 4.4 ps on one endpoint, the lane 2 reset.
+- Slew: 38 data pins over 320 ps at SS (worst 400.1 ps), on the write bus's long nets, and 25 at
+  TT and 24 at FF; clock pin slew at TT: 5 pins over 60 ps, worst 68.5 ps.
+- Port skew at SS: clk_core 973.5 ps and scan_clk 961.0 ps, set by the clock generator's own
+  registers (u_reset_clock, u_clock_gen.phase_zero), which are clocked early on the generator's
+  branch; clk_h 122.0 ps against 80 ps, one AXI register.
 - Insertion at the lane flops: lane means 935.0 to 982.7 ps against 595 ps (run 23). Three tree
   designs have missed it, since the register tree needs six levels across the 681 um die and the
-  lanes are matched to it. Port skew at SS: clk_core 837.4 ps, scan_clk 826.7 ps (run 25).
-  Crossing match (run 23): clk_core against clk_h at the top +164.3 ps, clk_h to lane_h down to
-  -141.1 ps, clk_core to the clocks of lanes 4 to 7 up to +210.7 ps.
-- The top's own cells: 46,951 routed in run 23, against the 30,000 limit.
-- Run 25's top sign-off was not recorded, and run 26's was lost with its build machine. Run 27's
-  lane is signed off; its top's sign-off and the port timing table from its final views are
-  next.
+  lanes are matched to it. Crossing match (run 23): clk_core against clk_h at the top +164.3 ps,
+  clk_h to lane_h down to -141.1 ps, clk_core to the clocks of lanes 4 to 7 up to +210.7 ps.
+- The top's own cells: 46,812 in run 27's final database, against the 30,000 limit.
+- `make checks` and `make simchecks` have not run on run 27's layout; their rows name runs 25
+  and 23.
 - The lane's route is not the same on every machine of this kind at the same thread count
   (runs 15 and 16: 249,231 and 249,780 um of wire from the same scripts), so its few picoseconds
   of slack may move again after a rebuild elsewhere.
+- On this build machine the top took about 9 h 30 min from its floorplan to its hand-off views
+  in run 27 (the first detailed route 1 h 22 min, the full routes of rounds 12 and 20 about 2 h
+  each, round 21's route 1 h 15 min), more than one session.
 
 ## Using it
 
