@@ -1,4 +1,4 @@
-.. Written by flow/top/port_timing_table.tcl from the hand-off latency files of run 27 (flow of commit c5dc68c; its sign-off at commit 7846673 was still running when this was written);
+.. Written by flow/top/port_timing_table.tcl from the hand-off latency files of run 27 (flow of commit c5dc68c; sign-off recorded at commit 7846673: SIGNOFF FAIL);
    regenerate with make port-timing-table, do not edit.
 
 .. list-table::

@@ -301,12 +301,12 @@ clock tree is built. Records of the runs that decided something are beside this 
    * - 27
      - top: from an empty folder on run 27's lane; round 21 pads in up to four iterations
      - 7846673 (top flow of c5dc68c)
-     - top sign-off at 7846673: slack, clocks fail, electrical open; DRC, LVS and routing still running at the time of writing
+     - top sign-off at 7846673, recorded: SIGNOFF FAIL; slack and clocks fail, electrical open
      - top -126.4 (sign-off, extracted; 120 endpoints); -126.4 in round 22's own report
      - not reported
      - top -101.7 at FF (53 endpoints), -50.5 at TT, -4.4 at SS (1); shift -117.4 at FF, -65.5 at TT
      - global route 0; detailed routes 0 violations
-     - 0 in the detailed routes; sign-off DRC still running
-     - not yet recorded
+     - 0
+     - top 5,876 (sign-off)
 
 Run 3 is a testbench run (peak throughput); its record is beside this file.

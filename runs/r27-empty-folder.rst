@@ -171,9 +171,10 @@ Top sign-off
 ------------
 
 ``signoff run signoff/lakeshore_mdp.toml -j 8 --record`` on run 27's top, at commit 7846673
-(whose changes since c5dc68c touch neither level's flow). It was in its DRC windows (87 of 318
-done after 34 minutes) when this record was written, so it has no verdict and is not recorded
-yet. The checks that had ended:
+(whose changes since c5dc68c touch neither level's flow), 1 h 25 min, most of it in DRC's 318
+windows: **SIGNOFF FAIL**, 26 checks passed, slack and clocks failed, electrical open on its
+pending row; 19 figures written to ``runs/signoff.csv`` (cell area 5,875.5 um², wire
+1,186,980 um, power 157.9 mW, setup -126.4 ps, hold -117.4 ps).
 
 - Setup at SS, functional: -126.4 ps on 120 endpoints. The worst start at ``u_reset_align.held``
   on clk_core and end at the SRAM stores' ``tpl_valid`` and ``read_pointer`` registers on clk_h
@@ -194,8 +195,8 @@ yet. The checks that had ended:
   at FF; clk_h 122.0 ps at SS and 90.9 ps at TT against 80 ps
   (``u_axi.u_registers.feed_header_bytes[57]`` at 815.1 ps against a mean of 937.1 ps at SS).
 - Passed: lock, size, structure, design, crossings, equiv, placement, grid, coverage,
-  parasitics, corners, bench, power, gate-level runs (24 of 24), macros, exceptions,
-  constrained, sdc, IR drop.
+  parasitics, corners, bench, power, gate-level runs (24 of 24), macros, LVS, exceptions,
+  constrained, sdc, rtl, IR drop (1.77% VDD, 1.72% VSS), routing, mutants, DRC, levels, goals.
 
 A balancing round after round 20: a scratch session
 -----------------------------------------------------

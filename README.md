@@ -11,8 +11,7 @@ OpenROAD-flow-scripts synthesis and our own OpenROAD stages.
 
 The top level after its ECO rounds, three full routes and the two rounds on the last routed wires
 (run 27, flow of commit c5dc68c), drawn from its GDS with the lanes' layouts: 681.26 x 227.07
-um, 46,812 cells of its own; the detailed router left no violation, and its DRC sign-off was
-running when this was written. The SRAMs are empty cells, since the kit ships no layout for
+um, 46,812 cells of its own; sign-off's DRC, LVS and routing checks pass. The SRAMs are empty cells, since the kit ships no layout for
 them.
 
 ![The routed lane partition: M2 red, M3 green, M4 blue, M5 orange, M6 purple](doc/pictures/lane_routed.png)
@@ -29,12 +28,10 @@ machine; runs 17 and 25 gave +11.1 ps and +4.3 ps from the same scripts.
 
 Run 27 rebuilt both levels from an empty folder with the flow of commit c5dc68c, whose round 21
 pads hold in up to four iterations; the commits after it touch neither level's flow (record:
-`runs/r27-empty-folder.rst`). Its top reached its GDS and hand-off views, and its `signoff run
---record` at commit 7846673 was in its DRC windows when this README was written, so it is not
-yet recorded; the latest recorded top sign-off in `runs/signoff.csv` is still run 24's (commit
-75dcddf, SIGNOFF OPEN, old pin order). The checks of run 27's sign-off that had ended: slack and
-clocks fail, electrical is open on its pending row, and the others (among them equivalence,
-crossings, grid, IR drop, power and 24 of 24 gate-level runs) pass. Setup at SS misses by
+`runs/r27-empty-folder.rst`). Its top's `signoff run --record` at commit 7846673, recorded in
+`runs/signoff.csv`, gave SIGNOFF FAIL: slack and clocks fail, electrical is open on its pending
+row, and the other 26 checks pass (among them DRC, LVS, routing, equivalence, crossings, IR drop,
+mutants and 24 of 24 gate-level runs). Setup at SS misses by
 126.4 ps and hold at FF by 101.7 ps (shift mode 117.4 ps), with slew, clock slew at TT and port
 skew open. Every miss stands in `signoff/pending` with its figure. The run record traces the
 two causes that lead them: the full route of ECO round 20 leaves the clk_h tree 150 ps before
@@ -47,8 +44,7 @@ SDC for each mode whose port budgets are figures counted from the clock edges. I
 each hand-off SDC times every port as the project's SDC does (within 0.2 ps, setup at SS and hold
 at FF). `make handoff` fails when any hand-off view of either level is missing. The interface's
 Port timing section gives each port group's clock point and its latency from the clock pin; its
-table comes from run 27's final views (`make port-timing-table`), whose sign-off was still
-running when the table was written.
+table comes from run 27's final views (`make port-timing-table`), whose sign-off is recorded.
 
 RTL freeze: the synthesised RTL is frozen as of commit 63875fc. Commit 902f15f changed only
 checks outside synthesis (the lane's assertions now hold off through scan shift until
@@ -61,9 +57,8 @@ are in `runs/index.rst` and the records it lists.
 
 Figures come from the runs in `runs/` and name their run. The lane's sign-off figures are from its
 recorded `signoff run` of run 27 (commit c53e15b, six ECO rounds); rows that name run 17 are from
-that run's sign-off (commit 93e512b). The top's rows that name run 27 come from the checks of
-its `signoff run` at commit 7846673 that had ended when this README was written (record:
-`runs/r27-empty-folder.rst`); that run was still in its DRC windows and is not yet recorded. The top's rows that name run 25 come from its `signoff run` of run 25's
+that run's sign-off (commit 93e512b). The top's rows that name run 27 come from its recorded
+`signoff run` at commit 7846673 (record: `runs/r27-empty-folder.rst`). The top's rows that name run 25 come from its `signoff run` of run 25's
 layout (flow of commit ee2918a, not recorded; record: `runs/r25-published-pin-order.rst`), rows
 that name run 24 from its recorded `signoff run` at commit 75dcddf; rows that name run 23 from its `signoff run` at commit 34689b0 and from `make checks`
 and `make simchecks` on run 23's views (record:
@@ -88,9 +83,9 @@ and the specification's uncertainty, on extracted parasitics where the row says 
 | top hold, extracted | 0 or more | -101.7 ps at FF (53 endpoints, the ingest inputs first), -50.5 ps at TT, -4.4 ps at SS (1 endpoint), clk_phase output -43.1 ps at FF; shift mode -117.4 ps at FF (115 endpoints), -65.5 ps at TT; run 25: -62.5 ps at FF, shift -76.0 ps; run 24: -0.4 ps at FF, shift -13.0 ps; run 17: -81.5 ps, shift -89.2 ps | top sign-off, runs 27, 25, 24 and 17 |
 | top setup after global route, SS alone, placement parasitics | 0 or more | -77.5 ps on 10 endpoints (step register to the outer lanes' reset copies) | run 11 |
 | top hold after global route, FF alone, placement parasitics | 0 or more | met | run 11 |
-| top DRC, routing, LVS, grid, equivalence, crossings, gate-level runs | clean | all pass (24 of 24 gate-level runs) | top sign-off, run 24 |
+| top DRC, routing, LVS, grid, equivalence, crossings, gate-level runs | clean | all pass (24 of 24 gate-level runs) | top sign-off, run 27 |
 | top IR drop, static | at most 2% | 1.77% (VDD), 1.72% (VSS) (run 16: VSS 2.75%) | top sign-off, run 27 |
-| top power on the workload | | 157.2 mW | top sign-off, run 24 |
+| top power on the workload | | 157.9 mW (run 24: 157.2 mW) | top sign-off, run 27 |
 | top slew | at most 320 ps, clock pins 60 ps | 38 data pins over at SS, worst 400.1 ps, 25 at TT and 24 at FF; clock pins at TT 5 over, worst 68.5 ps (run 25: 20 data pins at SS, 410 ps, clock pins within; run 24: 33 at SS, 426.9 ps, and 3 clock pins at 115.3 ps at TT) | top sign-off, runs 27, 25 and 24 |
 | flat timing across both levels | 0 or more | run 25, func: setup -115.0 ps (SS), hold -75.8 ps (FF); run 23, func: setup -99.7 ps (SS, 1,363 endpoints), hold -12.5 ps (FF, 89 endpoints); shift: hold -11.5 ps (SS), -23.1 ps (FF); run 21: hold -42.8 ps (FF); run 17: setup -139.1 ps, hold -81.5 ps | `make checks`, runs 25, 23, 21 and 17 |
 | lane cells | estimate 25,000; limit 50,000, synthesis may hold 1.5 times | 26,134 synthesised (25,527 as sign-off counts), 25,001 routed | runs 4, 7 |
@@ -116,7 +111,7 @@ and the specification's uncertainty, on extracted parasitics where the row says 
 ## Open items
 
 Every miss stands in `signoff/pending`, with its figure. What is left after run 27 (its top's
-sign-off at commit 7846673, whose DRC, LVS and routing checks were still running):
+recorded sign-off at commit 7846673, SIGNOFF FAIL):
 
 - The clock trees after the last full route. ECO rounds 2 and 14 balance the trees ahead of the
   full routes of rounds 12 and 20, which route the trees' nets and the new delay chains anew. In
