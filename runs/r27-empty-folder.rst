@@ -218,3 +218,21 @@ micrometre of new wire), removes the buffers that fed it alone, and balances the
 
 The worked-out figures count no wire on the new nets; only the round's route and the next
 extraction can show what the layout gets.
+
+The project's own checks
+------------------------
+
+``make checks`` on run 27's final views, at commit b871a9d after the sign-off (43 min):
+
+- flat timing: functional setup at SS -128.3 ps over 3,982 endpoints and hold -14.3 ps over 8;
+  functional hold at FF -148.0 ps over 234; shift-mode hold at SS -14.4 ps over 29 and at FF
+  -167.8 ps over 350;
+- insertion at the lane flops (SS): clk_core lane means 1,056.5 to 1,154.9 ps against 595 ps;
+  skew clk_core 1,252.0 ps, clk_h 217.8 ps, lane_q 178.4 to 217.1 ps, lane_h 14.6 ps; the three
+  clocks at each lane's pins within 6.8 to 13.4 ps (lanes 2, 3, 4, 6 and 7 over 10 ps);
+  crossings: 34 of 66 timed ones over 50 ps, clk_core to clk_h at the top +281.5 ps and clk_h to
+  clk_core -236.9 ps;
+- physical: the lane passes; the top's 46,812 cells against the limit of 30,000;
+- the ``scan_mode`` window: passes at SS (566.5 ps to spare) and FF (994.8 ps).
+
+``make simchecks`` was not run on this layout.

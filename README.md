@@ -58,7 +58,8 @@ are in `runs/index.rst` and the records it lists.
 Figures come from the runs in `runs/` and name their run. The lane's sign-off figures are from its
 recorded `signoff run` of run 27 (commit c53e15b, six ECO rounds); rows that name run 17 are from
 that run's sign-off (commit 93e512b). The top's rows that name run 27 come from its recorded
-`signoff run` at commit 7846673 (record: `runs/r27-empty-folder.rst`). The top's rows that name run 25 come from its `signoff run` of run 25's
+`signoff run` at commit 7846673 and from `make checks` on run 27's views, run at commit b871a9d
+after that sign-off (record: `runs/r27-empty-folder.rst`). The top's rows that name run 25 come from its `signoff run` of run 25's
 layout (flow of commit ee2918a, not recorded; record: `runs/r25-published-pin-order.rst`), rows
 that name run 24 from its recorded `signoff run` at commit 75dcddf; rows that name run 23 from its `signoff run` at commit 34689b0 and from `make checks`
 and `make simchecks` on run 23's views (record:
@@ -87,9 +88,9 @@ and the specification's uncertainty, on extracted parasitics where the row says 
 | top IR drop, static | at most 2% | 1.77% (VDD), 1.72% (VSS) (run 16: VSS 2.75%) | top sign-off, run 27 |
 | top power on the workload | | 157.9 mW (run 24: 157.2 mW) | top sign-off, run 27 |
 | top slew | at most 320 ps, clock pins 60 ps | 38 data pins over at SS, worst 400.1 ps, 25 at TT and 24 at FF; clock pins at TT 5 over, worst 68.5 ps (run 25: 20 data pins at SS, 410 ps, clock pins within; run 24: 33 at SS, 426.9 ps, and 3 clock pins at 115.3 ps at TT) | top sign-off, runs 27, 25 and 24 |
-| flat timing across both levels | 0 or more | run 25, func: setup -115.0 ps (SS), hold -75.8 ps (FF); run 23, func: setup -99.7 ps (SS, 1,363 endpoints), hold -12.5 ps (FF, 89 endpoints); shift: hold -11.5 ps (SS), -23.1 ps (FF); run 21: hold -42.8 ps (FF); run 17: setup -139.1 ps, hold -81.5 ps | `make checks`, runs 25, 23, 21 and 17 |
+| flat timing across both levels | 0 or more | run 27, func: setup -128.3 ps (SS, 3,982 endpoints), hold -148.0 ps (FF, 234 endpoints), -14.3 ps (SS); shift: hold -167.8 ps (FF), -14.4 ps (SS); run 25, func: setup -115.0 ps (SS), hold -75.8 ps (FF); run 23, func: setup -99.7 ps (SS, 1,363 endpoints), hold -12.5 ps (FF, 89 endpoints); shift: hold -11.5 ps (SS), -23.1 ps (FF); run 21: hold -42.8 ps (FF); run 17: setup -139.1 ps, hold -81.5 ps | `make checks`, runs 27, 25, 23, 21 and 17 |
 | lane cells | estimate 25,000; limit 50,000, synthesis may hold 1.5 times | 26,134 synthesised (25,527 as sign-off counts), 25,001 routed | runs 4, 7 |
-| top's own cells | estimate 15,000; limit 30,000, synthesis may hold 1.5 times | 27,426 synthesised, 46,951 routed | `make checks`, run 23 |
+| top's own cells | estimate 15,000; limit 30,000, synthesis may hold 1.5 times | 27,426 synthesised, 46,812 routed (run 23: 46,951) | `make checks`, run 27 |
 | FIELDS_PER_CYCLE | 3 to 5, nearest 25,000 cells | 3 (4 gave 28,476 cells) | runs 1, 4 |
 | lane utilization | 52% | 53% routed (50.8% placed) | runs 4, 7 |
 | lane size | about 72 x 100 um, from cell area at 52% | 65.29 x 100 um | run 4 |
@@ -98,15 +99,15 @@ and the specification's uncertainty, on extracted parasitics where the row says 
 | SLVT share | at most 28% | lane 9.0%, top 8.8% (round 22's swaps; run 21: 10.3%; run 17: 8.1%) | runs 7, 23 |
 | routing layers | lane M2 to M6, top M2 to M7 | both routed within them, no violation | runs 7, 8 |
 | lane clock trees | within 30 ps, at most 300 ps | means 197.5 to 211.8 ps, largest 219.8 ps | run 6 |
-| clocks at each lane's pins | about 280 ps, within 10 ps | not yet measured on a routed top: `make checks` reads them now (lane_pins lines); run 11's balancing stage gave 526 to 529 ps (clk_core), the three within 10.1 to 13.0 ps | run 11 |
-| insertion at lane flops | 595 ps (clk_core), 714 ps (divided) | clk_core 935.0 to 982.7 ps, lane means (run 16: 745 to 755) | `make checks`, run 23 |
-| skew per clock | at most 100 ps | clk_core 1,032.4 ps (the clock generator's early registers among them), lane_q 178 to 216 ps; clk_h 87.1 ps and lane_h 14.8 ps pass | `make checks`, run 23 |
-| launch and capture match at lane crossings | at most 50 ps | the three lane clocks within 25.2 ps in every lane; clk_core to lane_h and lane_q within 50 ps in lanes 0 to 3, up to +210.7 ps in lanes 4 to 7; clk_h to lane_h down to -141.1 ps; clk_core and clk_h at the top +164.3 ps (run 16: +312.8 ps) | `make checks`, run 23 |
+| clocks at each lane's pins | about 280 ps, within 10 ps | clk_core 903.5 to 1,004.5 ps; the three within 6.8 to 13.4 ps, lanes 2, 3, 4, 6 and 7 over 10 ps | `make checks`, run 27 |
+| insertion at lane flops | 595 ps (clk_core), 714 ps (divided) | clk_core 1,056.5 to 1,154.9 ps, lane means (run 23: 935.0 to 982.7; run 16: 745 to 755) | `make checks`, run 27 |
+| skew per clock | at most 100 ps | clk_core 1,252.0 ps (the clock generator's early registers among them), clk_h 217.8 ps, lane_q 178.4 to 217.1 ps; lane_h 14.6 ps passes (run 23: clk_core 1,032.4 ps, clk_h 87.1 ps) | `make checks`, run 27 |
+| launch and capture match at lane crossings | at most 50 ps | 34 of 66 timed crossings over; clk_core to clk_h at the top +281.5 ps, clk_h to clk_core -236.9 ps; clk_h to lane_h down to -185.6 ps; clk_core to lane 5's clocks up to +156.0 ps (run 23: clk_core and clk_h +164.3 ps; run 16: +312.8 ps) | `make checks`, run 27 |
 | mutants caught | 85% of 30, 70% of 20 control | top 27 of 30 and 20 of 20; lane 29 of 30 and 20 of 20 (the function checks of both levels after the field-layout sweep in the bench's `short` run) | `make ci` |
 | line and branch coverage | 90% | top 100% of 791 lines and 298 branches; lane passes | `make ci` |
 | scan chains | through every flop but dividers and synchronisers | lane 646 to 647 flops a chain, top chains 32 to 35 of 1,250; all 40 shift through the final netlists | `make simchecks`, run 23 |
 | divider phase, four-state reset | in phase after rst_n and scan shift; no unknown control output | pass on the RTL and the final netlists; with the routed top's delays at SS and FF and the clocks low 1.6 ns around each `scan_mode` change, all nine dividers in phase (lane clocks 0.734 to 0.792 ns after the clk_core pin at SS) | `make simchecks`, run 23 |
-| clocks low 1.6 ns around each `scan_mode` change | every bypass mux switches between low inputs, and every register behind `scan_mode` meets setup and hold | at least 540.5 ps to spare at SS and 1,115.1 ps at FF; the timed divider simulation passes at both corners | `make checks` and `make simchecks`, run 23 |
+| clocks low 1.6 ns around each `scan_mode` change | every bypass mux switches between low inputs, and every register behind `scan_mode` meets setup and hold | at least 566.5 ps to spare at SS and 994.8 ps at FF (run 27); the timed divider simulation passes at both corners (run 23) | `make checks`, run 27; `make simchecks`, run 23 |
 
 ## Open items
 
@@ -136,13 +137,14 @@ recorded sign-off at commit 7846673, SIGNOFF FAIL):
 - Port skew at SS: clk_core 973.5 ps and scan_clk 961.0 ps, set by the clock generator's own
   registers (u_reset_clock, u_clock_gen.phase_zero), which are clocked early on the generator's
   branch; clk_h 122.0 ps against 80 ps, one AXI register.
-- Insertion at the lane flops: lane means 935.0 to 982.7 ps against 595 ps (run 23). Three tree
-  designs have missed it, since the register tree needs six levels across the 681 um die and the
-  lanes are matched to it. Crossing match (run 23): clk_core against clk_h at the top +164.3 ps,
-  clk_h to lane_h down to -141.1 ps, clk_core to the clocks of lanes 4 to 7 up to +210.7 ps.
+- Insertion at the lane flops: lane means 1,056.5 to 1,154.9 ps against 595 ps (run 27). Three
+  tree designs have missed it, since the register tree needs six levels across the 681 um die and
+  the lanes are matched to it. Crossing match (run 27): clk_core against clk_h at the top +281.5
+  ps, clk_h to lane_h down to -185.6 ps, clk_core to lane 5's clocks up to +156.0 ps.
 - The top's own cells: 46,812 in run 27's final database, against the 30,000 limit.
-- `make checks` and `make simchecks` have not run on run 27's layout; their rows name runs 25
-  and 23.
+- `make checks` ran on run 27's layout after its sign-off: flat timing misses setup by 128.3 ps
+  at SS and hold by 148.0 ps at FF (167.8 ps in shift mode); the `scan_mode` window passes at SS
+  and FF. `make simchecks` has not run on it; its rows name run 23.
 - The lane's route is not the same on every machine of this kind at the same thread count
   (runs 15 and 16: 249,231 and 249,780 um of wire from the same scripts), so its few picoseconds
   of slack may move again after a rebuild elsewhere.
